@@ -1,0 +1,29 @@
+# Nereid-EGU update partition: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 42000                      # twice the estimate of 21,000
+
+# Clocks
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.25                   # 800 MHz
+uncertainty_ns = [0.008, 0.0375]   # hold 8 ps, setup 3%
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0                   # scan shift, 100 MHz
+uncertainty_ns = [0.008, 0.3]
+
+# Static IR drop: 0.5% here and 1.5% at the top, within 2% per rail
+[limits]
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+corner = "SS"
+macro_mw.fakeram_256x64 = 1.8
