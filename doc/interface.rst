@@ -224,7 +224,13 @@ A transfer takes place in every ``ring_clk`` cycle in which the valid signal is
 high. Each direction is credit based: the receiving node holds two input
 entries, and after its ``ring_rst_n`` is released it returns one credit for each
 on its ``ring_out_credit`` output, one a cycle. A sender's credit count is zero
-in reset, and it sends only while the count is above zero.
+in reset, and it sends only while the count is above zero. Every node of a ring
+is reset together by ``ring_rst_n``.
+
+The reset reaches the node through a synchronizer, so the node counts credits
+on ``ring_in_credit`` only from the fourth rising edge of ``ring_clk`` after
+``ring_rst_n`` rises. It sends its own first credit on the sixth edge or later,
+and a neighbour must do the same.
 
 A request with ``hops`` zero is executed by this node. Its response, with
 ``response`` set, ``hops`` zero, the same address and ``write`` bit, and read data

@@ -64,4 +64,352 @@ module nereid_egu
   input  logic ring_in_credit
 );
 
+  logic core_reset_n;
+  logic ring_reset_n;
+
+  logic enable;
+  logic banks_ready;
+
+  logic [BANKS-1:0] bank_in_valid;
+  logic [BANKS-1:0] bank_in_marker;
+  logic [BANKS-1:0][KEY_BITS-1:0] bank_in_key;
+  logic [BANKS-1:0][BEAT_BITS-1:0] bank_in_beat;
+  logic [BANKS-1:0][DATA_BITS-1:0] bank_in_data;
+  logic [BANKS-1:0] bank_in_credit;
+  logic [BANKS-1:0] bank_ev_req;
+  logic [BANKS-1:0] bank_ev_grant;
+  logic [BANKS-1:0] bank_ev_valid;
+  logic [BANKS-1:0] bank_ev_marker;
+  logic [BANKS-1:0][KEY_BITS-1:0] bank_ev_key;
+  logic [BANKS-1:0][SET_BITS-1:0] bank_ev_set;
+  logic [BANKS-1:0][WAY_BITS-1:0] bank_ev_way;
+  logic [BANKS-1:0][DATA_BITS-1:0] bank_ev_data;
+  logic [BANKS-1:0] bank_rel_valid;
+  logic [SET_BITS-1:0] bank_rel_set;
+  logic [WAY_BITS-1:0] bank_rel_way;
+  logic [BANKS-1:0] bank_stat_ready;
+  logic [BANKS-1:0][7:0] bank_stat_release_errors;
+  logic [BANKS-1:0][1:0] bank_scan_out;
+
+  logic update_ev_valid;
+  logic update_ev_marker;
+  logic [BANK_BITS-1:0] update_ev_bank;
+  logic [SET_BITS-1:0] update_ev_set;
+  logic [WAY_BITS-1:0] update_ev_way;
+  logic [KEY_BITS-1:0] update_ev_key;
+  logic [BEAT_BITS-1:0] update_ev_beat;
+  logic [DATA_BITS-1:0] update_ev_data;
+  logic update_ev_credit;
+  logic update_rel_valid;
+  logic [BANK_BITS-1:0] update_rel_bank;
+  logic [SET_BITS-1:0] update_rel_set;
+  logic [WAY_BITS-1:0] update_rel_way;
+  logic [1:0] update_scan_out;
+
+  logic cfg_valid;
+  logic cfg_write;
+  logic [CFG_ADDR_BITS-1:0] cfg_addr;
+  logic [CFG_DATA_BITS-1:0] cfg_data;
+  logic [CFG_DATA_BITS-1:0] cfg_rdata;
+
+  logic ring_request;
+  logic [CFG_ADDR_BITS-1:0] ring_address;
+  logic ring_write;
+  logic [CFG_DATA_BITS-1:0] ring_write_data;
+  logic ring_acknowledge;
+  logic [CFG_DATA_BITS-1:0] ring_read_data;
+  logic ring_error;
+  logic core_ready;
+
+  // Reset synchronizers
+  egu_sync u_core_reset_sync (
+    .clk(clk),
+    .d(rst_n),
+    .q(core_reset_n)
+  );
+
+  egu_sync u_ring_reset_sync (
+    .clk(ring_clk),
+    .d(ring_rst_n),
+    .q(ring_reset_n)
+  );
+
+  // Hub
+  egu_hub u_hub (
+    .clk(clk),
+    .rst_n(core_reset_n),
+    .scan_en(scan_en),
+    .enable(enable),
+    .banks_ready(banks_ready),
+    .grad_valid(grad_valid),
+    .grad_marker(grad_marker),
+    .grad_table(grad_table),
+    .grad_row(grad_row),
+    .grad_beat(grad_beat),
+    .grad_data(grad_data),
+    .grad_credit(grad_credit),
+    .in_valid(bank_in_valid),
+    .in_marker(bank_in_marker),
+    .in_key(bank_in_key),
+    .in_beat(bank_in_beat),
+    .in_data(bank_in_data),
+    .in_credit(bank_in_credit),
+    .ev_req(bank_ev_req),
+    .ev_grant(bank_ev_grant),
+    .ev_valid(bank_ev_valid),
+    .ev_marker(bank_ev_marker),
+    .ev_key(bank_ev_key),
+    .ev_set(bank_ev_set),
+    .ev_way(bank_ev_way),
+    .ev_data(bank_ev_data),
+    .rel_valid(bank_rel_valid),
+    .rel_set(bank_rel_set),
+    .rel_way(bank_rel_way),
+    .update_ev_valid(update_ev_valid),
+    .update_ev_marker(update_ev_marker),
+    .update_ev_bank(update_ev_bank),
+    .update_ev_set(update_ev_set),
+    .update_ev_way(update_ev_way),
+    .update_ev_key(update_ev_key),
+    .update_ev_beat(update_ev_beat),
+    .update_ev_data(update_ev_data),
+    .update_ev_credit(update_ev_credit),
+    .update_rel_valid(update_rel_valid),
+    .update_rel_bank(update_rel_bank),
+    .update_rel_set(update_rel_set),
+    .update_rel_way(update_rel_way)
+  );
+
+  // Core registers
+  egu_regs u_regs (
+    .clk(clk),
+    .rst_n(core_reset_n),
+    .scan_en(scan_en),
+    .ring_request(ring_request),
+    .ring_address(ring_address),
+    .ring_write(ring_write),
+    .ring_write_data(ring_write_data),
+    .ring_acknowledge(ring_acknowledge),
+    .ring_read_data(ring_read_data),
+    .ring_error(ring_error),
+    .core_ready(core_ready),
+    .cfg_valid(cfg_valid),
+    .cfg_write(cfg_write),
+    .cfg_addr(cfg_addr),
+    .cfg_data(cfg_data),
+    .cfg_rdata(cfg_rdata),
+    .stat_ready(bank_stat_ready),
+    .stat_release_errors(bank_stat_release_errors),
+    .enable(enable),
+    .banks_ready(banks_ready)
+  );
+
+  // Register ring node
+  egu_ring_node u_ring (
+    .ring_clk(ring_clk),
+    .rst_n(ring_reset_n),
+    .scan_en(scan_en),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_credit(ring_out_credit),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .ring_in_credit(ring_in_credit),
+    .core_request(ring_request),
+    .core_address(ring_address),
+    .core_write(ring_write),
+    .core_write_data(ring_write_data),
+    .core_acknowledge(ring_acknowledge),
+    .core_read_data(ring_read_data),
+    .core_error(ring_error),
+    .core_ready(core_ready)
+  );
+
+  // Banks
+  egu_bank u_bank0 (
+    .clk(clk),
+    .rst_n(core_reset_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in[4:3]),
+    .scan_out(bank_scan_out[0]),
+    .in_valid(bank_in_valid[0]),
+    .in_marker(bank_in_marker[0]),
+    .in_key(bank_in_key[0]),
+    .in_beat(bank_in_beat[0]),
+    .in_data(bank_in_data[0]),
+    .in_credit(bank_in_credit[0]),
+    .ev_req(bank_ev_req[0]),
+    .ev_grant(bank_ev_grant[0]),
+    .ev_valid(bank_ev_valid[0]),
+    .ev_marker(bank_ev_marker[0]),
+    .ev_key(bank_ev_key[0]),
+    .ev_set(bank_ev_set[0]),
+    .ev_way(bank_ev_way[0]),
+    .ev_data(bank_ev_data[0]),
+    .rel_valid(bank_rel_valid[0]),
+    .rel_set(bank_rel_set),
+    .rel_way(bank_rel_way),
+    .cfg_valid(cfg_valid),
+    .cfg_write(cfg_write),
+    .cfg_addr(cfg_addr),
+    .cfg_data(cfg_data),
+    .stat_ready(bank_stat_ready[0]),
+    .stat_release_errors(bank_stat_release_errors[0])
+  );
+
+  egu_bank u_bank1 (
+    .clk(clk),
+    .rst_n(core_reset_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in[6:5]),
+    .scan_out(bank_scan_out[1]),
+    .in_valid(bank_in_valid[1]),
+    .in_marker(bank_in_marker[1]),
+    .in_key(bank_in_key[1]),
+    .in_beat(bank_in_beat[1]),
+    .in_data(bank_in_data[1]),
+    .in_credit(bank_in_credit[1]),
+    .ev_req(bank_ev_req[1]),
+    .ev_grant(bank_ev_grant[1]),
+    .ev_valid(bank_ev_valid[1]),
+    .ev_marker(bank_ev_marker[1]),
+    .ev_key(bank_ev_key[1]),
+    .ev_set(bank_ev_set[1]),
+    .ev_way(bank_ev_way[1]),
+    .ev_data(bank_ev_data[1]),
+    .rel_valid(bank_rel_valid[1]),
+    .rel_set(bank_rel_set),
+    .rel_way(bank_rel_way),
+    .cfg_valid(cfg_valid),
+    .cfg_write(cfg_write),
+    .cfg_addr(cfg_addr),
+    .cfg_data(cfg_data),
+    .stat_ready(bank_stat_ready[1]),
+    .stat_release_errors(bank_stat_release_errors[1])
+  );
+
+  egu_bank u_bank2 (
+    .clk(clk),
+    .rst_n(core_reset_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in[8:7]),
+    .scan_out(bank_scan_out[2]),
+    .in_valid(bank_in_valid[2]),
+    .in_marker(bank_in_marker[2]),
+    .in_key(bank_in_key[2]),
+    .in_beat(bank_in_beat[2]),
+    .in_data(bank_in_data[2]),
+    .in_credit(bank_in_credit[2]),
+    .ev_req(bank_ev_req[2]),
+    .ev_grant(bank_ev_grant[2]),
+    .ev_valid(bank_ev_valid[2]),
+    .ev_marker(bank_ev_marker[2]),
+    .ev_key(bank_ev_key[2]),
+    .ev_set(bank_ev_set[2]),
+    .ev_way(bank_ev_way[2]),
+    .ev_data(bank_ev_data[2]),
+    .rel_valid(bank_rel_valid[2]),
+    .rel_set(bank_rel_set),
+    .rel_way(bank_rel_way),
+    .cfg_valid(cfg_valid),
+    .cfg_write(cfg_write),
+    .cfg_addr(cfg_addr),
+    .cfg_data(cfg_data),
+    .stat_ready(bank_stat_ready[2]),
+    .stat_release_errors(bank_stat_release_errors[2])
+  );
+
+  egu_bank u_bank3 (
+    .clk(clk),
+    .rst_n(core_reset_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in[10:9]),
+    .scan_out(bank_scan_out[3]),
+    .in_valid(bank_in_valid[3]),
+    .in_marker(bank_in_marker[3]),
+    .in_key(bank_in_key[3]),
+    .in_beat(bank_in_beat[3]),
+    .in_data(bank_in_data[3]),
+    .in_credit(bank_in_credit[3]),
+    .ev_req(bank_ev_req[3]),
+    .ev_grant(bank_ev_grant[3]),
+    .ev_valid(bank_ev_valid[3]),
+    .ev_marker(bank_ev_marker[3]),
+    .ev_key(bank_ev_key[3]),
+    .ev_set(bank_ev_set[3]),
+    .ev_way(bank_ev_way[3]),
+    .ev_data(bank_ev_data[3]),
+    .rel_valid(bank_rel_valid[3]),
+    .rel_set(bank_rel_set),
+    .rel_way(bank_rel_way),
+    .cfg_valid(cfg_valid),
+    .cfg_write(cfg_write),
+    .cfg_addr(cfg_addr),
+    .cfg_data(cfg_data),
+    .stat_ready(bank_stat_ready[3]),
+    .stat_release_errors(bank_stat_release_errors[3])
+  );
+
+  // Update partition
+  egu_update u_update (
+    .clk(clk),
+    .rst_n(core_reset_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in[12:11]),
+    .scan_out(update_scan_out),
+    .ev_valid(update_ev_valid),
+    .ev_marker(update_ev_marker),
+    .ev_bank(update_ev_bank),
+    .ev_set(update_ev_set),
+    .ev_way(update_ev_way),
+    .ev_key(update_ev_key),
+    .ev_beat(update_ev_beat),
+    .ev_data(update_ev_data),
+    .ev_credit(update_ev_credit),
+    .rel_valid(update_rel_valid),
+    .rel_bank(update_rel_bank),
+    .rel_set(update_rel_set),
+    .rel_way(update_rel_way),
+    .cfg_valid(cfg_valid),
+    .cfg_write(cfg_write),
+    .cfg_addr(cfg_addr),
+    .cfg_data(cfg_data),
+    .cfg_rdata(cfg_rdata),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_araddr(axi_araddr),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp),
+    .axi_rlast(axi_rlast),
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_awaddr(axi_awaddr),
+    .axi_wvalid(axi_wvalid),
+    .axi_wready(axi_wready),
+    .axi_wdata(axi_wdata),
+    .axi_wlast(axi_wlast),
+    .axi_bvalid(axi_bvalid),
+    .axi_bready(axi_bready),
+    .axi_bresp(axi_bresp)
+  );
+
+  // Drive the fixed burst form, eight incrementing beats of 16 bytes
+  assign axi_arlen = 8'd7;
+  assign axi_arsize = 3'd4;
+  assign axi_arburst = 2'd1;
+  assign axi_awlen = 8'd7;
+  assign axi_awsize = 3'd4;
+  assign axi_awburst = 2'd1;
+  assign axi_wstrb = '1;
+
+  // Pass the partition chains out. The top chains 0 to 2 are stitched in layout.
+  assign scan_out[2:0] = '0;
+  assign scan_out[4:3] = bank_scan_out[0];
+  assign scan_out[6:5] = bank_scan_out[1];
+  assign scan_out[8:7] = bank_scan_out[2];
+  assign scan_out[10:9] = bank_scan_out[3];
+  assign scan_out[12:11] = update_scan_out;
+
 endmodule
