@@ -350,6 +350,18 @@ module nereid_egu
     .stat_release_errors(bank_stat_release_errors[3])
   );
 
+  // Update partition requests towards the AXI slices
+  logic update_ar_push;
+  logic update_ar_ready;
+  logic [39:0] update_ar_addr;
+  logic update_aw_push;
+  logic update_aw_ready;
+  logic [39:0] update_aw_addr;
+  logic update_w_push;
+  logic update_w_ready;
+  logic [127:0] update_w_data;
+  logic update_w_last;
+
   // Update partition
   egu_update u_update (
     .clk(clk),
@@ -375,24 +387,64 @@ module nereid_egu
     .cfg_addr(cfg_addr),
     .cfg_data(cfg_data),
     .cfg_rdata(cfg_rdata),
-    .axi_arvalid(axi_arvalid),
-    .axi_arready(axi_arready),
-    .axi_araddr(axi_araddr),
+    .axi_arvalid(update_ar_push),
+    .axi_arready(update_ar_ready),
+    .axi_araddr(update_ar_addr),
     .axi_rvalid(axi_rvalid),
     .axi_rready(axi_rready),
     .axi_rdata(axi_rdata),
     .axi_rresp(axi_rresp),
     .axi_rlast(axi_rlast),
-    .axi_awvalid(axi_awvalid),
-    .axi_awready(axi_awready),
-    .axi_awaddr(axi_awaddr),
-    .axi_wvalid(axi_wvalid),
-    .axi_wready(axi_wready),
-    .axi_wdata(axi_wdata),
-    .axi_wlast(axi_wlast),
+    .axi_awvalid(update_aw_push),
+    .axi_awready(update_aw_ready),
+    .axi_awaddr(update_aw_addr),
+    .axi_wvalid(update_w_push),
+    .axi_wready(update_w_ready),
+    .axi_wdata(update_w_data),
+    .axi_wlast(update_w_last),
     .axi_bvalid(axi_bvalid),
     .axi_bready(axi_bready),
     .axi_bresp(axi_bresp)
+  );
+
+  // Request slices between the update partition and the AXI ports
+  egu_axi_slice #(
+    .WIDTH(40)
+  ) u_ar_slice (
+    .clk(clk),
+    .rst_n(core_reset_n),
+    .push(update_ar_push),
+    .push_data(update_ar_addr),
+    .push_ready(update_ar_ready),
+    .axi_valid(axi_arvalid),
+    .axi_ready(axi_arready),
+    .axi_data(axi_araddr)
+  );
+
+  egu_axi_slice #(
+    .WIDTH(40)
+  ) u_aw_slice (
+    .clk(clk),
+    .rst_n(core_reset_n),
+    .push(update_aw_push),
+    .push_data(update_aw_addr),
+    .push_ready(update_aw_ready),
+    .axi_valid(axi_awvalid),
+    .axi_ready(axi_awready),
+    .axi_data(axi_awaddr)
+  );
+
+  egu_axi_slice #(
+    .WIDTH(129)
+  ) u_w_slice (
+    .clk(clk),
+    .rst_n(core_reset_n),
+    .push(update_w_push),
+    .push_data({update_w_last, update_w_data}),
+    .push_ready(update_w_ready),
+    .axi_valid(axi_wvalid),
+    .axi_ready(axi_wready),
+    .axi_data({axi_wlast, axi_wdata})
   );
 
   // Drive the fixed burst form, eight incrementing beats of 16 bytes
