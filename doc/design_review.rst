@@ -1,0 +1,167 @@
+Nereid-EGU design review
+========================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirements and the plan. R1 to R12 are their
+findings. R13 to R15 came from the same kind of review of later changes to the
+architecture. Each fix is part of *Nereid-EGU specification*. The bench runs are
+named by their ``+test`` argument, and no covering test or run has been made
+yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 17 5
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - A new row of key K merges into the slot that eviction has just chosen as
+       the oldest ``MERGING`` one. The eviction reads beats before the merge
+       writes them back and frees the slot, so the late writes corrupt another
+       key's sum. The same slot could also be chosen twice.
+     - serious
+     - Selection writes the entry ``FLIGHT``, the read waits until no row is
+       writing the slot, and a slot is selected once
+     - Bank pipeline model, ``+test=evict_merge``
+     - open
+   * - R2
+     - A release writes ``FREE`` to K's ``FLIGHT`` entry between the reads and
+       the write-back of a lookup of K, which then writes ``FLIGHT_HELD``. No
+       release follows, the slot is stuck and the next marker deadlocks the
+       bank and the link.
+     - serious
+     - A lookup owns the table port from its first read to its write-back, and
+       the next lookup starts after it
+     - Bank pipeline model, ``+test=release_lookup``
+     - open
+   * - R3
+     - With 4-way sets a new key finds its set full in a tenth to a half of the
+       workload runs, and each time the link stalls for a whole memory round
+       trip of about 130 cycles.
+     - serious
+     - 32 sets of 8 ways, which makes a full set rarer than one in a million
+       new keys
+     - ``+test=full_set``, ``+test=workload``
+     - open
+   * - R4
+     - With one ingress FIFO, three rows in a row to one bank use up its
+       credits and the head beat blocks the other banks. Random keys then give
+       about 8.2 cycles a row.
+     - serious
+     - Shared 16-beat ingress buffer with an order per bank, allocation writes
+       without the lanes, 4 merge lanes
+     - ``+test=workload``, latency simulation
+     - open
+   * - R5
+     - The conflict table keeps its words through a core reset and powers up
+       unknown. A stale ``MERGING`` entry adds a gradient into another key's
+       sum, and a stale ``FLIGHT`` entry waits for a release that does not come.
+     - serious
+     - Each bank writes ``FREE`` to all 256 entries after each core reset,
+       before its first credit
+     - ``+test=core_reset``, four-state reset simulation
+     - open
+   * - R6
+     - A row whose read returns an error is not written and gets no B
+       response, so the marker behind it and all later markers stay
+       incomplete.
+     - serious
+     - A row retires on its B response or on a failed read, and a marker
+       completes when all earlier rows have retired
+     - ``+test=axi_errors``, ``+test=markers``, message protocol model
+     - open
+   * - R7
+     - Configuration copies in two clock domains diverge. A ring reset during
+       the reload after a core reset leaves the link without credits, and a
+       ring reset followed by a core reset reloads a default table base, so
+       weights of another table are overwritten.
+     - serious
+     - The registers live only in the core domain and the ring node only
+       carries accesses. A ring reset resets only the node, and an access whose
+       core is in reset gets an error response.
+     - ``+test=ring_reset``, ``+test=core_reset``
+     - open
+   * - R8
+     - The release FIFO did not count rows between a freed staging row and its
+       B response. With all rows in one bank and long write latency, 9 to 20
+       more releases than it holds arrive back to back, one is lost and its
+       entry stays ``FLIGHT``.
+     - serious
+     - A staging row is held until its row retires, and the release FIFO holds
+       32 + 2 + 1 + 5 = 40 entries
+     - ``+test=one_bank`` with the FIFO overflow assertion
+     - open
+   * - R9
+     - The bank's macros have 176 um of pin sides against about 170 um of two
+       tile edges, and the M4 pins rule out rotation.
+     - serious
+     - Macros stand upright, and the partial-sum macros form two mirrored
+       pairs around a shared channel
+     - Floorplan check
+     - open
+   * - R10
+     - At 54% a 92 x 86 um bank tile leaves too little area, because the
+       registers the plan fixes already take about 1,250 um2 as scan flops.
+     - minor
+     - Tiles are derived from the first synthesis, about 8,400 um2 or more
+       for a bank
+     - Utilization script
+     - open
+   * - R11
+     - Equal tiles put the update partition at 52.8% against its 56% target.
+     - minor
+     - Each partition is sized on its own and the hub region takes up the
+       difference
+     - Utilization script
+     - open
+   * - R12
+     - A gated register group whose enable is low during a synchronous reset
+       is not cleared, and a stale lane valid pushes an old beat onto W after
+       the reset.
+     - minor
+     - The synchronized reset is ORed into every clock gate's enable
+     - ``+test=core_reset``, mutants on the reset terms, four-state reset
+       simulation
+     - open
+   * - R13
+     - Two rows of K hit the same ``MERGING`` slot back to back. The first
+       row's last write clears the slot's busy flag while the second row is
+       still merging, and an eviction selected meanwhile reads a sum that lacks
+       part of the second row.
+     - serious
+     - A pending-row count per slot, raised by each lookup that uses the slot
+       and lowered at that row's last write, replaces the busy flag, and
+       eviction reads only at zero
+     - Bank pipeline model, ``+test=evict_merge``, ``+test=random``
+     - open
+   * - R14
+     - A ring reset clears the node's request, address and data while the
+       core is already executing the access. The core completes it with the
+       cleared values, and its late acknowledge is taken for the next access,
+       which then returns wrong read data.
+     - serious
+     - A ring reset clears only the request, address and data have no reset,
+       and the node waits until the acknowledge has been low for longer than
+       the longest core access. The core acts only on a rising request seen
+       after its own reset.
+     - ``+test=ring_reset``, ``+test=core_reset``
+     - open
+   * - R15
+     - Without flow control on the ring, a node sends a transfer to a
+       neighbour that is in reset or whose buffer is full, and the transfer is
+       lost, so the access that sent it waits for a response that does not come.
+     - serious
+     - Credits in each direction, two entries per node, first credits sent
+       only after the node leaves reset
+     - ``+test=ring_reset``
+     - open
+
+The reviewers also recomputed the following and found them sound: the totals
+of 116,000 cells and 22 macros, the word and address widths of the three
+macros, the 4-cycle and 3-cycle paths against 1.25 ns at SS with derates, the
+550 ps and 600 ps port budgets, the staging bandwidth, the scan chain counts
+and clocks, and the IR drop split.
