@@ -120,7 +120,7 @@ module egu_update_read
   assign beat_data = entry_data[drain_pointer[1:0]];
 
   // Check that axi_rready fell in time
-  assert property (@(posedge clk) disable iff (reset) count <= 3'(DEPTH));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) count <= 3'(DEPTH));
 
   // Lower axi_rready early enough that the beat in the input register and
   // the one at the pin both still fit

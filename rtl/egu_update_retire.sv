@@ -65,7 +65,7 @@ module egu_update_retire
   end
 
   // Check that the hub sent no row without a credit
-  assert property (@(posedge clk) disable iff (reset) (arrive_pointer - retire_pointer) <= 6'(STAGING_ROWS));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) (arrive_pointer - retire_pointer) <= 6'(STAGING_ROWS));
 
   // Release the row to its bank
   always_ff @(posedge clk) begin

@@ -56,7 +56,7 @@ module egu_update_staging (
   assign beat_pending = ev_valid | beat_held;
 
   // Check the hub's beat spacing
-  assert property (@(posedge clk) disable iff (reset) !(ev_valid & beat_held));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(ev_valid & beat_held));
 
   // Share the single port between beat writes and lane reads
   assign macro_enable = write_phase ? beat_pending : staging_read;
