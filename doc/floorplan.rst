@@ -1,0 +1,368 @@
+Nereid-EGU floorplan
+====================
+
+Nereid-EGU is laid out as a top level with four placed copies of the bank
+partition ``egu_bank`` and one of the update partition ``egu_update``. The die
+holds two rows of three tiles with 12 um channels between them and a 12 um strip
+of top logic along the north edge. This page derives the tile sizes, the macro
+places, the pins, the power grid and the scan chains from the synthesized
+netlists, so that you can follow every number back to its source and redo it
+after a new synthesis. The floorplan scripts compute all of it again on each
+run, and ``build/LEVEL/reports/1_floorplan.rpt`` shows the result.
+
+Partition size
+--------------
+
+A partition's core holds its cells, its taps and end caps, and its macros at
+the starting utilization of the specification (section Floorplan):
+
+.. math::
+
+   A_{core} = \frac{A_{cells} + A_{taps} + A_{macros}}{U}
+
+The cell area counts every flop as its scan twin, because the flops are replaced
+by SDFH flops right after the floorplan is made (``DFFHQNx1`` is 0.2916 um2 and
+``SDFHx1`` 0.3645 um2). The taps and end caps are estimated from the core's
+rows and the tap distance of 25 um, and the estimate is refined three times
+with the core it implies. The bank core is square. The update partition takes
+the bank's die height, so that the north row of the top has one height, and its
+width follows from its area.
+
+The core is rounded up to 0.432 um in x, which holds whole sites (0.054 um) and
+whole M5 tracks (0.048 um), and to 2.16 um in y, which holds whole rows
+(0.27 um) and whole M4 tracks (0.048 um). A margin of 2.16 um between core and
+die keeps the supply straps off the edge pins and puts the core's corner on
+both grids, so every macro placed flush with the core has its M4 pins on
+tracks.
+
+.. list-table:: Partition sizes from the current netlists
+   :header-rows: 1
+
+   * - Quantity
+     - ``egu_bank``
+     - ``egu_update``
+   * - Cells after synthesis
+     - 16,381
+     - 15,422
+   * - Cell area with scan flops
+     - 3,110.8 um2
+     - 3,345.1 um2
+   * - Macros
+     - 1 ``fakeram7_256x34`` (375.1 um2), 4 ``fakeregfile_128x64``
+       (280.9 um2 each), 1,498.6 um2
+     - 2 ``fakeram_256x64`` (702.2 um2 each), 1,404.5 um2
+   * - Taps and end caps (estimate)
+     - 38.6 um2
+     - 38.5 um2
+   * - Utilization target
+     - 54%
+     - 56%
+   * - Core
+     - 92.880 x 92.880 um
+     - 92.448 x 92.880 um
+   * - Die
+     - 97.200 x 97.200 um
+     - 96.768 x 97.200 um
+   * - Utilization at the floorplan
+     - 53.95% (taps 44.2 um2)
+     - 55.86% (taps 47.1 um2)
+
+For the bank, (3,110.8 + 38.6 + 1,498.6) / 0.54 = 8,607 um2, a square of
+92.78 um, which rounds to a core of 92.880 x 92.880 um (8,626.7 um2) and a die
+of 97.200 x 97.200 um. The update partition takes the bank's core height of
+92.880 um, and (3,345.1 + 38.5 + 1,404.5) / 0.56 / 92.880 = 92.06 um rounds to
+a core width of 92.448 um. Rounding the bank's core up adds 19 um2, and the taps
+take 5.6 um2 more than their estimate, so the bank reaches 53.95% where 54% was
+aimed at. The plan expected at least 8,400 um2 for a bank core, and the netlist
+needs 8,627 um2.
+
+Bank partition
+--------------
+
+The bank's five macros have 176 um of pin sides. The conflict table has 42 um
+and each partial-sum macro 33.6 um, all on M4 along one long side. The macros
+may not be rotated (design review, R9), so a pin side always runs north to south,
+and one 92.88 um edge of the core cannot hold all of them. The partial-sum
+macros are therefore placed as two mirrored pairs. Each pair has a mirrored (MY)
+macro at the core's west edge, whose pins face east, and an upright (R0) macro
+whose pins face west, across one channel that both pairs share. The merge lanes
+are placed in that channel by their connections, lanes 0 and 1 beside the lower
+pair and lanes 2 and 3 beside the upper one, since lane ``i`` serves macro
+``i``.
+
+.. list-table:: Bank macros
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - Lower left corner
+     - Pins face
+   * - Partial sums 0
+     - MY
+     - core west edge, core south edge
+     - east, into the channel
+   * - Partial sums 1
+     - R0
+     - west edge + 8.36 um + channel, rounded up to 0.432 um, core south edge
+     - west, into the channel
+   * - Partial sums 2
+     - MY
+     - core west edge, 34.56 um above sums 0
+     - east, into the channel
+   * - Partial sums 3
+     - R0
+     - as sums 1, 34.56 um above it
+     - west, into the channel
+   * - Conflict table
+     - R0
+     - flush with the core's east edge, core south edge
+     - west, toward the lookup logic
+
+The channel is 20 um wide. Each macro keeps a halo of 2 um, in which the rows
+are cut, and a row shorter than 14 um beside a macro gets no tap, so the rows
+in the channel must be at least 14 um long: 2 + 14 + 2 = 18 um at the least.
+The remaining 2 um give the lanes' adders room beside the 420 pins that face
+each other in the channel. The pair pitch of 34.56 um is the macro height of
+33.6 um rounded up to the 2.16 um grid.
+
+The conflict table stands at the core's east edge below the east pin group. Its
+pins face west into the core, where the lookup pipeline sits between the intake
+queue at the northeast corner and the table.
+
+Bank pins
+~~~~~~~~~
+
+The bank has about 210 inputs and 180 outputs. They sit at its northeast corner
+so that every copy has a pin group facing the hub or a channel junction beside
+it. The inputs use the east half of the north edge on M5, and the outputs the
+north half of the east edge on M4. Pins are spread evenly over their span and
+snapped to the layer's tracks, each bus with its bits ascending.
+
+.. list-table:: Bank pin groups, in rising coordinate
+   :header-rows: 1
+
+   * - Edge
+     - Span
+     - Ports
+   * - North, M5
+     - die width / 2 to die width - 2.16 um
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``in_*``, ``rel_*``,
+       ``cfg_*``, ``ev_grant``
+   * - East, M4
+     - die height / 2 to die height - 2.16 um
+     - ``in_credit``, ``ev_*`` outputs, ``stat_*``, ``scan_out``
+
+In ``u_bank3``, which is mirrored, the groups fall on the west half of the north
+edge and the north half of the west edge, beside the channel to ``u_bank2``.
+
+Update partition
+----------------
+
+The two staging macros stand on the south edge as a mirrored pair about a 20 um
+channel, with the macro of bits 63:0 in the west. The pair is centred under the
+lanes, which fill the north of the tile between the staging macros and the AXI
+pins. The AXI pins take the whole north edge on M5, in the order of the top's
+AXI pins (AR, R, AW, W, B). The hub ports take the west edge on M4, facing the
+hub region across the channel.
+
+Top level
+---------
+
+The tiles are the partitions' abstracts, so their sizes are read from the
+partition LEF files. With bank dies of :math:`W_b \times H_b`, an update die of
+:math:`W_u \times H_u` and channels :math:`c` of 12 um:
+
+.. math::
+
+   W_{die} = 3 W_b + 2c, \qquad
+   H_{die} = H_b + c + \max(H_b, H_u) + 12\ \mathrm{um}, \qquad
+   W_{hub} = W_{die} - W_b - W_u - 2c
+
+Tile corners are snapped down to the M5 pitch of 0.048 um, so that the
+partitions' pins fall on the top's tracks and no channel grows past 12 um.
+``u_bank3`` is mirrored, so its right edge is moved to half a pitch off the grid
+for the same reason.
+
+With the current partitions (bank dies of 97.200 x 97.200 um, an update die of
+96.768 x 97.200 um), the south row starts ``u_bank2`` at 109.200 um and
+``u_bank3`` at 218.376 um, which leaves channels of 12.000 and 11.976 um. The
+die is 315.576 um wide. The north row starts at 97.200 + 12 = 109.200 um, and the
+die is 109.200 + 97.200 + 12 = 218.400 um high, rounded up to whole rows as
+218.430 um, which leaves a north strip of 12.03 um. The outline is 1.44:1.
+``u_update`` starts at 218.784 um, so the hub region is
+218.784 - 12 - 109.200 = 97.584 um wide, about as wide as a bank.
+
+.. list-table:: Top tiles
+   :header-rows: 1
+
+   * - Tile
+     - Orientation
+     - Lower left corner
+   * - ``u_bank0``
+     - R0
+     - 0, 109.200 um
+   * - ``u_update``
+     - R0
+     - 218.784, 109.200 um
+   * - ``u_bank1``
+     - R0
+     - 0, 0
+   * - ``u_bank2``
+     - R0
+     - 109.200, 0 um
+   * - ``u_bank3``
+     - MY
+     - 218.376, 0 um
+
+The top's cells are placed in the hub region, the north strip and the channels,
+since the partitions cut every row they cover. A halo of 1 um around each
+partition keeps the cells off its pins. Over each partition a routing blockage
+on M2 to M6, inset by 0.5 um so that the partition's edge pins stay reachable,
+leaves only M7 to the top's signals.
+
+Top pins
+~~~~~~~~
+
+.. list-table:: Top pin groups
+   :header-rows: 1
+
+   * - Edge
+     - Span
+     - Ports, in order
+   * - North, M5
+     - 1 um to the east edge of ``u_bank0``
+     - ring group (``ring_in_*``, ``ring_out_*``, ``ring_clk``,
+       ``ring_rst_n``), ``clk``, ``rst_n``
+   * - North, M5
+     - above the hub region
+     - gradient link (``grad_*``), ``grad_credit``
+   * - North, M5
+     - above ``u_update``
+     - AXI AR, R, AW, W, B
+   * - West, M4
+     - the horizontal channel
+     - ``scan_en``, ``scan_in``, ``scan_out``
+
+Power grid
+----------
+
+.. list-table:: Supply straps
+   :header-rows: 1
+
+   * - Layer
+     - Width
+     - Pitch
+     - Where
+   * - M1, M2
+     - 0.018 um
+     - every row
+     - rails of every level
+   * - M5
+     - 0.12 um
+     - 5.4 um
+     - partitions over the whole core and the macros, top outside the
+       partitions
+   * - M6
+     - 0.288 um
+     - 5.4 um
+     - as M5, and a partition's M6 straps are its supply pins
+   * - M7
+     - 0.544 um
+     - 10.8 um
+     - top, over the whole die
+   * - M8, M9
+     - 1.6 um
+     - 20 um
+     - top mesh, supply pins on M9
+
+A pitch holds one VDD and one VSS strap. The macros' M4 supply pins join the M5
+straps that cross them. At the top, the partitions' M6 pins join the M7 straps.
+The vias from M6 to M7 are spaced at 0.078 um and those from M8 to M9 at
+0.114 um, because the grid's default arrays break the via spacing rules there.
+The platform gives M8 and M9 no resistance, so the flow sets the extraction
+rules' values, 8.4e-3 and 8.9e-3 per um in the units of the other layers.
+
+Routing layers
+--------------
+
+Partitions route signals on M2 to M6 and the top on M2 to M7, with M7 alone
+over the partitions. Clock nets start at M4.
+
+Scan
+----
+
+After the floorplan every flop is swapped for its scan twin (``DFFHQNx*`` for
+``SDFHx*``) under its own name, and ``scan_en`` is joined to every scan flop's
+and clock gate's SE pin. After a first global placement the chains are stitched
+by location: the flops of each clock are sorted along a serpentine of 5.4 um
+bands, and the sequence is cut into as many chains as the clock has. A chain
+never ends on a synchronizer's first stage (``sync_stage1``). When one falls
+last, the nearest other flop is moved behind it. The chain's last flop drives its
+``scan_out`` port in place of the tie that the RTL puts there.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Level
+     - Port bits
+     - Clock
+   * - ``egu_bank``, ``egu_update``
+     - 0 and 1
+     - ``clk``
+   * - ``nereid_egu``
+     - 0 and 1
+     - ``clk``
+   * - ``nereid_egu``
+     - 2
+     - ``ring_clk``
+   * - ``nereid_egu``
+     - 3 to 12
+     - the partitions' chains, two for each, as the RTL connects them
+
+The SDFH flops have only a QN output, so every stage inverts, and a chain is
+still a shift register. Number the flops of a chain of N flops from 1 at
+``scan_in`` to N at ``scan_out``. A bit shifted in appears at the QN output of
+flop k inverted when k is odd, and reaches ``scan_out`` after N clocks, inverted
+when N is odd. A value that flop k captures at its D pin leaves at ``scan_out``
+inverted when N - k is even. A pattern must therefore be shifted in with these
+inversions applied, and a response compared with them. ``scan_chains.rpt`` in
+each level's reports gives every chain's length, clock, first and last flop.
+
+Checking the floorplan
+----------------------
+
+``scripts/check_floorplan.tcl`` holds a placed level and the flow's settings to
+the rules on this page. Run it with ``make check-floorplan-LEVEL``. It prints a
+PASS or FAIL line for each rule and exits with 1 on any failure.
+
+.. list-table:: Floorplan check rules
+   :header-rows: 1
+
+   * - Rule
+     - Checks
+   * - ``utilization``
+     - the setting is 54% or 56%, and the floorplan reaches it within 1 point
+   * - ``keepout``
+     - the halo is at least 2 um (1 um at the top), and no cell lies in it
+   * - ``macro_orientation``, ``macro_pins``
+     - every macro is R0 or MY, with its signal pins on one long side on M4
+   * - ``macro_arrangement``
+     - the partial-sum macros form two mirrored pairs about one channel, the
+       conflict table faces the core, the staging macros form a mirrored pair
+   * - ``pin_sides``, ``pin_order``
+     - every port is in its group, on its edge and span, in rising order
+   * - ``scan_flops``, ``scan_enable``, ``scan_chains``
+     - every flop is a scan flop, ``scan_en`` reaches every SE pin, each chain
+       runs from its ``scan_in`` to its ``scan_out`` bit on one clock without
+       ending on ``sync_stage1``, and each clock has its number of chains
+   * - ``routing_layers``
+     - the signal layers are M2 to M6 (M7 at the top), no pin lies outside
+       them, and the top blocks M2 to M6 over each partition
+   * - ``outline``, ``tiles``, ``channels``
+     - at the top: an aspect of 1.35 to 1.65, the tile orientations, channels
+       of at most 12 um and a north strip of 12 um
+
+``make check-floorplan-bad`` runs the check on ``tests/cases/floorplan_bad``, a
+bank with a rotated macro, an output on the south edge, M7 in its routing
+layers, a flop left out of the chains and a chain ending on ``sync_stage1``. It
+passes only if the check fails on each of these rules.

@@ -1,0 +1,56 @@
+# Bank floorplan
+
+# Size a square core from the netlist, the macros and the taps
+set area [netlist_area]
+set fixed_area [expr {[dict get $area cells] + [dict get $area macros]}]
+set side [expr {sqrt($fixed_area / $CORE_UTILIZATION)}]
+for {set pass 0} {$pass < 3} {incr pass} {
+  set taps [tap_area_estimate $side $side $TAP_DISTANCE]
+  set side [expr {sqrt(($fixed_area + $taps) / $CORE_UTILIZATION)}]
+}
+set core_width [snap_up $side $SITE_STEP_X]
+set core_height [snap_up $side $SITE_STEP_Y]
+set die_width [expr {$core_width + 2 * $CORE_MARGIN}]
+set die_height [expr {$core_height + 2 * $CORE_MARGIN}]
+puts [format "bank: cells %.1f um2, macros %.1f um2, taps about %.1f um2, core %.3f x %.3f um" \
+  [dict get $area cells] [dict get $area macros] $taps $core_width $core_height]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $CORE_MARGIN $CORE_MARGIN [expr {$die_width - $CORE_MARGIN}] [expr {$die_height - $CORE_MARGIN}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+set core_left $CORE_MARGIN
+set core_bottom $CORE_MARGIN
+set core_right [expr {$die_width - $CORE_MARGIN}]
+
+# Place the partial-sum macros as two mirrored pairs about the merge channel.
+# The west macro of each pair is mirrored so that its pins face east into the channel.
+set sums [instances_of fakeregfile_128x64]
+if {[llength $sums] != 4} {
+  error "expected 4 partial-sum macros, found [llength $sums]"
+}
+set sums_master [[lindex $sums 0] getMaster]
+set sums_width [microns [$sums_master getWidth]]
+set sums_height [microns [$sums_master getHeight]]
+set pair_pitch [snap_up $sums_height $SITE_STEP_Y]
+set east_column [snap_up [expr {$core_left + $sums_width + $MERGE_CHANNEL}] $SITE_STEP_X]
+foreach {west east} $sums row {0 1} {
+  set y [expr {$core_bottom + $row * $pair_pitch}]
+  place_macro -macro_name [$west getName] -location [list $core_left $y] -orientation MY
+  place_macro -macro_name [$east getName] -location [list $east_column $y] -orientation R0
+}
+
+# Stand the conflict table at the east edge below the east pins, its pins facing west toward the lookup logic
+set table [instances_of fakeram7_256x34]
+if {[llength $table] != 1} {
+  error "expected 1 conflict table macro, found [llength $table]"
+}
+set table_width [microns [[$table getMaster] getWidth]]
+set table_x [snap_down [expr {$core_right - $table_width}] $SITE_STEP_X]
+place_macro -macro_name [$table getName] -location [list $table_x $core_bottom] -orientation R0
+fix_macros
+
+# Put the pins at the northeast corner: inputs on the east half of the north edge, outputs on the north half of the east edge
+place_edge_pins [ordered_ports $PINS_NORTH] north [expr {$die_width / 2}] [expr {$die_width - $CORE_MARGIN}] $PIN_LAYER_NORTH
+place_edge_pins [ordered_ports $PINS_EAST] east [expr {$die_height / 2}] [expr {$die_height - $CORE_MARGIN}] $PIN_LAYER_EAST

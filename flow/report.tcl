@@ -1,0 +1,136 @@
+# Stage reports
+
+# Sum areas of standard cells, taps and macros
+proc area_summary {} {
+  set cells 0.0
+  set taps 0.0
+  set macros 0.0
+  set count 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set area [master_area $master]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + $area}]
+    } elseif {[$master getType] eq "CORE_WELLTAP"} {
+      set taps [expr {$taps + $area}]
+    } else {
+      set cells [expr {$cells + $area}]
+      incr count
+      if {[string match *_SL [$master getName]]} {
+        incr slvt
+      }
+    }
+  }
+  set core [[ord::get_db_block] getCoreArea]
+  set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+  return [dict create cells $cells taps $taps macros $macros count $count slvt $slvt core $core_area \
+    utilization [expr {($cells + $taps + $macros) / $core_area}]]
+}
+
+proc write_area_report {stream} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  set area [area_summary]
+  puts $stream [format "die                %.3f x %.3f um" [microns [$die dx]] [microns [$die dy]]]
+  puts $stream [format "core               %.3f x %.3f um (%.1f um2)" [microns [$core dx]] [microns [$core dy]] [dict get $area core]]
+  puts $stream [format "standard cells     %d, %.1f um2" [dict get $area count] [dict get $area cells]]
+  puts $stream [format "slvt cells         %d (%.1f%%)" [dict get $area slvt] \
+    [expr {100.0 * [dict get $area slvt] / max(1, [dict get $area count])}]]
+  puts $stream [format "taps and end caps  %.1f um2" [dict get $area taps]]
+  puts $stream [format "macros             %.1f um2" [dict get $area macros]]
+  puts $stream [format "utilization        %.2f%%" [expr {100 * [dict get $area utilization]}]]
+  puts $stream [format "outside macros     %.2f%%" [expr {100 * ([dict get $area cells] + [dict get $area taps]) \
+    / ([dict get $area core] - [dict get $area macros])}]]
+}
+
+proc report_floorplan {path} {
+  set stream [open $path w]
+  write_area_report $stream
+  puts $stream "\nmacros"
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      puts $stream [format "  %-30s %-20s %-3s at %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
+        [$inst getOrient] [microns [$box xMin]] [microns [$box yMin]]]
+    }
+  }
+  close $stream
+  puts [read [open $path]]
+}
+
+# Setup slack, negative slack total, utilization and the ten worst paths
+proc report_timing_stage {stage} {
+  set directory $::env(REPORTS_DIR)
+  set stream [open $directory/${stage}_summary.rpt w]
+  write_area_report $stream
+  close $stream
+  report_worst_slack -max -digits 1 >> $directory/${stage}_summary.rpt
+  report_tns -max -digits 1 >> $directory/${stage}_summary.rpt
+  report_checks -path_delay max -group_path_count 10 -sort_by_slack -format end -digits 1 > $directory/${stage}_ends.rpt
+  set stream [open $directory/${stage}_ends.rpt]
+  set ends [lsearch -all -inline -regexp [split [read $stream] \n] {\((MET|VIOLATED)\)$}]
+  close $stream
+  file delete $directory/${stage}_ends.rpt
+  set stream [open $directory/${stage}_summary.rpt a]
+  puts $stream "\nten worst setup ends (required, arrival, slack in ps)"
+  foreach line [lrange $ends 0 9] {
+    puts $stream "  [string trim $line]"
+  }
+  close $stream
+  puts [read [open $directory/${stage}_summary.rpt]]
+  report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $directory/${stage}_paths.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $directory/${stage}_limits.rpt
+}
+
+# Report unconstrained ends, unclocked registers and unconnected supply pins, and stop on any.
+# An end that only set_max_delay bounds counts as constrained, as it does at sign-off.
+proc check_constraints_and_supplies {path} {
+  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops > $path.raw
+  set stream [open $path.raw]
+  set lines [split [string trimright [read $stream]] \n]
+  close $stream
+  file delete $path.raw
+  set kept {}
+  set section ""
+  set items {}
+  foreach line [concat $lines [list "Warning: end"]] {
+    if {![string match "  *" $line]} {
+      if {$section ne "" && [llength $items] > 0} {
+        lappend kept $section {*}$items
+      }
+      set section $line
+      set items {}
+      continue
+    }
+    set name [string trim $line]
+    if {[string match "*unconstrained endpoints*" $section]} {
+      set pins [get_pins -quiet $name]
+      if {[llength $pins] == 0} {
+        set pins [get_ports -quiet $name]
+      }
+      if {[llength $pins] > 0 && [llength [find_timing_paths -to $pins -path_delay max]] > 0} {
+        continue
+      }
+    }
+    lappend items $line
+  }
+  set stream [open $path w]
+  foreach line $kept {
+    puts $stream $line
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        puts $stream "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  close $stream
+  if {[file size $path] > 0} {
+    puts [exec head -n 20 $path]
+    error "constraint or supply faults, see $path"
+  }
+}
