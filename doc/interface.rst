@@ -266,7 +266,7 @@ zero and are ignored on write. Every register is cleared by a core reset.
      - ``LOW_WATER``
      - rw
      - 4
-     - Bits 4:0: a bank evicts while its free slots are at or under this number
+     - Bits 4:0: a bank evicts while its slots that are free or already chosen for eviction are at or under this number
    * - 0x02
      - ``LEARNING_RATE``
      - rw
@@ -308,7 +308,7 @@ zero and are ignored on write. Every register is cleared by a core reset.
      - 0
      - Bits 7:0: bits 39:32 of the base address
 
-The ``LOW_WATER`` reset value is 4; a core reset sets it back to 4.
+A core reset sets ``LOW_WATER`` back to 4, its reset value.
 
 Markers
 -------

@@ -367,7 +367,9 @@ count free slots only. Both forms passed: the message model with the
 specification's form explored 2,013,876 states without error, and the pipeline
 model with it found no error but no longer reached its cover for a slot
 selected while the next row of its key is looked up. The models keep the form
-of the bank rules.
+of the bank rules. The RTL uses the specification's form, because with free
+slots alone the bank selects one mergeable slot after another while the first
+waits for its grant, and merging stops.
 
 Bench tests
 -----------

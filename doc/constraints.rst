@@ -1,0 +1,284 @@
+Nereid-EGU constraints
+======================
+
+Nereid-EGU is timed at three levels: the top ``nereid_egu``, the bank partition
+``egu_bank`` and the update partition ``egu_update``. Each level has one SDC
+file for each mode in ``constraints/``. The files are in ps and fF, the units of
+the ASAP7 libraries, while the sign-off limits are in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Functional mode
+     - Scan shift mode
+   * - ``nereid_egu``
+     - ``nereid_egu_func.sdc``
+     - ``nereid_egu_shift.sdc``
+   * - ``egu_bank``
+     - ``egu_bank_func.sdc``
+     - ``egu_bank_shift.sdc``
+   * - ``egu_update``
+     - ``egu_update_func.sdc``
+     - ``egu_update_shift.sdc``
+
+Synthesis and placement read the functional file. Sign-off reads both files of
+a level, one mode at a time, at every corner.
+
+Clocks and corners
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk``
+     - ``func``
+     - 1250 ps
+     - 37.5 ps
+     - 8 ps
+   * - ``ring_clk``
+     - ``func``
+     - 5000 ps
+     - 150 ps
+     - 8 ps
+   * - ``clk``, ``ring_clk``
+     - ``shift``
+     - 10000 ps
+     - 300 ps
+     - 8 ps
+
+Setup uncertainty is 3% of the period. The two clocks are asynchronous in both
+modes, and they meet only at the ring node's handshake (see Exceptions).
+
+Setup is judged at SS (0.63 V, 100 C) and hold at SS and FF. Every cell and net
+is derated by 5%, early 0.95 and late 1.05. The SRAM macros have a typical view
+only, so their instances are derated by 10% in each direction and every figure
+on a path through them is an estimate. The partitions' own timing views cover
+all three corners and take the ordinary 5% at the top.
+
+Modes
+-----
+
+In ``func`` the constraints hold ``scan_en`` at 0 by case analysis. In ``shift``
+they hold it at 1, run both clocks at 10 ns and give every port a budget of
+2.0 ns each way, a fifth of the shift period. The tester holds the functional
+ports steady during shift, but their paths still reach the macros and the clock
+gates, so they are timed rather than cut.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the registers. Each SDC sources
+the sign-off helper ``/opt/signoff/sdc.tcl`` after its clocks, case analysis and
+loads, and takes the clock words for every port delay from
+``at_mean_arrival``. Before the clock tree is built this gives the ideal clock.
+After it, the delay refers to the register nearest the mean arrival, at every
+corner. Each input and output has a ``-max`` delay equal to its budget and a
+``-min`` delay of 0.
+
+Top level
+~~~~~~~~~
+
+The budgets at the top are the specification's. Every input is driven by a
+``BUFx2_ASAP7_75t_R`` and every output carries 4 fF. A channel's budget also
+holds for its ready signal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Input delay
+     - Output delay
+   * - Gradient link
+     - ``grad_*`` in, ``grad_credit`` out
+     - 550 ps
+     - 600 ps
+   * - AXI read address, write address, write data
+     - ``axi_ar*``, ``axi_aw*``, ``axi_w*``
+     - 550 ps
+     - 550 ps
+   * - AXI read data, write response
+     - ``axi_r*``, ``axi_b*``
+     - 600 ps
+     - 600 ps
+   * - Register ring (``ring_clk``)
+     - ``ring_in_*``, ``ring_out_*``
+     - 2000 ps
+     - 2000 ps
+   * - Scan chain ends
+     - ``scan_in``, ``scan_out``
+     - 250 ps
+     - 250 ps
+
+Chain 2 is the ring chain, so ``scan_in[2]`` and ``scan_out[2]`` are timed
+against ``ring_clk`` and the other chain ends against ``clk``. In ``func`` the
+scan ports carry no data, and 250 ps is only a bound on their wiring.
+
+Partitions
+~~~~~~~~~~
+
+Every partition input and output except ``clk`` and the scan ports is
+registered at its pin, and so is the hub's end of every partition port. A path
+that crosses a partition boundary therefore runs from one pin register to the
+other, and the 1250 ps are shared between the top's wiring and the partition's
+pin register. The shares come from the longest route of the first floorplan
+estimate in the specification (section Floorplan).
+
+Tiles are about 96 um by 90 um, with 12 um channels and a 12 um north strip. A
+bank's pin group takes the east half of its north edge (48 um) and the north
+half of its east edge (45 um), next to a corner of the hub region. The longest
+run is ``u_bank0``'s north group: about 60 um west along the north strip and
+12 um across it. The update partition's hub ports take its west edge, 90 um
+long, across the 12 um channel from the hub region. With up to 30 um from the
+hub's pin registers to the edge of the hub region, the longest route is about
+100 um. The derivation takes 120 um, which two repeaters split into 60 um
+segments.
+
+The delays are those of the RVT cells at SS without derates. A wire of 60 um
+has 1.94 kilohm and 10.4 fF with the platform's average signal wire of
+32.3 ohm and 0.173 fF per um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Delay
+   * - ``SDFHx1`` clock to QN
+     - 86 ps
+   * - ``SDFHx1`` setup
+     - 40 ps
+   * - ``BUFx4`` repeater driving 60 um of wire
+     - 65 ps
+   * - 60 um of wire, half of R times C
+     - 10 ps
+   * - ``BUFx2`` port buffer into 5 fF
+     - 45 ps
+
+The top's part of a path into a partition is the hub register's clock to Q
+and two repeated segments, 86 + 2 x (65 + 10) = 236 ps, or 248 ps with the 5%
+derate. The clocks of the two levels' pin registers may differ by up to 5% of
+the period, about 60 ps, so the top needs about 310 ps. The partition's part is its
+port buffer and the setup of its pin register, 85 ps, or 90 ps derated.
+
+Out of a partition, the partition needs clock to Q and its port buffer,
+131 ps or 138 ps derated. The top needs two segments and the setup of the hub
+register, 190 ps or 200 ps derated, and the 60 ps of clock difference, 260 ps.
+
+The synchronized core reset is the one partition input that does not start in
+the hub region. It fans out from the reset synchronizer to all five partitions,
+up to about 300 um, and five repeated segments take 86 + 5 x 75 = 461 ps, or
+544 ps derated and with the clock difference.
+
+Each boundary therefore takes a budget of 600 ps for the outside. Into a
+partition this leaves 1250 - 600 - 37.5 = 612.5 ps for a path of 90 ps, and
+the top has 290 ps over its 310 ps. Out of a partition it leaves 612.5 ps for
+a path of 138 ps, and the top has 340 ps over its 260 ps.
+
+The update partition's AR, AW and W ports meet the top's register slices,
+which stand between the partition and the top's AXI pins, so they take the same
+600 ps as the hub ports. The R and B channels are wired straight from the top's
+pins, which sit above the partition's north edge, to the partition's pin
+registers. The top's part there is its port buffer and at most 30 um through
+the north strip, about 50 ps derated, taken as 75 ps to leave room for a second
+buffer. The partition's R and B budgets are the top's 600 ps plus 75 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Ports
+     - Input delay
+     - Output delay
+   * - ``egu_bank``
+     - ``rst_n``, ``in_*``, ``ev_*``, ``rel_*``, ``cfg_*``, ``stat_*``
+     - 600 ps
+     - 600 ps
+   * - ``egu_update``
+     - ``rst_n``, ``ev_*``, ``rel_*``, ``cfg_*``, ``axi_ar*``, ``axi_aw*``,
+       ``axi_w*``
+     - 600 ps
+     - 600 ps
+   * - ``egu_update``
+     - ``axi_r*``, ``axi_b*``
+     - 675 ps
+     - 675 ps
+   * - both
+     - ``scan_in``, ``scan_out``
+     - 250 ps
+     - 250 ps
+
+Every partition input is driven by a ``BUFx2_ASAP7_75t_R`` and every output
+carries 10 fF, which is about 50 um of wire to the first repeater of the top
+and the repeater's input. The ``-min`` delay of 0 means that the partition
+meets hold at its own pins, with no help from the wiring outside.
+
+These budgets and drivers stand in the partitions' sign-off configurations,
+``signoff/egu_bank.toml`` and ``signoff/egu_update.toml``.
+
+Exceptions
+----------
+
+The constraints hold four kinds of exception, each with its reason written
+above it in the SDC. None cuts a path without a bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Exception
+     - Reason
+   * - From ``rst_n`` and ``ring_rst_n``
+     - ``set_max_delay 1250 -ignore_clock_latency``
+     - Asynchronous inputs that reach only the first stage of a two-flop
+       synchronizer. No clock launches them, so only the wire is bounded.
+   * - ``ring_clk`` to ``clk`` and back
+     - ``set_max_delay 1250 -ignore_clock_latency``
+     - The handshake words must settle before the other side sees the
+       synchronized request or acknowledge, at least one core cycle later.
+   * - ``ring_clk`` to ``clk`` and back
+     - ``set_false_path -hold``
+     - Hold has no meaning between asynchronous clocks.
+   * - ``scan_en``
+     - ``set_case_analysis``
+     - Selects the mode: 0 in ``func``, 1 in ``shift``.
+
+The crossings themselves are listed in the top's sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - Into
+     - Scheme
+   * - ``rst_n``, ``ring_rst_n``
+     - ``u_core_reset_sync``, ``u_ring_reset_sync``
+     - Reset synchronizer
+   * - ``u_ring.core_request``
+     - ``u_regs.u_request_sync``
+     - Two-flop synchronizer
+   * - ``u_regs.ring_acknowledge``, ``u_regs.core_ready``
+     - ``u_ring.u_acknowledge_sync``, ``u_ring.u_ready_sync``
+     - Two-flop synchronizer
+   * - ``u_ring.core_address``, ``core_write``, ``core_write_data``
+     - Core registers
+     - Qualified by the synchronized request
+   * - ``u_regs.ring_read_data``, ``ring_error``
+     - Ring node response
+     - Qualified by the synchronized acknowledge
+
+Timing views
+------------
+
+The top reads each partition through timing views written from the placed
+partition, one corner at a time. A driving cell on the clock port would be
+counted into every arc of such a view, so the views are written from a copy of
+the functional SDC without its ``set_driving_cell`` lines. ``make
+synth-egu_bank`` and ``make synth-egu_update`` write that copy to
+``build/<level>/synth/views.sdc``. Keep each ``set_driving_cell`` on a line of
+its own, so that the copy stays complete.
