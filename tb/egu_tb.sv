@@ -991,6 +991,17 @@ module egu_tb;
         send_marker(0);
       end
     end
+
+    // Rows to every bank with write responses so late that every staging row is in use
+    wait_link_idle();
+    u_axi.write_latency_min = 700;
+    u_axi.write_latency_max = 800;
+    u_axi.b_hold_cycles = 0;
+    fill_pool(200, 16, -1, -1);
+    $display("[%0d cycles] every bank, write responses 700 to 800 cycles late", cycle);
+    for (int i = 0; i < 240; i++) begin
+      send_row(pool_key(), 0);
+    end
   endtask
 
   initial begin
