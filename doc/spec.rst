@@ -335,8 +335,12 @@ model-checked as described in *Nereid-EGU protocol models*.
 Lookup
 ~~~~~~
 
-A lookup starts when beat 0 of a row is at the head of the intake queue, no
-lookup is in progress and no marker drain is active. It reads ways 0 to 7 on
+A lookup starts when the key of the next row is known (its beat 0 has been
+written into the intake queue, and no marker is queued ahead of it), no lookup
+is in progress and no marker drain is active. It may start while the previous
+row is still in its data phase. It then holds its decision, and with it the
+table port, until that data phase ends, so only one row is decided at a time
+and no other write reaches the table during a lookup. It reads ways 0 to 7 on
 eight consecutive cycles and compares each word with the key as it arrives. A
 way hits when its key is equal and its state is not ``FREE``. After the eighth
 read the lookup writes back one entry or nothing.
@@ -419,11 +423,13 @@ cycle, so a merging beat takes two cycles. With fewer lanes each lane serves
 more than one macro, and a beat takes three cycles with three lanes and four
 with two.
 
-The lookup of the next row overlaps the data phase of the current one. Because
-the lookup takes at least nine cycles, the next row reads each beat of a shared
-slot well after the current row has written it. This matters because the
+The lookup of the next row overlaps the data phase of the current one. When
+two rows of one key follow each other, the second reads each beat of the shared
+slot at least 16 cycles after the first read it, against 8 cycles of lane
+latency, so it always reads the first row's sum. This matters because the
 register file returns the old word for a read of the address that it writes in
-the same cycle.
+the same cycle. A new row's first allocation write may follow the previous
+row's last merge write by one cycle.
 
 Eviction
 ~~~~~~~~

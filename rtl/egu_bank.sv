@@ -263,6 +263,23 @@ module egu_bank
     .pre_marker_pending(pre_marker_pending)
   );
 
+  // Markers held in the intake queue
+  logic [4:0] markers_queued;
+  logic row_waiting;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      markers_queued <= '0;
+    end else begin
+      markers_queued <= markers_queued + 5'(intake_push & in_marker_q) - 5'(intake_pop & head_marker);
+    end
+  end
+
+  // The next row is looked up during the data phase of the current one. A row
+  // behind a queued marker must wait for the drain, so while a marker is queued
+  // only the row whose beat 0 is at the head may start.
+  assign row_waiting = ~drain_active & ((markers_queued == '0) | (head_valid & ~head_marker & ~row_busy));
+
   // Lookup pipeline and table port
   logic row_start;
   logic [SLOT_BITS-1:0] row_slot;
@@ -275,7 +292,8 @@ module egu_bank
     .rst(rst),
     .clear_active(clear_active),
     .clear_index(clear_index),
-    .row_waiting(head_valid & ~head_marker & ~row_busy & ~drain_active),
+    .row_waiting(row_waiting),
+    .data_busy(row_busy),
     .key_valid(key_valid),
     .key(row_key),
     .key_pop(key_pop),

@@ -12,6 +12,7 @@ module egu_bank_lookup
 
   // Row at the head of the intake queue
   input  logic row_waiting,
+  input  logic data_busy,
   input  logic key_valid,
   input  logic [KEY_BITS-1:0] key,
   output logic key_pop,
@@ -192,7 +193,8 @@ module egu_bank_lookup
   logic allocate_row;
   logic set_full;
 
-  assign decide = lookup_active & (lookup_step == 4'(DECISION_STEP));
+  // Hold the outcome, and the port, until the previous row has left its data phase
+  assign decide = lookup_active & (lookup_step == 4'(DECISION_STEP)) & ~data_busy;
 
   assign any_hit = found_hit | compare_hit;
   assign any_hit_way = found_hit ? found_hit_way : compare_way;
@@ -282,7 +284,7 @@ module egu_bank_lookup
       lookup_step <= 4'd1;
     end else if (decide) begin
       lookup_active <= 1'b0;
-    end else if (lookup_owns) begin
+    end else if (lookup_owns && lookup_step != 4'(DECISION_STEP)) begin
       lookup_step <= lookup_step + 1'b1;
     end
   end

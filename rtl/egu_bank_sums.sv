@@ -333,7 +333,9 @@ module egu_bank_sums
     end
   end
 
-  assign lanes_idle = ~(merge_issued | capture_valid | (|stage_valid));
+  // An allocation may pop while the last merge write is in stage 4, because
+  // its own first write comes a cycle later
+  assign lanes_idle = ~(merge_issued | capture_valid | (|stage_valid[3:0]));
 
   // Merge lanes
   logic [31:0] lane_result [MERGE_LANES];
