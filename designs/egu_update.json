@@ -49,7 +49,8 @@
       "+test=core_reset +seed=7",
       "+test=ring_reset +seed=8",
       "+test=axi_errors +seed=9",
-      "+test=one_bank +seed=10"
+      "+test=one_bank +seed=10",
+      "+test=lane_corners +seed=11"
     ]
   },
   "spec": "doc/spec.rst",

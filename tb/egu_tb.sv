@@ -454,10 +454,14 @@ module egu_tb;
     return pool[pick(STREAM_TEST, pool.size())];
   endfunction
 
-  task automatic send_row(input logic [27:0] key, input int idle);
+  task automatic wait_link_room();
     while (u_link.items.size() > 48) begin
       @(posedge clk);
     end
+  endtask
+
+  task automatic send_row(input logic [27:0] key, input int idle);
+    wait_link_room();
     u_link.push_row(key, random_row(), idle);
   endtask
 
@@ -782,6 +786,13 @@ module egu_tb;
         repeat (pick(STREAM_TEST, 40)) @(posedge clk);
       end
     end
+
+    // Eight keys of one set under constant eviction, so every way holds sums that are evicted and hit again
+    fill_pool(8, 16, -1, pick(STREAM_TEST, 128));
+    $display("[%0d cycles] eight keys in one set", cycle);
+    for (int i = 0; i < 320; i++) begin
+      send_row(pool_key(), 0);
+    end
   endtask
 
   // Releases timed to meet lookups of the same key and set
@@ -1004,6 +1015,60 @@ module egu_tb;
     end
   endtask
 
+  // Arithmetic corners of the update lanes: cancellation, tiny operands, infinities
+  function automatic void corner_element(output logic [15:0] weight, output logic [15:0] gradient);
+    logic [63:0] value;
+    value = next_random(STREAM_TEST);
+    gradient = normal_bf16();
+    case (pick(STREAM_TEST, 6))
+      // Weight a few units in the last place from the product, so the difference is renormalized far left
+      0: weight = gradient ^ 16'(pick_between(STREAM_TEST, 1, 7));
+      // Weight one binade above a gradient whose mantissa is all ones
+      1: begin
+        gradient = {gradient[15:7], 7'h7F};
+        weight = {gradient[15], 8'(gradient[14:7] + 8'd1), 7'h00};
+      end
+      // Operands near the bottom of the normal range
+      2: begin
+        gradient = {value[0], 8'(8'd31 + 8'(value[2:1])), value[9:3]};
+        weight = {value[10], 8'(8'd31 + 8'(value[12:11])), value[19:13]};
+      end
+      // Infinities of either sign against infinite or finite weights
+      3: begin
+        gradient = value[0] ? 16'h7F80 : 16'hFF80;
+        weight = value[1] ? (value[2] ? 16'h7F80 : 16'hFF80) : normal_bf16();
+      end
+      // Zero and subnormal gradients, which leave the weight as it is
+      4: begin
+        gradient = value[0] ? {value[1], 8'd0, value[8:2]} : {value[1], 15'd0};
+        weight = normal_bf16();
+      end
+      // Weight and product of one size and random signs
+      default: weight = {value[0], gradient[14:7], value[7:1]};
+    endcase
+  endfunction
+
+  task automatic test_lane_corners();
+    logic [27:0] key;
+    logic [1023:0] gradients;
+    logic [1023:0] weights;
+    logic [39:0] address;
+    eta = 16'h3F80;
+    configure(4);
+    for (int row = 0; row < 96; row++) begin
+      key = fresh_key(16, -1, -1);
+      for (int i = 0; i < 64; i++) begin
+        corner_element(weights[16*i +: 16], gradients[16*i +: 16]);
+      end
+      address = row_address(key);
+      for (int beat = 0; beat < 8; beat++) begin
+        u_axi.memory[address + 40'(16 * beat)] = weights[128*beat +: 128];
+      end
+      wait_link_room();
+      u_link.push_row(key, gradients, 0);
+    end
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -1041,6 +1106,7 @@ module egu_tb;
       "ring_reset": test_ring_reset();
       "axi_errors": test_axi_errors();
       "one_bank": test_one_bank();
+      "lane_corners": test_lane_corners();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
