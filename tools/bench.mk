@@ -9,7 +9,8 @@ BENCH_RUNS = test=workload \
 	test=core_reset,seed=7 \
 	test=ring_reset,seed=8 \
 	test=axi_errors,seed=9 \
-	test=one_bank,seed=10
+	test=one_bank,seed=10 \
+	test=lane_corners,seed=11
 export BENCH_RUNS
 
 BENCH_PERIOD_NS = 1.25
