@@ -28,3 +28,8 @@ early: place-egu_bank synth-egu_update synth-nereid_egu
 # The checks that run at every landing
 ci:
 	.ci/run
+
+# The README's picture, from the top's layout picture
+doc/images/nereid_egu_placed.png: build/nereid_egu/reports/2_place.png
+	mkdir -p $(@D)
+	convert $< -resize 640x $@

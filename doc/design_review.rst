@@ -3,10 +3,13 @@ Nereid-EGU design review
 
 The plan was reviewed before any design work by reviewers who had no part in
 it and were given only the requirements and the plan. R1 to R12 are their
-findings. R13 to R15 came from the same kind of review of later changes to the
-architecture. Each fix is part of *Nereid-EGU specification*. The bench runs are
-named by their ``+test`` argument, and no covering test or run has been made
-yet.
+findings. R13 to R15 came from a second reading of the plan and the
+requirements, in which nothing was run. R16 was found when the partitions'
+interfaces were checked against each other during integration. Each fix is part
+of *Nereid-EGU specification*. The bench runs are named by their ``+test``
+argument. The status is that of the bench on the RTL of commit 16acb33 in both
+simulators, the protocol models, and the placement of run 002 (see the runs
+folder).
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +30,7 @@ yet.
      - Selection writes the entry ``FLIGHT``, the read waits until no row is
        writing the slot, and a slot is selected once
      - Bank pipeline model, ``+test=evict_merge``
-     - open
+     - passed
    * - R2
      - A release writes ``FREE`` to K's ``FLIGHT`` entry between the reads and
        the write-back of a lookup of K, which then writes ``FLIGHT_HELD``. No
@@ -37,7 +40,7 @@ yet.
      - A lookup owns the table port from its first read to its write-back, and
        the next lookup starts after it
      - Bank pipeline model, ``+test=release_lookup``
-     - open
+     - passed
    * - R3
      - With 4-way sets a new key finds its set full in a tenth to a half of the
        workload runs, and each time the link stalls for a whole memory round
@@ -46,7 +49,7 @@ yet.
      - 32 sets of 8 ways, which makes a full set rarer than one in a million
        new keys
      - ``+test=full_set``, ``+test=workload``
-     - open
+     - ``full_set`` passed; workload 8.274, goal missed
    * - R4
      - With one ingress FIFO, three rows in a row to one bank use up its
        credits and the head beat blocks the other banks. Random keys then give
@@ -55,7 +58,7 @@ yet.
      - Shared 16-beat ingress buffer with an order per bank, allocation writes
        without the lanes, 4 merge lanes
      - ``+test=workload``, latency simulation
-     - open
+     - latency passed; workload 8.274, goal missed
    * - R5
      - The conflict table keeps its words through a core reset and powers up
        unknown. A stale ``MERGING`` entry adds a gradient into another key's
@@ -64,7 +67,7 @@ yet.
      - Each bank writes ``FREE`` to all 256 entries after each core reset,
        before its first credit
      - ``+test=core_reset``, four-state reset simulation
-     - open
+     - ``core_reset`` passed; four-state script open
    * - R6
      - A row whose read returns an error is not written and gets no B
        response, so the marker behind it and all later markers stay
@@ -73,7 +76,7 @@ yet.
      - A row retires on its B response or on a failed read, and a marker
        completes when all earlier rows have retired
      - ``+test=axi_errors``, ``+test=markers``, message protocol model
-     - open
+     - passed
    * - R7
      - Configuration copies in two clock domains diverge. A ring reset during
        the reload after a core reset leaves the link without credits, and a
@@ -84,7 +87,7 @@ yet.
        carries accesses. A ring reset resets only the node, and an access whose
        core is in reset gets an error response.
      - ``+test=ring_reset``, ``+test=core_reset``
-     - open
+     - passed
    * - R8
      - The release FIFO did not count rows between a freed staging row and its
        B response. With all rows in one bank and long write latency, 9 to 20
@@ -94,7 +97,7 @@ yet.
      - A staging row is held until its row retires, and the release FIFO holds
        32 + 2 + 1 + 5 = 40 entries
      - ``+test=one_bank`` with the FIFO overflow assertion
-     - open
+     - passed
    * - R9
      - The bank's macros have 176 um of pin sides against about 170 um of two
        tile edges, and the M4 pins rule out rotation.
@@ -102,7 +105,7 @@ yet.
      - Macros stand upright, and the partial-sum macros form two mirrored
        pairs around a shared channel
      - Floorplan check
-     - open
+     - passed
    * - R10
      - At 54% a 92 x 86 um bank tile leaves too little area, because the
        registers the plan fixes already take about 1,250 um2 as scan flops.
@@ -110,14 +113,14 @@ yet.
      - Tiles are derived from the first synthesis, about 8,400 um2 or more
        for a bank
      - Utilization script
-     - open
+     - passed
    * - R11
      - Equal tiles put the update partition at 52.8% against its 56% target.
      - minor
      - Each partition is sized on its own and the hub region takes up the
        difference
      - Utilization script
-     - open
+     - passed
    * - R12
      - A gated register group whose enable is low during a synchronous reset
        is not cleared, and a stale lane valid pushes an old beat onto W after
@@ -126,7 +129,7 @@ yet.
      - The synchronized reset is ORed into every clock gate's enable
      - ``+test=core_reset``, mutants on the reset terms, four-state reset
        simulation
-     - open
+     - ``core_reset`` and mutants passed; four-state script open
    * - R13
      - Two rows of K hit the same ``MERGING`` slot back to back. The first
        row's last write clears the slot's busy flag while the second row is
@@ -137,7 +140,7 @@ yet.
        and lowered at that row's last write, replaces the busy flag, and
        eviction reads only at zero
      - Bank pipeline model, ``+test=evict_merge``, ``+test=random``
-     - open
+     - passed
    * - R14
      - A ring reset clears the node's request, address and data while the
        core is already executing the access. The core completes it with the
@@ -149,7 +152,7 @@ yet.
        the longest core access. The core acts only on a rising request seen
        after its own reset.
      - ``+test=ring_reset``, ``+test=core_reset``
-     - open
+     - passed
    * - R15
      - Without flow control on the ring, a node sends a transfer to a
        neighbour that is in reset or whose buffer is full, and the transfer is
@@ -158,7 +161,19 @@ yet.
      - Credits in each direction, two entries per node, first credits sent
        only after the node leaves reset
      - ``+test=ring_reset``
-     - open
+     - passed
+   * - R16
+     - Every partition pin is registered, so the update partition sees
+       ``axi_arready``, ``axi_awready`` and ``axi_wready`` a cycle late. Holding
+       ``valid`` until it sees ready either sends a request twice or withdraws
+       one, and neither is AXI.
+     - serious
+     - The top holds a four-entry request slice on AR, AW and W at its ports.
+       The partition pushes a request only while the slice's registered ready is
+       high, and the slice offers that ready only while three entries are free
+     - ``+test=random`` with backpressure on every channel, the AXI
+       subordinate's protocol checks
+     - passed
 
 The reviewers also recomputed the following and found them sound: the totals
 of 116,000 cells and 22 macros, the word and address widths of the three
