@@ -77,3 +77,23 @@ latency-netlist: $(LATENCY_DIR)/netlist/cells.v
 	$(LATENCY_DIR)/netlist/egu_latency_tb +verilator+rand+reset+2 +period_ns=$(BENCH_PERIOD_NS) \
 	  | tee $(LATENCY_DIR)/netlist/latency.log
 	grep -q '^LATENCY PASS' $(LATENCY_DIR)/netlist/latency.log
+
+# Four-state reset check: no control output is unknown after reset; the second target
+# holds the resets high from the start and must fail
+RESET_DIR = build/reset
+RESET_SOURCES = $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_CELLS) tests/reset/egu_reset_tb.sv
+
+.PHONY: reset-check reset-check-bad
+
+reset-check:
+	mkdir -p $(RESET_DIR)
+	poppy sim $(POPPY_FLAGS) --cache $(RESET_DIR)/cache --top egu_reset_tb $(RESET_SOURCES) > $(RESET_DIR)/reset.log 2>&1; \
+	  status=$$?; grep '^reset check\|^RESET CHECK' $(RESET_DIR)/reset.log | tail -n 12; \
+	  test $$status -eq 0 && grep -q '^RESET CHECK PASS' $(RESET_DIR)/reset.log
+
+reset-check-bad:
+	mkdir -p $(RESET_DIR)
+	! poppy sim $(POPPY_FLAGS) --cache $(RESET_DIR)/cache --top egu_reset_tb $(RESET_SOURCES) +skip_reset=1 \
+	  > $(RESET_DIR)/reset_bad.log 2>&1
+	grep '^reset check\|^RESET CHECK' $(RESET_DIR)/reset_bad.log | tail -n 4
+	grep -q '^RESET CHECK FAIL' $(RESET_DIR)/reset_bad.log
