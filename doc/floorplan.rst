@@ -103,7 +103,8 @@ pair and lanes 2 and 3 beside the upper one, since lane ``i`` serves macro
      - east, into the channel
    * - Partial sums 1
      - R0
-     - west edge + 8.36 um + channel, rounded up to 0.432 um, core south edge
+     - west edge + 8.36 um + channel, rounded up to 0.432 um, then moved east
+       by up to 0.048 um (see below), core south edge
      - west, into the channel
    * - Partial sums 2
      - MY
@@ -124,6 +125,13 @@ in the channel must be at least 14 um long: 2 + 14 + 2 = 18 um at the least.
 The remaining 2 um give the lanes' adders room beside the 420 pins that face
 each other in the channel. The pair pitch of 34.56 um is the macro height of
 33.6 um rounded up to the 2.16 um grid.
+
+The upright macros are then moved east until their pin column has the same
+offset from the M5 tracks (pitch 0.048 um) as the mirrored macros' column. The
+pins are 0.024 um squares at the macro's edge, and with the upright column
+centred on M5 tracks the router left M4 spacing faults and shorts at nearly
+every pin of both upright macros. With the current netlist the move is
+0.032 um, so the upright macros start at 30.704 um.
 
 The conflict table stands at the core's east edge below the east pin group. Its
 pins face west into the core, where the lookup pipeline sits between the intake
@@ -287,6 +295,167 @@ Routing layers
 
 Partitions route signals on M2 to M6 and the top on M2 to M7, with M7 alone
 over the partitions. Clock nets start at M4.
+
+Clock tree
+----------
+
+The tree of ``clk`` (and ``ring_clk`` at the top) is built after placement by
+the clock tree builder, with the limits below. They are set in the clock tree
+group of each level's settings.
+
+.. list-table:: Clock tree settings
+   :header-rows: 1
+
+   * - Setting
+     - Value
+   * - Buffers
+     - ``BUFx4``, ``BUFx8`` and ``BUFx12f`` in LVT, root ``BUFx16f`` in LVT
+   * - Skew limit
+     - 25 ps
+   * - Slew at register clock pins
+     - 50 ps at SS, to stay under the sign-off limit of 60 ps at TT
+   * - Registers on a leaf buffer
+     - 24 at most
+   * - Layers
+     - M4 to M6 in a partition, M4 to M7 at the top
+   * - Wire estimate
+     - M5's resistance and capacitance, in place of the platform's
+       51 ohm/um for clock wires
+   * - Non-default rule
+     - double width and spacing on M4 to M6 for a partition's trunk nets,
+       which drive no register or macro, and none at the top
+
+Clock gates are sinks of the tree, and the builder balances the registers
+behind them against the ungated ones. The top's trunks keep the default rule,
+because doubled trunks through the 12 um north strip took longer routes than
+estimated and cost hold buffers (run 008).
+
+SRAMs
+~~~~~
+
+Before the tree is built, the clock pins of the fakeram and fakeregfile macros
+are taken off ``clk``, because the builder would otherwise give the macros a
+tree of their own and clock them far from the registers. After the tree is
+built, each macro gets its own ``BUFx12f`` beside its clock pins. Its input is
+the net that drives the nearest leaf buffer of the ungated part of the tree, so
+the macro is clocked one buffer below the same branch as the registers around
+it. The two clock pins of a fakeregfile (25 fF each) share one buffer. Run
+003 shows how this was chosen, and run 004 why the upright partial-sum macros
+sit off the M5 tracks.
+
+.. list-table:: SRAM clock arrival against the registers' mean, after routing
+   :header-rows: 1
+
+   * - Level
+     - Register mean at SS and FF
+     - Macros at SS
+     - Macros at FF
+   * - ``egu_bank``
+     - 202.6 ps, 113.9 ps
+     - -9.3 to +16.0 ps
+     - -1.8 to +11.9 ps
+   * - ``egu_update``
+     - 248.2 ps, 141.6 ps
+     - -7.1 and +9.1 ps
+     - -3.1 and +5.3 ps
+
+Partitions at the top
+~~~~~~~~~~~~~~~~~~~~~
+
+At the top the partitions are blocks whose timing views carry their internal
+clock latency, and the builder balances each partition's ``clk`` pin so that
+the pin's arrival plus that latency meets the top's registers. A partition's
+pin is therefore clocked about one internal latency ahead of the top's
+registers. The views must come from the routed partitions, because the latency
+of a placed partition's estimated tree is not the one that is built.
+
+.. list-table:: Partition clocks at the top, after routing
+   :header-rows: 1
+
+   * - Corner
+     - Top registers (mean)
+     - ``u_bank0`` to ``u_bank3`` pin + internal latency
+     - ``u_update`` pin + internal latency
+   * - SS
+     - 364.9 ps
+     - 202.1 to 208.9 + 148 to 186 ps
+     - 169.8 + 197 to 234 ps
+   * - FF
+     - 213.9 ps
+     - 119.8 to 125.4 + 85 to 103 ps
+     - 100.8 + 112 to 131 ps
+
+The internal latency is a range because the views give it by the slew at the
+pin.
+
+Scan enable
+~~~~~~~~~~~
+
+``scan_en`` gets a buffer tree of its own, built by ``flow/scan_enable_tree.tcl``
+before the clock tree. The buffers that repair put on the net during placement
+are taken out. The SE pins of the scan flops and clock gates are split by
+location, at the median of the longer side, into groups of at most 24, each
+driven by a ``BUFx4`` in RVT at its centre. The leaf buffers are grouped the same
+way, at most 8 to a ``BUFx8``, until one root remains, which is placed at the
+port. Later repair keeps the tree's buffers but may put repeaters on its
+wires, which the top needs on the root's branches (run 007).
+
+.. list-table:: Scan enable trees
+   :header-rows: 1
+
+   * - Level
+     - SE pins
+     - Leaf buffers
+     - Levels
+   * - ``egu_bank``
+     - 5,365
+     - 256
+     - 4
+   * - ``egu_update``
+     - 6,562
+     - 512
+     - 4
+   * - ``nereid_egu``
+     - 7,848
+     - 512
+     - 4
+
+Timing repair
+~~~~~~~~~~~~~
+
+Behind the tree the SDC is read again with ``clock_tree_built`` set, so that
+the port budgets count from the mean clock arrival, as at sign-off. The flow
+frees ``scan_en``, which the functional SDC holds at 0, so that the shift paths
+from each flop to the next one's SI pin get hold repair too. Setup and hold are
+repaired at SS and FF together, with 20 ps of setup margin and 10 ps of hold
+margin after the tree, and 10 ps of setup margin on the global routes. A hold
+margin leaves room for the few picoseconds that hold inside a partition loses
+in flat timing.
+
+Routing and final stage
+-----------------------
+
+Global routing keeps 25% of every signal layer free for the detailed router.
+The routing stage stops when global routing leaves overflow, and it does not
+start detailed routing unless setup slack on the global routes is at least
+-25 ps and hold slack at least -5 ps after repair. The final stage fills every
+gap in the rows with filler cells of each threshold voltage, writes the
+database and the DEF, and only then extracts parasitics for the final timing
+report.
+
+``make flat-timing`` times the routed top with each partition copy's own
+netlist and extracted parasitics in place, at SS and FF, and writes
+``build/nereid_egu/reports/flat_timing.rpt``. Sign-off times the top by the
+partitions' views, so only this report shows the paths inside the partitions
+together with the top's clock tree.
+
+The GDS is merged by ``flow/merge_gds.py`` with KLayout from the final DEF and
+the platform's cell layouts, and at the top from the partitions' GDS views.
+The platform has no layout for the fakeram and fakeregfile macros, so their
+cells stay empty under their own names, placed as in the DEF. Any other cell
+without a layout stops the merge, as does a DEF master that no LEF defines,
+because the reader would then place it without its size and misplace a
+mirrored block such as ``u_bank3`` (run 013).
 
 Scan
 ----

@@ -17,6 +17,9 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 
 # Place for timing at the functional clock
 global_placement -timing_driven -density $PLACE_DENSITY
+
+# Put a buffer on every port, so that no port meets logic directly
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -35,6 +35,16 @@ set sums_width [microns [$sums_master getWidth]]
 set sums_height [microns [$sums_master getHeight]]
 set pair_pitch [snap_up $sums_height $SITE_STEP_Y]
 set east_column [snap_up [expr {$core_left + $sums_width + $MERGE_CHANNEL}] $SITE_STEP_X]
+
+# Move the upright column until its pins stand at the same offset from the M5 tracks as the mirrored
+# column's. With every pin centred on a track, the router left M4 spacing faults and shorts at each pin.
+set pin_box [[$sums_master findMTerm wclk] getBBox]
+set pin_width [microns [expr {[$pin_box xMax] - [$pin_box xMin]}]]
+set phase [expr {fmod($core_left + $sums_width - $pin_width - $east_column, $M5_PITCH)}]
+if {$phase < 0} {
+  set phase [expr {$phase + $M5_PITCH}]
+}
+set east_column [expr {$east_column + $phase}]
 foreach {west east} $sums row {0 1} {
   set y [expr {$core_bottom + $row * $pair_pitch}]
   place_macro -macro_name [$west getName] -location [list $core_left $y] -orientation MY

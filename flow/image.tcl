@@ -15,10 +15,16 @@ if {[info exists ::env(BLOCK_LEFS)]} {
 }
 read_def $::env(IMAGE_DEF)
 
-# Draw the cells and macros of the whole die, 1400 pixels wide
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
-  gui::set_display_controls "Layers/$layer" visible false
+# Draw the cells and macros of the whole die, 1400 pixels wide, with the signal wires of IMAGE_LAYERS
+set shown {}
+if {[info exists ::env(IMAGE_LAYERS)]} {
+  set shown $::env(IMAGE_LAYERS)
 }
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+  gui::set_display_controls "Layers/$layer" visible [expr {$layer in $shown}]
+}
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Instances/Pins" visible false
 set die [[ord::get_db_block] getDieArea]
 set units [[ord::get_db_tech] getDbUnitsPerMicron]

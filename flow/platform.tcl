@@ -21,24 +21,41 @@ if {[info exists ::env(BLOCK_LEFS)]} {
   }
 }
 
-# Read timing views of one corner
+# Read timing views, of one corner or, when CORNERS lists several, of each corner under its own name
 set nldm $platform_dir/lib/NLDM
-foreach vt {RVT LVT SLVT} {
-  read_liberty $nldm/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $nldm/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-  read_liberty $nldm/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $nldm/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $nldm/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+proc read_corner_libraries {corner scene} {
+  set options [expr {$scene eq "" ? {} : [list -corner $scene]}]
+  foreach vt {RVT LVT SLVT} {
+    read_liberty {*}$options $::nldm/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty {*}$options $::nldm/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    read_liberty {*}$options $::nldm/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty {*}$options $::nldm/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty {*}$options $::nldm/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+
+  # The macros have a typical view only, so every corner reads it.
+  foreach macro {fakeram7_256x34 fakeregfile_128x64 fakeram_256x64} {
+    read_liberty {*}$options $::nldm/$macro.lib
+  }
+  if {[info exists ::env(BLOCK_LIBS)]} {
+    foreach lib $::env(BLOCK_LIBS) {
+      read_liberty {*}$options [string map [list %CORNER% $corner] $lib]
+    }
+  }
 }
 
-# The macros have a typical view only, so every corner reads it.
-foreach macro {fakeram7_256x34 fakeregfile_128x64 fakeram_256x64} {
-  read_liberty $nldm/$macro.lib
+set corners {}
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
 }
-if {[info exists ::env(BLOCK_LIBS)]} {
-  foreach lib $::env(BLOCK_LIBS) {
-    read_liberty [string map [list %CORNER% $corner] $lib]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+  foreach scene $corners {
+    read_corner_libraries $scene $scene
   }
+  set corner [lindex $corners 0]
+} else {
+  read_corner_libraries $corner ""
 }
 
 # Keep repair off the weak cells, scan flops, clock gates and SLVT cells, whose share synthesis sets

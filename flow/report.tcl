@@ -14,6 +14,8 @@ proc area_summary {} {
       set macros [expr {$macros + $area}]
     } elseif {[$master getType] eq "CORE_WELLTAP"} {
       set taps [expr {$taps + $area}]
+    } elseif {[$master getType] eq "CORE_SPACER"} {
+      continue
     } else {
       set cells [expr {$cells + $area}]
       incr count
@@ -133,4 +135,98 @@ proc check_constraints_and_supplies {path} {
     puts [exec head -n 20 $path]
     error "constraint or supply faults, see $path"
   }
+}
+
+# Setup and hold at each corner, and the ten worst hold ends over all
+proc report_hold_stage {stage} {
+  set path $::env(REPORTS_DIR)/${stage}_summary.rpt
+  report_worst_slack -min -digits 1 >> $path
+  report_tns -min -digits 1 >> $path
+  foreach scene [corner_names] {
+    set stream [open $path a]
+    puts $stream "\nworst checks at $scene"
+    close $stream
+    report_check_types -scenes $scene -max_delay -min_delay -digits 1 >> $path
+  }
+  report_checks -path_delay min -group_path_count 10 -sort_by_slack -format end -digits 1 > $::env(REPORTS_DIR)/${stage}_hold_ends.rpt
+  report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $::env(REPORTS_DIR)/${stage}_hold_paths.rpt
+  puts [exec tail -n 40 $path]
+}
+
+proc corner_names {} {
+  return [lmap scene [sta::scenes] {$scene name}]
+}
+
+# Skew, latency at each corner, and the SRAMs' clock arrival against the registers' mean
+proc report_clock_stage {path} {
+  set stream [open $path w]
+  close $stream
+  report_clock_skew -setup -digits 1 >> $path
+  report_clock_skew -hold -digits 1 >> $path
+  foreach scene [corner_names] {
+    report_clock_latency -scenes $scene -digits 1 >> $path
+  }
+  set stream [open $path a]
+  foreach clock [get_clocks *] {
+    set name [get_name $clock]
+    if {[$clock is_virtual]} {
+      continue
+    }
+    dict for {scene all_pins} [::clock_arrival::sinks $name] {
+      set pins {}
+      dict for {pin time} $all_pins {
+        if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+          dict set pins $pin $time
+        }
+      }
+      set times [dict values $pins]
+      set mean [::clock_arrival::mean $pins]
+      puts $stream [format "%s %s: %d registers, latency mean %.1f, least %.1f, most %.1f ps" $name $scene \
+        [llength $times] $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+      foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          if {![$iterm isClocked] && [[$iterm getMTerm] getName] ni {clk wclk rclk}} {
+            continue
+          }
+          set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+          if {$pin eq ""} {
+            continue
+          }
+          with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+          set head "($name ^) r "
+          set at [string first $head $text]
+          if {$at >= 0 && [scan [string range $text $at+[string length $head] end] %f:%f early late] == 2} {
+            puts $stream [format "  %-50s %.1f ps, %+.1f against the mean" [get_full_name $pin] \
+              [expr {($early + $late) / 2}] [expr {($early + $late) / 2 - $mean}]]
+          }
+        }
+      }
+    }
+  }
+  close $stream
+  puts [exec cat $path]
+}
+
+# Worst setup (max) or hold (min) slack over all corners, in ps
+proc worst_slack {side} {
+  with_output_to_variable text [list report_worst_slack -$side -digits 3]
+  if {![regexp {worst slack \S+ (-?[0-9.]+)} $text -> slack]} {
+    error "no worst slack in: $text"
+  }
+  return $slack
+}
+
+# Count the violations in a router report
+proc router_violations {path} {
+  if {![file exists $path]} {
+    return 0
+  }
+  set stream [open $path]
+  set count [llength [regexp -all -inline -line {^\s*violation type} [read $stream]]]
+  close $stream
+  return $count
 }

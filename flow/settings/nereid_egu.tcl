@@ -49,3 +49,35 @@ set PARTITION_BLOCKAGE_INSET 0.5
 
 # Placement
 set PLACE_DENSITY 0.6
+
+# Clock tree
+set CLOCK_BUFFERS {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set CLOCK_ROOT_BUFFER BUFx16f_ASAP7_75t_L
+set CLOCK_MAX_SKEW 25
+set CLOCK_MAX_SLEW 50
+set CLOCK_CLUSTER_SIZE 24
+# Route the top's trunks with the default rule. Doubled, the trunks through the 12 um north strip
+# detoured and reached the AXI slices 35 ps later on the global routes than estimated.
+set CLOCK_NDR_LAYERS ""
+set MACROS_ON_REGISTER_TREE {fake*}
+set MACRO_CLOCK_PINS {clk wclk rclk}
+set CLOCK_MACRO_BUFFER BUFx12f_ASAP7_75t_L
+
+# Scan enable tree
+set SCAN_ENABLE_LEAF_BUFFER BUFx4_ASAP7_75t_R
+set SCAN_ENABLE_BRANCH_BUFFER BUFx8_ASAP7_75t_R
+set SCAN_ENABLE_LEAF_FANOUT 24
+set SCAN_ENABLE_BRANCH_FANOUT 8
+
+# Timing repair, in ps
+set SETUP_MARGIN 20
+set HOLD_MARGIN 10
+set ROUTE_SETUP_MARGIN 10
+
+# Global routing: capacity kept back on each layer, and the slack in ps that detailed routing waits for
+set ROUTING_ADJUSTMENTS {M2-M7 0.25}
+set GLOBAL_ROUTE_SETUP_LIMIT -25
+set GLOBAL_ROUTE_HOLD_LIMIT -5
+
+# Fill, in each threshold voltage, since the implant of a gap must match its neighbours
+set FILL_CELLS {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

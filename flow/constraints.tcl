@@ -1,0 +1,14 @@
+# Constraints and wire values after the clock tree
+
+# Read the SDC again with the tree in place, so that port budgets count from the mean clock arrival
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/rc.tcl
+
+# Estimate clock wires on M5, where the tree runs, in place of the platform's 51 ohm/um
+set_wire_rc -clock -layer M5
+
+# Free the scan enable, which the SDC holds at 0, so that repair also sees the shift paths for hold.
+# With no input delay on scan_en, its own paths stay untimed.
+unset_case_analysis [get_ports scan_en]

@@ -1,0 +1,16 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
+001,egu_bank,synthesis,1,0,,,,4193.1,6c08e63
+001,egu_update,synthesis,4,0,,,,4250.0,6c08e63
+001,nereid_egu,synthesis,4,0,,,,3238.5,6c08e63
+002,egu_bank,placement,113.4,0,,,,3208.1,89d3164
+002,egu_update,placement,191.2,0,,,,3425.2,89d3164
+002,nereid_egu,placement,184.2,0,,,,4242.5,89d3164
+003,egu_bank,3_cts,118.9,0,10.0,,,,
+004,egu_bank,4_route,130.2,0,10.8,0,0,,
+005,egu_bank,5_final,153.2,0,6.9,0,0,3490.2,
+006,egu_update,5_final,182.0,0,6.8,0,0,3789.0,
+007,nereid_egu,5_final,153.5,0,8.0,0,0,5233.9,
+008,nereid_egu,4_route,150.7,0,8.0,0,0,5107.7,
+009,egu_bank,5_final,76.9,0,8.1,0,0,3501.3,
+011,egu_update,5_final,197.8,0,6.6,0,0,3791.3,
+012,nereid_egu,5_final,154.6,0,7.1,0,0,5107.7,
