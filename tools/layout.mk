@@ -1,4 +1,4 @@
-# Layout rules: floorplan, placement and partition abstracts with laypnr
+# Layout rules: floorplan, placement, clock tree, routing, final stage and partition abstracts with laypnr
 
 LAYOUT_LEVELS := egu_bank egu_update nereid_egu
 LAYOUT_PARTITIONS := egu_bank egu_update
@@ -7,30 +7,52 @@ LAYOUT_PLATFORM ?= /opt/orfs/flow/platforms/asap7
 LAYOUT_THREADS := 4
 LAYOUT_SDC_DIR ?= constraints
 LAYOUT_COMMON := flow/lib.tcl flow/platform.tcl flow/report.tcl
+LAYOUT_TIMED := flow/constraints.tcl flow/rc.tcl
+LAYOUT_CORNERS := SS FF
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+LAYOUT_LYT := $(LAYOUT_PLATFORM)/KLayout/asap7.lyt
+LAYOUT_CELL_GDS := $(foreach vt,R L SL,$(LAYOUT_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LAYOUT_CELL_LEFS := $(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram7_256x34 fakeregfile_128x64 fakeram_256x64,$(LAYOUT_PLATFORM)/lef/$(macro).lef)
 
-.PHONY: floorplan place abstract pictures check-floorplan check-floorplan-bad LAYOUT_FORCE
-.PHONY: $(foreach stage,floorplan place picture check-floorplan,$(addprefix $(stage)-,$(LAYOUT_LEVELS)))
-.PHONY: $(addprefix abstract-,$(LAYOUT_PARTITIONS))
-.PRECIOUS: $(LAYOUT_BUILD)/%/1_floorplan.sha256 $(LAYOUT_BUILD)/%/2_place.sha256 $(LAYOUT_BUILD)/%/3_abstract.sha256
-.PRECIOUS: $(LAYOUT_BUILD)/%/1_floorplan.odb $(LAYOUT_BUILD)/%/2_place.odb
+# The platform has no layout for its fake memories, so their cells stay empty in the GDS
+LAYOUT_GDS_ALLOW_EMPTY := fake.*
+
+# Stage whose database the partitions' views are written from; the top needs the routed views
+LAYOUT_ABSTRACT_SOURCE ?= 5_final
+
+.PHONY: floorplan place cts route final abstract pictures check-floorplan check-floorplan-bad LAYOUT_FORCE
+.PHONY: $(foreach stage,floorplan place cts route final picture check-floorplan,$(addprefix $(stage)-,$(LAYOUT_LEVELS)))
+.PHONY: $(addprefix abstract-,$(LAYOUT_PARTITIONS)) $(addprefix picture-final-,$(LAYOUT_LEVELS))
+.PRECIOUS: $(foreach stage,1_floorplan 2_place 3_cts 4_route 5_final abstract,$(LAYOUT_BUILD)/%/$(stage).sha256)
+.PRECIOUS: $(foreach stage,1_floorplan 2_place 3_cts 4_route 5_final,$(LAYOUT_BUILD)/%/$(stage).odb) $(LAYOUT_BUILD)/%/5_final.gds
 .PRECIOUS: $(LAYOUT_BUILD)/%/views/abstract.done
 
 floorplan: $(addprefix floorplan-,$(LAYOUT_LEVELS))
 place: $(addprefix place-,$(LAYOUT_LEVELS))
+cts: $(addprefix cts-,$(LAYOUT_LEVELS))
+route: $(addprefix route-,$(LAYOUT_LEVELS))
+final: $(addprefix final-,$(LAYOUT_LEVELS))
 abstract: $(addprefix abstract-,$(LAYOUT_PARTITIONS))
 pictures: $(addprefix picture-,$(LAYOUT_LEVELS))
 check-floorplan: $(addprefix check-floorplan-,$(LAYOUT_LEVELS))
 
 $(addprefix floorplan-,$(LAYOUT_LEVELS)): floorplan-%: $(LAYOUT_BUILD)/%/1_floorplan.odb
 $(addprefix place-,$(LAYOUT_LEVELS)): place-%: $(LAYOUT_BUILD)/%/2_place.odb
+$(addprefix cts-,$(LAYOUT_LEVELS)): cts-%: $(LAYOUT_BUILD)/%/3_cts.odb
+$(addprefix route-,$(LAYOUT_LEVELS)): route-%: $(LAYOUT_BUILD)/%/4_route.odb
+$(addprefix final-,$(LAYOUT_LEVELS)): final-%: $(LAYOUT_BUILD)/%/5_final.gds
 $(addprefix abstract-,$(LAYOUT_PARTITIONS)): abstract-%: $(LAYOUT_BUILD)/%/views/abstract.done
 $(addprefix picture-,$(LAYOUT_LEVELS)): picture-%: $(LAYOUT_BUILD)/%/reports/2_place.png
+$(addprefix picture-final-,$(LAYOUT_LEVELS)): picture-final-%: $(LAYOUT_BUILD)/%/reports/5_final.png
 
 # Environment of every stage; the partitions' views stand in for them at the top
 layout_env = FLOW_DIR=flow PLATFORM_DIR=$(LAYOUT_PLATFORM) NUM_CORES=$(LAYOUT_THREADS) DESIGN_NAME=$(1) \
   RESULTS_DIR=$(LAYOUT_BUILD)/$(1) REPORTS_DIR=$(LAYOUT_BUILD)/$(1)/reports NETLIST=$(LAYOUT_BUILD)/$(1)/synth/synth.v \
   SDC_FILE=$(LAYOUT_SDC_DIR)/$(1)_func.sdc VIEWS_SDC=$(LAYOUT_BUILD)/$(1)/synth/views.sdc $(layout_env_$(1))
 layout_env_egu_update = TILE_HEIGHT_DEF=$(LAYOUT_BUILD)/egu_bank/1_floorplan.def
+layout_timed_env = CORNERS="$(LAYOUT_CORNERS)"
 layout_env_nereid_egu = BLOCK_LEFS="$(foreach p,$(LAYOUT_PARTITIONS),$(LAYOUT_BUILD)/$(p)/views/$(p).lef)" \
   BLOCK_LIBS="$(foreach p,$(LAYOUT_PARTITIONS),$(LAYOUT_BUILD)/$(p)/views/$(p)_%CORNER%.lib)"
 
@@ -78,23 +100,82 @@ $(LAYOUT_BUILD)/%/2_place.odb: $(LAYOUT_BUILD)/%/2_place.sha256
 	@! grep -E 'WARNING STA-[0-9]+\] .* not found|does nothing' $(LAYOUT_BUILD)/$*/logs/2_place.log \
 	  || { echo "layout: $* has constraints that match nothing"; rm -f $@; exit 1; }
 
-# Partition abstracts: the LEF, and Liberty for each corner in a session of its own
-$(LAYOUT_BUILD)/%/3_abstract.sha256: $(LAYOUT_BUILD)/%/2_place.odb $(LAYOUT_BUILD)/%/synth/views.sdc flow/3_abstract.tcl \
-    flow/settings/%.tcl $(LAYOUT_COMMON) LAYOUT_FORCE
+# Clock tree, scan enable tree and repair at both corners
+$(LAYOUT_BUILD)/%/3_cts.sha256: $(LAYOUT_BUILD)/%/2_place.odb $(LAYOUT_SDC_DIR)/%_func.sdc flow/3_cts.tcl flow/scan_enable_tree.tcl \
+    flow/settings/%.tcl $(LAYOUT_COMMON) $(LAYOUT_TIMED) LAYOUT_FORCE
 	$(layout_stamp)
 
-$(LAYOUT_BUILD)/%/views/abstract.done: $(LAYOUT_BUILD)/%/3_abstract.sha256
+$(LAYOUT_BUILD)/%/3_cts.odb: $(LAYOUT_BUILD)/%/3_cts.sha256
+	$(call layout_run,$*,3_cts,$(layout_timed_env))
+
+# Global route, repair, and detailed route once timing nearly meets
+$(LAYOUT_BUILD)/%/4_route.sha256: $(LAYOUT_BUILD)/%/3_cts.odb $(LAYOUT_SDC_DIR)/%_func.sdc flow/4_route.tcl \
+    flow/settings/%.tcl $(LAYOUT_COMMON) $(LAYOUT_TIMED) LAYOUT_FORCE
+	$(layout_stamp)
+
+$(LAYOUT_BUILD)/%/4_route.odb: $(LAYOUT_BUILD)/%/4_route.sha256
+	$(call layout_run,$*,4_route,$(layout_timed_env))
+
+# Fill, final database, extraction and timing
+$(LAYOUT_BUILD)/%/5_final.sha256: $(LAYOUT_BUILD)/%/4_route.odb $(LAYOUT_SDC_DIR)/%_func.sdc flow/5_final.tcl \
+    flow/settings/%.tcl $(LAYOUT_COMMON) $(LAYOUT_TIMED) LAYOUT_FORCE
+	$(layout_stamp)
+
+$(LAYOUT_BUILD)/%/5_final.odb: $(LAYOUT_BUILD)/%/5_final.sha256
+	$(call layout_run,$*,5_final,$(layout_timed_env))
+
+# Merge the cells' layouts into the final DEF; the top takes the partitions' GDS views
+layout_gds_blocks_nereid_egu = $(foreach p,$(LAYOUT_PARTITIONS),$(LAYOUT_BUILD)/$(p)/views/$(p).gds)
+layout_lefs_nereid_egu = $(foreach p,$(LAYOUT_PARTITIONS),$(LAYOUT_BUILD)/$(p)/views/$(p).lef)
+$(LAYOUT_BUILD)/nereid_egu/5_final.gds: $(foreach p,$(LAYOUT_PARTITIONS),$(LAYOUT_BUILD)/$(p)/views/abstract.done)
+
+$(LAYOUT_BUILD)/%/5_final.gds: $(LAYOUT_BUILD)/%/5_final.odb flow/merge_gds.py
+	@echo "layout: $* GDS merge started"
+	@$(LAYOUT_PYTHON) flow/merge_gds.py --def $(LAYOUT_BUILD)/$*/5_final.def --top $* --lyt $(LAYOUT_LYT) \
+	  --lef $(LAYOUT_CELL_LEFS) $(layout_lefs_$*) --gds $(LAYOUT_CELL_GDS) $(layout_gds_blocks_$*) \
+	  --allow-empty '$(LAYOUT_GDS_ALLOW_EMPTY)' --output $@.new > $(LAYOUT_BUILD)/$*/logs/merge_gds.log 2>&1 \
+	  || { tail -n 5 $(LAYOUT_BUILD)/$*/logs/merge_gds.log; echo "layout: $* GDS merge failed"; rm -f $@.new; exit 1; }
+	@grep -E '^merge: (.* placeholder|wrote)' $(LAYOUT_BUILD)/$*/logs/merge_gds.log
+	@mv -f $@.new $@
+
+# Partition abstracts: the LEF, Liberty for each corner in a session of its own, and the GDS
+$(LAYOUT_BUILD)/%/abstract.sha256: $(LAYOUT_BUILD)/%/$(LAYOUT_ABSTRACT_SOURCE).odb $(LAYOUT_BUILD)/%/synth/views.sdc flow/abstract.tcl \
+    flow/settings/%.tcl $(LAYOUT_COMMON) flow/rc.tcl $(if $(filter 5_final,$(LAYOUT_ABSTRACT_SOURCE)),$(LAYOUT_BUILD)/%/5_final.gds) LAYOUT_FORCE
+	$(layout_stamp)
+
+$(LAYOUT_BUILD)/%/views/abstract.done: $(LAYOUT_BUILD)/%/abstract.sha256
 	@mkdir -p "$$(readlink -m $(@D))"
-	$(call layout_run,$*,3_abstract,CORNER=SS ABSTRACT_SOURCE=2_place,_SS)
-	$(call layout_run,$*,3_abstract,CORNER=TT ABSTRACT_SOURCE=2_place,_TT)
-	$(call layout_run,$*,3_abstract,CORNER=FF ABSTRACT_SOURCE=2_place,_FF)
+	$(call layout_run,$*,abstract,CORNER=SS ABSTRACT_SOURCE=$(LAYOUT_ABSTRACT_SOURCE),_SS)
+	$(call layout_run,$*,abstract,CORNER=TT ABSTRACT_SOURCE=$(LAYOUT_ABSTRACT_SOURCE),_TT)
+	$(call layout_run,$*,abstract,CORNER=FF ABSTRACT_SOURCE=$(LAYOUT_ABSTRACT_SOURCE),_FF)
+	$(if $(filter 5_final,$(LAYOUT_ABSTRACT_SOURCE)),@cp -f $(LAYOUT_BUILD)/$*/5_final.gds $(@D)/$*.gds,@rm -f $(@D)/$*.gds)
 	@touch $@
+
+# Flat timing of the routed top with every partition copy in place
+layout_partition_of = $(if $(filter u_update,$(1)),egu_update,egu_bank)
+LAYOUT_TOP_PARTITIONS := u_bank0 u_bank1 u_bank2 u_bank3 u_update
+.PHONY: flat-timing
+flat-timing: $(LAYOUT_BUILD)/nereid_egu/reports/flat_timing.rpt
+
+$(LAYOUT_BUILD)/nereid_egu/reports/flat_timing.rpt: $(LAYOUT_BUILD)/nereid_egu/5_final.odb flow/flat_timing.tcl \
+    $(foreach p,$(LAYOUT_PARTITIONS),$(LAYOUT_BUILD)/$(p)/5_final.odb)
+	$(call layout_run,nereid_egu,flat_timing,$(layout_timed_env) \
+	  PARTITION_NETLISTS="$(foreach p,$(LAYOUT_PARTITIONS),$(LAYOUT_BUILD)/$(p)/5_final.v)" \
+	  PARTITION_SPEFS="$(foreach i,$(LAYOUT_TOP_PARTITIONS),$(i) $(LAYOUT_BUILD)/$(call layout_partition_of,$(i))/5_final.spef)")
 
 # Picture of the placed level, drawn by OpenROAD's viewer without a screen
 $(LAYOUT_BUILD)/%/reports/2_place.png: $(LAYOUT_BUILD)/%/2_place.odb flow/image.tcl
 	@env $(call layout_env,$*) IMAGE_DEF=$(LAYOUT_BUILD)/$*/2_place.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -gui flow/image.tcl > $(LAYOUT_BUILD)/$*/logs/picture.log 2>&1 \
 	  || { echo "layout: picture of $* failed, see $(LAYOUT_BUILD)/$*/logs/picture.log"; exit 1; }
+	@test -s $@ || { echo "layout: picture of $* was not written"; exit 1; }
+	@echo "layout: picture of $* in $@"
+
+# Picture of the routed level with its signal wires
+$(LAYOUT_BUILD)/%/reports/5_final.png: $(LAYOUT_BUILD)/%/5_final.odb flow/image.tcl
+	@env $(call layout_env,$*) IMAGE_DEF=$(LAYOUT_BUILD)/$*/5_final.def IMAGE_FILE=$@ IMAGE_LAYERS="M2 M3 M4 M5 M6 M7" \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -gui flow/image.tcl > $(LAYOUT_BUILD)/$*/logs/picture_final.log 2>&1 \
+	  || { echo "layout: picture of $* failed, see $(LAYOUT_BUILD)/$*/logs/picture_final.log"; exit 1; }
 	@test -s $@ || { echo "layout: picture of $* was not written"; exit 1; }
 	@echo "layout: picture of $* in $@"
 
