@@ -1,8 +1,9 @@
 Nereid-EGU design review
 ========================
 
-The plan was reviewed before any design work by reviewers who had no part in
-it and were given only the requirements and the plan. R1 to R12 are their
+The architecture plan (*Nereid-EGU architecture plan*) was reviewed before any
+design work by reviewers who had no part in it and were given only the
+requirements (*Nereid-EGU requirements*) and the plan. R1 to R12 are their
 findings. R13 to R15 came from a second reading of the plan and the
 requirements, in which nothing was run. R16 was found when the partitions'
 interfaces were checked against each other during integration. Each fix is part
