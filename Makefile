@@ -7,13 +7,14 @@ include tools/synth.mk
 include tools/layout.mk
 include tools/eqcheck.mk
 include tools/bench.mk
+include tools/checks.mk
 
 LEVELS := egu_bank egu_update nereid_egu
 
 .PHONY: all model ci early check-floorplan-ci
 
-# Every level through placement, with the partitions' views for the top
-all: place abstract
+# Every level to its GDS, the partitions' views, and the README's picture
+all: final abstract doc/images/nereid_egu_routed.png
 
 # Protocol models, outside CI
 model:
@@ -30,6 +31,6 @@ ci:
 	.ci/run
 
 # The README's picture, from the top's layout picture
-doc/images/nereid_egu_placed.png: build/nereid_egu/reports/2_place.png
+doc/images/nereid_egu_routed.png: build/nereid_egu/reports/5_final.png
 	mkdir -p $(@D)
 	convert $< -resize 640x $@
