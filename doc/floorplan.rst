@@ -443,10 +443,9 @@ gap in the rows with filler cells of each threshold voltage, writes the
 database and the DEF, and only then extracts parasitics for the final timing
 report.
 
-``make flat-timing`` times the routed top with each partition copy's own
-netlist and extracted parasitics in place, at SS and FF, and writes
-``build/nereid_egu/reports/flat_timing.rpt``. Sign-off times the top by the
-partitions' views, so only this report shows the paths inside the partitions
+Sign-off times the top by the partitions' views. The flat timing check
+(``make flat-timing``) reads the routed netlists and extracted parasitics of
+every level instead, and it alone shows the paths inside the partitions
 together with the top's clock tree.
 
 The GDS is merged by ``flow/merge_gds.py`` with KLayout from the final DEF and

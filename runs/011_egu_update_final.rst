@@ -28,7 +28,7 @@ Hold is the closest figure. Repair aimed at 10 ps on estimated wires, and the
 extracted layout keeps 6.6 ps, on the path from the input ``ev_data[66]`` to
 its pin register, whose budget has a least input delay of 0. In flat timing of
 the top (run 012) the worst hold end is also a pin register of ``u_update``
-(``r_valid_q``, from ``axi_rvalid``), at 7.1 ps. The staging macros'
+(``r_valid_q``, from ``axi_rvalid``), at 7.4 ps. The staging macros'
 paths are estimates from their typical-only view.
 
 A separate sign-off run of the decks on the same GDS passed DRC (3 of 3,

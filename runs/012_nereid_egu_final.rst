@@ -38,31 +38,23 @@ at SS), which the builder takes from the views.
      - PASS, 16 of 16
      - skew 18.1 ps, clock slew 33.8 ps, port skew 9.0 ps, latency 370.5 ps
 
-Flat timing of the same layout, with every partition copy's netlist and
-extracted parasitics in place (``make flat-timing``), gave:
+The flat timing check (``make flat-timing``), which reads every level's routed
+netlist and extracted parasitics, gave on the same layout:
 
-.. list-table::
-   :header-rows: 1
+.. code-block:: text
 
-   * - Corner
-     - Setup, ``clk``
-     - Setup, ``ring_clk``
-     - Hold, ``clk``
-     - Hold, ``ring_clk``
-   * - SS
-     - 71.3 ps
-     - 2,620.5 ps
-     - 28.9 ps
-     - 28.6 ps
-   * - FF
-     - 393.4 ps
-     - 2,744.3 ps
-     - 7.1 ps
-     - 7.8 ps
+   corner mode   check   worst ps    tns ps  failing
+   SS     func   setup       71.3       0.0        0
+   SS     func   hold        28.6       0.0        0
+   SS     shift  setup     1007.9       0.0        0
+   FF     func   hold         7.4       0.0        0
+   FF     shift  hold         7.4       0.0        0
 
 The worst flat setup path is the bank's own lane adder (run 009), at the
 bank's own figure of 71.3 ps. The worst flat hold path runs from the top's
-input ``axi_rvalid`` to ``u_update``'s pin register ``r_valid_q``, at 7.1 ps,
-against 6.6 ps for the partition's own worst hold end alone. The checks left out (bench,
-equivalence, crossings, power, IR drop, DRC, LVS and the rest) were not run
-here, and the top is not signed off by this run.
+input ``axi_rvalid`` to ``u_update``'s pin register ``r_valid_q``, against
+6.6 ps for the partition's own worst hold end alone.
+
+The checks left out (bench, equivalence, crossings, power, IR drop, DRC, LVS
+and the rest) were not run here, and the top is not signed off by this run.
+DRC and LVS of the top's GDS followed in run 013.

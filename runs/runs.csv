@@ -14,3 +14,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 009,egu_bank,5_final,76.9,0,8.1,0,0,3501.3,
 011,egu_update,5_final,197.8,0,6.6,0,0,3791.3,
 012,nereid_egu,5_final,154.6,0,7.1,0,0,5107.7,
+013,nereid_egu,5_final,154.6,0,7.1,0,0,5107.7,
