@@ -151,18 +151,6 @@ $(LAYOUT_BUILD)/%/views/abstract.done: $(LAYOUT_BUILD)/%/abstract.sha256
 	$(if $(filter 5_final,$(LAYOUT_ABSTRACT_SOURCE)),@cp -f $(LAYOUT_BUILD)/$*/5_final.gds $(@D)/$*.gds,@rm -f $(@D)/$*.gds)
 	@touch $@
 
-# Flat timing of the routed top with every partition copy in place
-layout_partition_of = $(if $(filter u_update,$(1)),egu_update,egu_bank)
-LAYOUT_TOP_PARTITIONS := u_bank0 u_bank1 u_bank2 u_bank3 u_update
-.PHONY: flat-timing
-flat-timing: $(LAYOUT_BUILD)/nereid_egu/reports/flat_timing.rpt
-
-$(LAYOUT_BUILD)/nereid_egu/reports/flat_timing.rpt: $(LAYOUT_BUILD)/nereid_egu/5_final.odb flow/flat_timing.tcl \
-    $(foreach p,$(LAYOUT_PARTITIONS),$(LAYOUT_BUILD)/$(p)/5_final.odb)
-	$(call layout_run,nereid_egu,flat_timing,$(layout_timed_env) \
-	  PARTITION_NETLISTS="$(foreach p,$(LAYOUT_PARTITIONS),$(LAYOUT_BUILD)/$(p)/5_final.v)" \
-	  PARTITION_SPEFS="$(foreach i,$(LAYOUT_TOP_PARTITIONS),$(i) $(LAYOUT_BUILD)/$(call layout_partition_of,$(i))/5_final.spef)")
-
 # Picture of the placed level, drawn by OpenROAD's viewer without a screen
 $(LAYOUT_BUILD)/%/reports/2_place.png: $(LAYOUT_BUILD)/%/2_place.odb flow/image.tcl
 	@env $(call layout_env,$*) IMAGE_DEF=$(LAYOUT_BUILD)/$*/2_place.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
