@@ -35,7 +35,7 @@ die keeps the supply straps off the edge pins and puts the core's corner on
 both grids, so every macro placed flush with the core has its M4 pins on
 tracks.
 
-.. list-table:: Partition sizes from the current netlists
+.. list-table:: Partition sizes from the netlists of the first synthesis (run 001)
    :header-rows: 1
 
    * - Quantity
