@@ -62,3 +62,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops and chains are put in after the floorplan, and the RTL ties scan_out low"
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["cfg_data"]
+reason = "the configuration bus is shared by every partition; a bank takes only LOW_WATER, bits 4:0 of a write"

@@ -70,3 +70,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops and chains are put in after the floorplan, and the RTL ties scan_out low"
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["axi_rresp[0]", "axi_bresp[0]"]
+reason = "SLVERR and DECERR both have bit 1 set and count alike, and the engine issues no exclusive access, so bit 0 of a response is not needed"

@@ -106,3 +106,9 @@ VSS = [
     ["M9", 24, 160], ["M9", 64, 160], ["M9", 104, 160], ["M9", 144, 160], ["M9", 184, 160], ["M9", 224, 160], ["M9", 264, 160], ["M9", 304, 160],
     ["M9", 24, 200], ["M9", 64, 200], ["M9", 104, 200], ["M9", 144, 200], ["M9", 184, 200], ["M9", 224, 200], ["M9", 264, 200], ["M9", 304, 200],
 ]
+
+# Structure
+[[allow]]
+what = "constant_output"
+names = ["axi_arlen", "axi_arsize", "axi_arburst", "axi_awlen", "axi_awsize", "axi_awburst", "axi_wstrb"]
+reason = "every burst has the same form, eight incrementing beats of 16 bytes with every byte written, as the interface specifies"
