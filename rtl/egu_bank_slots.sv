@@ -343,6 +343,28 @@ module egu_bank_slots
 
   assign pre_marker_pending = |(allocated & pre_marker);
 
+  // Check only once the reset has been held for four cycles, so that a random
+  // start state is not judged. These registers start low in simulation and feed
+  // the assertions alone.
+  logic [2:0] reset_cycles = 3'd0;
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      if (reset_cycles != 3'd4) begin
+        reset_cycles <= reset_cycles + 3'd1;
+      end
+    end else begin
+      reset_cycles <= 3'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst && reset_cycles == 3'd3) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Per-slot control state
   for (genvar i = 0; i < SLOTS; i++) begin : g_slot
     logic allocate_here;
@@ -454,7 +476,7 @@ module egu_bank_slots
 
     // Pending count must never wrap
     always_ff @(posedge clk) begin
-      if (!rst) begin
+      if (!rst && checks_armed) begin
         assert (pending_q != 2'd3)
           else $error("slot %0d pending count above two", i);
         assert (!(pending_q == 2'd0 && done_here && !(allocate_here || hit_here)))

@@ -293,9 +293,31 @@ module egu_hub_gather
     update_data <= read_data;
   end
 
+  // Check only once the reset has been held for four cycles, so that a random
+  // start state is not judged. These registers start low in simulation and feed
+  // the assertions alone.
+  logic [2:0] reset_cycles = 3'd0;
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      if (reset_cycles != 3'd4) begin
+        reset_cycles <= reset_cycles + 3'd1;
+      end
+    end else begin
+      reset_cycles <= 3'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n && reset_cycles == 3'd3) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the bank and credit rules
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert ($onehot0(ev_valid)) else $error("eviction beats from two banks at once");
       assert (!(first_beat && !row_waiting)) else $error("eviction row without a grant");
       assert ((ev_valid & ev_marker) == '0) else $error("marker token with an eviction beat");
@@ -307,7 +329,7 @@ module egu_hub_gather
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_token_check
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && checks_armed) begin
         assert (!(token_q[bank] && token_count[bank] == '1)) else $error("marker tokens of bank %0d overflow", bank);
       end
     end

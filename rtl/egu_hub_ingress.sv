@@ -262,9 +262,31 @@ module egu_hub_ingress
     end
   end
 
+  // Check only once the reset has been held for four cycles, so that a random
+  // start state is not judged. These registers start low in simulation and feed
+  // the assertions alone.
+  logic [2:0] reset_cycles = 3'd0;
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      if (reset_cycles != 3'd4) begin
+        reset_cycles <= reset_cycles + 3'd1;
+      end
+    end else begin
+      reset_cycles <= 3'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n && reset_cycles == 3'd3) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the link and credit rules
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(buffer_write && entry_free == '0)) else $error("link transfer without a free buffer entry");
       assert (credit_pending <= 5'(LINK_CREDITS)) else $error("link credits above the buffer size");
     end
@@ -272,7 +294,7 @@ module egu_hub_ingress
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_credit_check
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && checks_armed) begin
         assert (bank_credits[bank] <= 5'(BANK_CREDITS)) else $error("bank %0d credits above its queue size", bank);
       end
     end

@@ -259,9 +259,31 @@ module egu_ring_node
     end
   end
 
+  // Check only once the reset has been held for four cycles, so that a random
+  // start state is not judged. These registers start low in simulation and feed
+  // the assertions alone.
+  logic [2:0] reset_cycles = 3'd0;
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge ring_clk) begin
+    if (!rst_q) begin
+      if (reset_cycles != 3'd4) begin
+        reset_cycles <= reset_cycles + 3'd1;
+      end
+    end else begin
+      reset_cycles <= 3'd0;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (!rst_q && reset_cycles == 3'd3) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the upstream credits
   always_ff @(posedge ring_clk) begin
-    if (rst_q) begin
+    if (rst_q && checks_armed) begin
       assert (!(in_valid_q && entry_count == 2'(RING_CREDITS))) else $error("ring transfer without a credit");
     end
   end

@@ -119,8 +119,30 @@ module egu_update_read
   assign beat_available = count != 3'd0;
   assign beat_data = entry_data[drain_pointer[1:0]];
 
+  // Check only once the reset has been held for four cycles, so that a random
+  // start state is not judged. These registers start low in simulation and feed
+  // the assertions alone.
+  logic [2:0] reset_cycles = 3'd0;
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      if (reset_cycles != 3'd4) begin
+        reset_cycles <= reset_cycles + 3'd1;
+      end
+    end else begin
+      reset_cycles <= 3'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset && reset_cycles == 3'd3) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check that axi_rready fell in time
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) count <= 3'(DEPTH));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) count <= 3'(DEPTH));
 
   // Lower axi_rready early enough that the beat in the input register and
   // the one at the pin both still fit

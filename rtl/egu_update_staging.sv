@@ -55,8 +55,30 @@ module egu_update_staging (
 
   assign beat_pending = ev_valid | beat_held;
 
+  // Check only once the reset has been held for four cycles, so that a random
+  // start state is not judged. These registers start low in simulation and feed
+  // the assertions alone.
+  logic [2:0] reset_cycles = 3'd0;
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      if (reset_cycles != 3'd4) begin
+        reset_cycles <= reset_cycles + 3'd1;
+      end
+    end else begin
+      reset_cycles <= 3'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset && reset_cycles == 3'd3) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the hub's beat spacing
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(ev_valid & beat_held));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) !(ev_valid & beat_held));
 
   // Share the single port between beat writes and lane reads
   assign macro_enable = write_phase ? beat_pending : staging_read;
