@@ -267,7 +267,7 @@ Power grid
      - rails of every level
    * - M5
      - 0.12 um
-     - 5.4 um
+     - 2.7 um in the partitions, 5.4 um at the top
      - partitions over the whole core and the macros, top outside the
        partitions
    * - M6
@@ -279,11 +279,14 @@ Power grid
      - 10.8 um
      - top, over the whole die
    * - M8, M9
-     - 1.6 um
-     - 20 um
+     - 2.0 um, the widest the layers allow
+     - 10 um
      - top mesh, supply pins on M9
 
-A pitch holds one VDD and one VSS strap. The macros' M4 supply pins join the M5
+A pitch holds one VDD and one VSS strap. The partitions' M5 pitch was halved
+from 5.4 um after the bank's drop read 0.67% at its SRAM clock buffers against
+its 0.5% share (run 014), and the top's M8 and M9 straps were widened and
+doubled after the top's drop read 5.9% (run 015). The macros' M4 supply pins join the M5
 straps that cross them. At the top, the partitions' M6 pins join the M7 straps.
 The vias from M6 to M7 are spaced at 0.078 um and those from M8 to M9 at
 0.114 um, because the grid's default arrays break the via spacing rules there.

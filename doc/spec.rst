@@ -1014,7 +1014,9 @@ Partitions route signals on M2 to M6 and the top on M2 to M7. A partition's
 supplies are M1 and M2 rails with M5 and M6 straps, and its supply pins are the
 M6 straps. The top joins them through sparse M7 straps to an M8 and M9 mesh,
 which carries only power and is fed at points on M9 under an assumed bump array
-with a 40 um pitch for each rail. The static IR drop limit of 2% per rail is
+with a 40 um pitch for each rail, its rows starting 9 um from the south edge.
+A bump is taken as a pad about 16 um across that meets the strap under it at
+three points 7 um apart. The static IR drop limit of 2% per rail is
 split as 0.5% in each partition and 1.5% at the top, because the drops of the
 two levels add. IR drop is judged at SS with the workload's activity and macro
 powers of 1.5 mW per ``fakeregfile_128x64``, 1.0 mW per ``fakeram7_256x34``

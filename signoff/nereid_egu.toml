@@ -84,30 +84,33 @@ scheme = "qualified"
 from = ["u_ring.core_address", "u_ring.core_write", "u_ring.core_write_data", "u_regs.ring_read_data", "u_regs.ring_error"]
 reason = "held stable while the request or the acknowledge is up, and loaded only on the synchronized request or acknowledge"
 
-# Supply bumps, 40 um apart on each rail
-# The M9 straps alternate every 10 um from the die's west edge, VSS at x = 4 + 20k
-# and VDD at x = 14 + 20k, so each rail's bumps sit on every second strap of their
-# rail, and the two rails' rows are staggered by 20 um.
+# Supply bumps, 40 um apart on each rail, spread over the whole die
+# The M9 straps alternate every 5 um, VSS centred at x = 9 + 10k and VDD at
+# x = 14 + 10k, so each rail's bumps sit on every fourth strap of their rail, and
+# the two rails' bumps are staggered by 15 um across and 20 um up. The rows start 9 um from
+# the south edge, so the outer rows lie within 10 um of the north and south edges.
+# A bump is a pad about 16 um across that meets the strap under it along its
+# width, so each bump feeds its strap at three points 7 um apart.
 [power]
 mode = "func"
 
 [power.sources]
 VDD = [
-    ["M9", 14, 20], ["M9", 54, 20], ["M9", 94, 20], ["M9", 134, 20], ["M9", 174, 20], ["M9", 214, 20], ["M9", 254, 20], ["M9", 294, 20],
-    ["M9", 14, 60], ["M9", 54, 60], ["M9", 94, 60], ["M9", 134, 60], ["M9", 174, 60], ["M9", 214, 60], ["M9", 254, 60], ["M9", 294, 60],
-    ["M9", 14, 100], ["M9", 54, 100], ["M9", 94, 100], ["M9", 134, 100], ["M9", 174, 100], ["M9", 214, 100], ["M9", 254, 100], ["M9", 294, 100],
-    ["M9", 14, 140], ["M9", 54, 140], ["M9", 94, 140], ["M9", 134, 140], ["M9", 174, 140], ["M9", 214, 140], ["M9", 254, 140], ["M9", 294, 140],
-    ["M9", 14, 180], ["M9", 54, 180], ["M9", 94, 180], ["M9", 134, 180], ["M9", 174, 180], ["M9", 214, 180], ["M9", 254, 180], ["M9", 294, 180],
+    ["M9", 14, 2], ["M9", 14, 9], ["M9", 14, 16], ["M9", 54, 2], ["M9", 54, 9], ["M9", 54, 16], ["M9", 94, 2], ["M9", 94, 9], ["M9", 94, 16], ["M9", 134, 2], ["M9", 134, 9], ["M9", 134, 16], ["M9", 174, 2], ["M9", 174, 9], ["M9", 174, 16], ["M9", 214, 2], ["M9", 214, 9], ["M9", 214, 16], ["M9", 254, 2], ["M9", 254, 9], ["M9", 254, 16], ["M9", 294, 2], ["M9", 294, 9], ["M9", 294, 16],
+    ["M9", 14, 42], ["M9", 14, 49], ["M9", 14, 56], ["M9", 54, 42], ["M9", 54, 49], ["M9", 54, 56], ["M9", 94, 42], ["M9", 94, 49], ["M9", 94, 56], ["M9", 134, 42], ["M9", 134, 49], ["M9", 134, 56], ["M9", 174, 42], ["M9", 174, 49], ["M9", 174, 56], ["M9", 214, 42], ["M9", 214, 49], ["M9", 214, 56], ["M9", 254, 42], ["M9", 254, 49], ["M9", 254, 56], ["M9", 294, 42], ["M9", 294, 49], ["M9", 294, 56],
+    ["M9", 14, 82], ["M9", 14, 89], ["M9", 14, 96], ["M9", 54, 82], ["M9", 54, 89], ["M9", 54, 96], ["M9", 94, 82], ["M9", 94, 89], ["M9", 94, 96], ["M9", 134, 82], ["M9", 134, 89], ["M9", 134, 96], ["M9", 174, 82], ["M9", 174, 89], ["M9", 174, 96], ["M9", 214, 82], ["M9", 214, 89], ["M9", 214, 96], ["M9", 254, 82], ["M9", 254, 89], ["M9", 254, 96], ["M9", 294, 82], ["M9", 294, 89], ["M9", 294, 96],
+    ["M9", 14, 122], ["M9", 14, 129], ["M9", 14, 136], ["M9", 54, 122], ["M9", 54, 129], ["M9", 54, 136], ["M9", 94, 122], ["M9", 94, 129], ["M9", 94, 136], ["M9", 134, 122], ["M9", 134, 129], ["M9", 134, 136], ["M9", 174, 122], ["M9", 174, 129], ["M9", 174, 136], ["M9", 214, 122], ["M9", 214, 129], ["M9", 214, 136], ["M9", 254, 122], ["M9", 254, 129], ["M9", 254, 136], ["M9", 294, 122], ["M9", 294, 129], ["M9", 294, 136],
+    ["M9", 14, 162], ["M9", 14, 169], ["M9", 14, 176], ["M9", 54, 162], ["M9", 54, 169], ["M9", 54, 176], ["M9", 94, 162], ["M9", 94, 169], ["M9", 94, 176], ["M9", 134, 162], ["M9", 134, 169], ["M9", 134, 176], ["M9", 174, 162], ["M9", 174, 169], ["M9", 174, 176], ["M9", 214, 162], ["M9", 214, 169], ["M9", 214, 176], ["M9", 254, 162], ["M9", 254, 169], ["M9", 254, 176], ["M9", 294, 162], ["M9", 294, 169], ["M9", 294, 176],
+    ["M9", 14, 202], ["M9", 14, 209], ["M9", 14, 216], ["M9", 54, 202], ["M9", 54, 209], ["M9", 54, 216], ["M9", 94, 202], ["M9", 94, 209], ["M9", 94, 216], ["M9", 134, 202], ["M9", 134, 209], ["M9", 134, 216], ["M9", 174, 202], ["M9", 174, 209], ["M9", 174, 216], ["M9", 214, 202], ["M9", 214, 209], ["M9", 214, 216], ["M9", 254, 202], ["M9", 254, 209], ["M9", 254, 216], ["M9", 294, 202], ["M9", 294, 209], ["M9", 294, 216],
 ]
 VSS = [
-    ["M9", 24, 40], ["M9", 64, 40], ["M9", 104, 40], ["M9", 144, 40], ["M9", 184, 40], ["M9", 224, 40], ["M9", 264, 40], ["M9", 304, 40],
-    ["M9", 24, 80], ["M9", 64, 80], ["M9", 104, 80], ["M9", 144, 80], ["M9", 184, 80], ["M9", 224, 80], ["M9", 264, 80], ["M9", 304, 80],
-    ["M9", 24, 120], ["M9", 64, 120], ["M9", 104, 120], ["M9", 144, 120], ["M9", 184, 120], ["M9", 224, 120], ["M9", 264, 120], ["M9", 304, 120],
-    ["M9", 24, 160], ["M9", 64, 160], ["M9", 104, 160], ["M9", 144, 160], ["M9", 184, 160], ["M9", 224, 160], ["M9", 264, 160], ["M9", 304, 160],
-    ["M9", 24, 200], ["M9", 64, 200], ["M9", 104, 200], ["M9", 144, 200], ["M9", 184, 200], ["M9", 224, 200], ["M9", 264, 200], ["M9", 304, 200],
+    ["M9", 29, 22], ["M9", 29, 29], ["M9", 29, 36], ["M9", 69, 22], ["M9", 69, 29], ["M9", 69, 36], ["M9", 109, 22], ["M9", 109, 29], ["M9", 109, 36], ["M9", 149, 22], ["M9", 149, 29], ["M9", 149, 36], ["M9", 189, 22], ["M9", 189, 29], ["M9", 189, 36], ["M9", 229, 22], ["M9", 229, 29], ["M9", 229, 36], ["M9", 269, 22], ["M9", 269, 29], ["M9", 269, 36], ["M9", 309, 22], ["M9", 309, 29], ["M9", 309, 36],
+    ["M9", 29, 62], ["M9", 29, 69], ["M9", 29, 76], ["M9", 69, 62], ["M9", 69, 69], ["M9", 69, 76], ["M9", 109, 62], ["M9", 109, 69], ["M9", 109, 76], ["M9", 149, 62], ["M9", 149, 69], ["M9", 149, 76], ["M9", 189, 62], ["M9", 189, 69], ["M9", 189, 76], ["M9", 229, 62], ["M9", 229, 69], ["M9", 229, 76], ["M9", 269, 62], ["M9", 269, 69], ["M9", 269, 76], ["M9", 309, 62], ["M9", 309, 69], ["M9", 309, 76],
+    ["M9", 29, 102], ["M9", 29, 109], ["M9", 29, 116], ["M9", 69, 102], ["M9", 69, 109], ["M9", 69, 116], ["M9", 109, 102], ["M9", 109, 109], ["M9", 109, 116], ["M9", 149, 102], ["M9", 149, 109], ["M9", 149, 116], ["M9", 189, 102], ["M9", 189, 109], ["M9", 189, 116], ["M9", 229, 102], ["M9", 229, 109], ["M9", 229, 116], ["M9", 269, 102], ["M9", 269, 109], ["M9", 269, 116], ["M9", 309, 102], ["M9", 309, 109], ["M9", 309, 116],
+    ["M9", 29, 142], ["M9", 29, 149], ["M9", 29, 156], ["M9", 69, 142], ["M9", 69, 149], ["M9", 69, 156], ["M9", 109, 142], ["M9", 109, 149], ["M9", 109, 156], ["M9", 149, 142], ["M9", 149, 149], ["M9", 149, 156], ["M9", 189, 142], ["M9", 189, 149], ["M9", 189, 156], ["M9", 229, 142], ["M9", 229, 149], ["M9", 229, 156], ["M9", 269, 142], ["M9", 269, 149], ["M9", 269, 156], ["M9", 309, 142], ["M9", 309, 149], ["M9", 309, 156],
+    ["M9", 29, 182], ["M9", 29, 189], ["M9", 29, 196], ["M9", 69, 182], ["M9", 69, 189], ["M9", 69, 196], ["M9", 109, 182], ["M9", 109, 189], ["M9", 109, 196], ["M9", 149, 182], ["M9", 149, 189], ["M9", 149, 196], ["M9", 189, 182], ["M9", 189, 189], ["M9", 189, 196], ["M9", 229, 182], ["M9", 229, 189], ["M9", 229, 196], ["M9", 269, 182], ["M9", 269, 189], ["M9", 269, 196], ["M9", 309, 182], ["M9", 309, 189], ["M9", 309, 196],
 ]
 
-# Structure
 [[allow]]
 what = "constant_output"
 names = ["axi_arlen", "axi_arsize", "axi_arburst", "axi_awlen", "axi_awsize", "axi_awburst", "axi_wstrb"]
