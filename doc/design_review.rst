@@ -68,7 +68,7 @@ folder).
      - Each bank writes ``FREE`` to all 256 entries after each core reset,
        before its first credit
      - ``+test=core_reset``, four-state reset simulation
-     - ``core_reset`` passed; four-state script open
+     - ``core_reset`` and the four-state reset check passed
    * - R6
      - A row whose read returns an error is not written and gets no B
        response, so the marker behind it and all later markers stay
@@ -130,7 +130,7 @@ folder).
      - The synchronized reset is ORed into every clock gate's enable
      - ``+test=core_reset``, mutants on the reset terms, four-state reset
        simulation
-     - ``core_reset`` and mutants passed; four-state script open
+     - ``core_reset``, mutants and the four-state reset check passed
    * - R13
      - Two rows of K hit the same ``MERGING`` slot back to back. The first
        row's last write clears the slot's busy flag while the second row is

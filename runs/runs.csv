@@ -15,3 +15,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 011,egu_update,5_final,197.8,0,6.6,0,0,3791.3,
 012,nereid_egu,5_final,154.6,0,7.1,0,0,5107.7,
 013,nereid_egu,5_final,154.6,0,7.1,0,0,5107.7,
+014,egu_bank,signoff,74.4,0,8.5,0,0,3495.7,206b97e
+014,egu_update,signoff,194.1,0,6.9,0,0,3804.6,206b97e
+015,nereid_egu,5_final,146.7,0,8.3,0,,,6196796
