@@ -20,6 +20,7 @@ set top_chain_ports 13
 set most_channel 12.0
 set north_strip 12.0
 set aspect_range {1.35 1.65}
+set most_slvt_share 0.32
 
 set failures 0
 proc result {rule passed detail} {
@@ -159,6 +160,27 @@ if {[dict exists $target_utilization $level]} {
     result utilization 0 "no floorplan DEF to measure (CHECK_FLOORPLAN_DEF)"
   }
 }
+
+# SLVT share of the logic cells, leaving out taps and fill
+set logic_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} {
+    continue
+  }
+  if {[string match FILLER* [$master getName]] || [string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  incr logic_cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt_cells
+  }
+}
+set slvt_share [expr {double($slvt_cells) / max(1, $logic_cells)}]
+result threshold_voltage [expr {$logic_cells > 0 && $slvt_share <= $most_slvt_share}] \
+  [format "%d of %d cells SLVT (%.1f%%), at most %.0f%%" $slvt_cells $logic_cells \
+    [expr {100 * $slvt_share}] [expr {100 * $most_slvt_share}]]
 
 # Macros stand upright, R0 or MY, with their pins on one long side on M4
 set bad_orient {}
@@ -440,7 +462,7 @@ proc scan_loads {net} {
     }
     set inst [$iterm getInst]
     set pin [[$iterm getMTerm] getName]
-    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal]} {
           lappend loads {*}[scan_loads [$output getNet]]
@@ -469,7 +491,7 @@ proc reached_pins {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal]} {
           lappend pins {*}[reached_pins [$output getNet]]
