@@ -23,7 +23,7 @@ LAYOUT_GDS_ALLOW_EMPTY := fake.*
 LAYOUT_ABSTRACT_SOURCE ?= 5_final
 
 .PHONY: floorplan place cts route final abstract pictures check-floorplan check-floorplan-bad LAYOUT_FORCE
-.PHONY: $(foreach stage,floorplan place cts route final picture check-floorplan,$(addprefix $(stage)-,$(LAYOUT_LEVELS)))
+.PHONY: $(foreach stage,floorplan place cts route final picture check-floorplan check-final,$(addprefix $(stage)-,$(LAYOUT_LEVELS)))
 .PHONY: $(addprefix abstract-,$(LAYOUT_PARTITIONS)) $(addprefix picture-final-,$(LAYOUT_LEVELS))
 .PRECIOUS: $(foreach stage,1_floorplan 2_place 3_cts 4_route 5_final abstract,$(LAYOUT_BUILD)/%/$(stage).sha256)
 .PRECIOUS: $(foreach stage,1_floorplan 2_place 3_cts 4_route 5_final,$(LAYOUT_BUILD)/%/$(stage).odb) $(LAYOUT_BUILD)/%/5_final.gds
@@ -81,10 +81,11 @@ endef
 
 # Floorplan, scan flops, taps and power grid
 $(LAYOUT_BUILD)/%/1_floorplan.sha256: $(LAYOUT_BUILD)/%/synth/synth.v flow/1_floorplan.tcl flow/floorplan_%.tcl flow/settings/%.tcl \
-    flow/scan_replace.tcl flow/pdn_partition.tcl flow/pdn_top.tcl $(LAYOUT_COMMON) LAYOUT_FORCE
+    flow/scan_replace.tcl $(LAYOUT_COMMON) LAYOUT_FORCE
 	$(layout_stamp)
+$(foreach p,$(LAYOUT_PARTITIONS),$(LAYOUT_BUILD)/$(p)/1_floorplan.sha256): flow/pdn_partition.tcl
 $(LAYOUT_BUILD)/egu_update/1_floorplan.sha256: $(LAYOUT_BUILD)/egu_bank/1_floorplan.odb
-$(LAYOUT_BUILD)/nereid_egu/1_floorplan.sha256: $(foreach p,$(LAYOUT_PARTITIONS),$(LAYOUT_BUILD)/$(p)/views/abstract.done)
+$(LAYOUT_BUILD)/nereid_egu/1_floorplan.sha256: flow/pdn_top.tcl $(foreach p,$(LAYOUT_PARTITIONS),$(LAYOUT_BUILD)/$(p)/views/abstract.done)
 
 $(LAYOUT_BUILD)/%/1_floorplan.odb: $(LAYOUT_BUILD)/%/1_floorplan.sha256
 	$(call layout_run,$*,1_floorplan)
@@ -173,6 +174,13 @@ $(addprefix check-floorplan-,$(LAYOUT_LEVELS)): check-floorplan-%: $(LAYOUT_BUIL
 	  CHECK_FLOORPLAN_DEF=$(LAYOUT_BUILD)/$*/1_floorplan.def \
 	  openroad -exit -no_init scripts/check_floorplan.tcl > $(LAYOUT_BUILD)/$*/logs/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|check|Error)" $(LAYOUT_BUILD)/$*/logs/check_floorplan.log; exit $$status
+
+# The same rules on the routed level, whose cells the repairs have added to
+$(addprefix check-final-,$(LAYOUT_LEVELS)): check-final-%: $(LAYOUT_BUILD)/%/5_final.odb
+	@env $(call layout_env,$*) CHECK_DEF=$(LAYOUT_BUILD)/$*/5_final.def \
+	  CHECK_FLOORPLAN_DEF=$(LAYOUT_BUILD)/$*/1_floorplan.def \
+	  openroad -exit -no_init scripts/check_floorplan.tcl > $(LAYOUT_BUILD)/$*/logs/check_final.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|check|Error)" $(LAYOUT_BUILD)/$*/logs/check_final.log; exit $$status
 
 # The same check on a floorplan that breaks its rules must fail
 check-floorplan-bad:
