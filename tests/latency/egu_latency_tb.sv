@@ -1,6 +1,7 @@
 // Bank latency simulation
 
-// A netlist run may define these where synthesis renamed the probed nets
+// A netlist run defines LATENCY_NETLIST and derives the probes from registers further down.
+// Another run may define these where synthesis renamed the probed nets.
 `ifndef LATENCY_PUSH
 `define LATENCY_PUSH {dut.u_bank3.intake_push, dut.u_bank2.intake_push, dut.u_bank1.intake_push, dut.u_bank0.intake_push}
 `endif
@@ -15,8 +16,8 @@ module egu_latency_tb;
 
   import egu_pkg::*;
 
-  localparam int LINK_LIMIT = 4;
-  localparam int CREDIT_LIMIT = 3;
+  int link_limit = 4;
+  int credit_limit = 3;
 
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
@@ -104,14 +105,6 @@ module egu_latency_tb;
     .ring_in_credit(ring_in_credit)
   );
 
-  // Probes: queue write and pop in each bank, credit counter update in the hub
-  logic [3:0] intake_push;
-  logic [3:0] intake_pop;
-  logic [3:0] credit_return;
-  assign intake_push = `LATENCY_PUSH;
-  assign intake_pop = `LATENCY_POP;
-  assign credit_return = `LATENCY_CREDIT_RETURN;
-
   // Edge bookkeeping
   int edge_count = 0;
   int capture_edge[4][$];
@@ -126,18 +119,11 @@ module egu_latency_tb;
   logic [27:0] beat_key[$];
   int beat_number[$];
 
-  // Drive the link and read the probes at each edge; a probe holds the value of the cycle this edge closes
-  always @(posedge clk) begin
-    int bank;
+  // Count the queue writes, pops and counter updates that happen at the current edge
+  task automatic record_edge(input logic [3:0] push, input logic [3:0] pop, input logic [3:0] credit);
     int latency;
-    edge_count++;
-    grad_valid <= 1'b0;
-    if (rst_n && grad_credit) begin
-      credits++;
-    end
-
     for (int index = 0; index < 4; index++) begin
-      if (measuring && intake_push[index]) begin
+      if (measuring && push[index]) begin
         if (capture_edge[index].size() == 0) begin
           unmatched++;
         end else begin
@@ -146,10 +132,10 @@ module egu_latency_tb;
           if (latency > link_worst[index]) link_worst[index] = latency;
         end
       end
-      if (measuring && intake_pop[index]) begin
+      if (measuring && pop[index]) begin
         pop_edge[index].push_back(edge_count);
       end
-      if (measuring && credit_return[index]) begin
+      if (measuring && credit[index]) begin
         if (pop_edge[index].size() == 0) begin
           unmatched++;
         end else begin
@@ -159,6 +145,104 @@ module egu_latency_tb;
         end
       end
     end
+  endtask
+
+`ifndef LATENCY_NETLIST
+  // Probes: queue write and pop in each bank, credit counter update in the hub
+  logic [3:0] intake_push;
+  logic [3:0] intake_pop;
+  logic [3:0] credit_return;
+  assign intake_push = `LATENCY_PUSH;
+  assign intake_pop = `LATENCY_POP;
+  assign credit_return = `LATENCY_CREDIT_RETURN;
+`else
+  // Register taps in the routed netlists
+  logic [3:0] write_pointer_qn [4];
+  logic [3:0] read_pointer_qn [4];
+  logic [3:0] credit_return_qn;
+
+  assign write_pointer_qn[0] = {dut.u_bank0.\u_intake.write_pointer[3]$_DFFE_PP_ .QN, dut.u_bank0.\u_intake.write_pointer[2]$_DFFE_PP_ .QN,
+                                dut.u_bank0.\u_intake.write_pointer[1]$_DFFE_PP_ .QN, dut.u_bank0.\u_intake.write_pointer[0]$_DFFE_PP_ .QN};
+  assign write_pointer_qn[1] = {dut.u_bank1.\u_intake.write_pointer[3]$_DFFE_PP_ .QN, dut.u_bank1.\u_intake.write_pointer[2]$_DFFE_PP_ .QN,
+                                dut.u_bank1.\u_intake.write_pointer[1]$_DFFE_PP_ .QN, dut.u_bank1.\u_intake.write_pointer[0]$_DFFE_PP_ .QN};
+  assign write_pointer_qn[2] = {dut.u_bank2.\u_intake.write_pointer[3]$_DFFE_PP_ .QN, dut.u_bank2.\u_intake.write_pointer[2]$_DFFE_PP_ .QN,
+                                dut.u_bank2.\u_intake.write_pointer[1]$_DFFE_PP_ .QN, dut.u_bank2.\u_intake.write_pointer[0]$_DFFE_PP_ .QN};
+  assign write_pointer_qn[3] = {dut.u_bank3.\u_intake.write_pointer[3]$_DFFE_PP_ .QN, dut.u_bank3.\u_intake.write_pointer[2]$_DFFE_PP_ .QN,
+                                dut.u_bank3.\u_intake.write_pointer[1]$_DFFE_PP_ .QN, dut.u_bank3.\u_intake.write_pointer[0]$_DFFE_PP_ .QN};
+
+  assign read_pointer_qn[0] = {dut.u_bank0.\u_intake.read_pointer[3]$_DFFE_PP_ .QN, dut.u_bank0.\u_intake.read_pointer[2]$_DFFE_PP_ .QN,
+                               dut.u_bank0.\u_intake.read_pointer[1]$_DFFE_PP_ .QN, dut.u_bank0.\u_intake.read_pointer[0]$_DFFE_PP_ .QN};
+  assign read_pointer_qn[1] = {dut.u_bank1.\u_intake.read_pointer[3]$_DFFE_PP_ .QN, dut.u_bank1.\u_intake.read_pointer[2]$_DFFE_PP_ .QN,
+                               dut.u_bank1.\u_intake.read_pointer[1]$_DFFE_PP_ .QN, dut.u_bank1.\u_intake.read_pointer[0]$_DFFE_PP_ .QN};
+  assign read_pointer_qn[2] = {dut.u_bank2.\u_intake.read_pointer[3]$_DFFE_PP_ .QN, dut.u_bank2.\u_intake.read_pointer[2]$_DFFE_PP_ .QN,
+                               dut.u_bank2.\u_intake.read_pointer[1]$_DFFE_PP_ .QN, dut.u_bank2.\u_intake.read_pointer[0]$_DFFE_PP_ .QN};
+  assign read_pointer_qn[3] = {dut.u_bank3.\u_intake.read_pointer[3]$_DFFE_PP_ .QN, dut.u_bank3.\u_intake.read_pointer[2]$_DFFE_PP_ .QN,
+                               dut.u_bank3.\u_intake.read_pointer[1]$_DFFE_PP_ .QN, dut.u_bank3.\u_intake.read_pointer[0]$_DFFE_PP_ .QN};
+
+  assign credit_return_qn = {dut.\u_hub.credit_return[3]$_DFF_P_ .QN, dut.\u_hub.credit_return[2]$_DFF_P_ .QN,
+                             dut.\u_hub.credit_return[1]$_DFF_P_ .QN, dut.\u_hub.credit_return[0]$_DFF_P_ .QN};
+
+  // Every tapped scan flop's QN carries the inverse of its register: the pointers read 4'hf after reset
+  localparam logic [3:0] QN_MASK = 4'b1111;
+
+  logic [3:0] write_pointer [4];
+  logic [3:0] read_pointer [4];
+  logic [3:0] credit_return;
+  logic [3:0] write_pointer_last [4];
+  logic [3:0] read_pointer_last [4];
+  logic [3:0] credit_return_last = '0;
+  bit probes_armed = 1'b0;
+  int probe_faults = 0;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      write_pointer[bank] = write_pointer_qn[bank] ^ QN_MASK;
+      read_pointer[bank] = read_pointer_qn[bank] ^ QN_MASK;
+    end
+    credit_return = credit_return_qn ^ QN_MASK;
+  end
+
+  // Read the taps in mid-cycle, because the cell models' flops change in the time step of the edge.
+  // Each netlist probe stands for the RTL probe at the edge just passed (edge_count):
+  //   intake_push is a step of the bank's intake write pointer at that edge,
+  //   intake_pop is a step of its read pointer at that edge,
+  //   credit_return is the hub's credit_return flop as read in the cycle that this edge closes.
+  always @(negedge clk) begin
+    logic [3:0] push;
+    logic [3:0] pop;
+    for (int bank = 0; bank < 4; bank++) begin
+      push[bank] = write_pointer[bank] !== write_pointer_last[bank];
+      pop[bank] = read_pointer[bank] !== read_pointer_last[bank];
+      if (probes_armed && (push[bank] && write_pointer[bank] !== write_pointer_last[bank] + 4'd1
+                           || pop[bank] && read_pointer[bank] !== read_pointer_last[bank] + 4'd1)) begin
+        $display("bank %0d: intake pointers stepped from %h, %h to %h, %h at edge %0d", bank,
+                 write_pointer_last[bank], read_pointer_last[bank], write_pointer[bank], read_pointer[bank], edge_count);
+        probe_faults++;
+      end
+    end
+    if (probes_armed && $isunknown(credit_return)) begin
+      $display("hub: credit_return unknown (%b) at edge %0d", credit_return, edge_count);
+      probe_faults++;
+    end
+    record_edge(push, pop, credit_return_last);
+    write_pointer_last = write_pointer;
+    read_pointer_last = read_pointer;
+    credit_return_last = credit_return;
+  end
+`endif
+
+  // Drive the link at each edge; an RTL probe holds the value of the cycle this edge closes
+  always @(posedge clk) begin
+    int bank;
+    edge_count++;
+    grad_valid <= 1'b0;
+    if (rst_n && grad_credit) begin
+      credits++;
+    end
+
+`ifndef LATENCY_NETLIST
+    record_edge(intake_push, intake_pop, credit_return);
+`endif
 
     // The beat driven now is captured by the next edge
     if (rst_n && credits > 0 && beat_key.size() > 0) begin
@@ -249,6 +333,8 @@ module egu_latency_tb;
   initial begin
     bit failed;
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("link_limit=%d", link_limit));
+    void'($value$plusargs("credit_limit=%d", credit_limit));
     fork
       forever begin
         #(period_ns * 0.5 * 1ns);
@@ -280,7 +366,22 @@ module egu_latency_tb;
     repeat (40) @(posedge clk);
     $display("engine enabled at edge %0d", edge_count);
 
+`ifdef LATENCY_NETLIST
+    // Check that the taps read as reset pointers and an idle credit register
+    @(negedge clk);
+    for (int bank = 0; bank < 4; bank++) begin
+      $display("bank %0d: write pointer %h, read pointer %h, credit_return %b at edge %0d",
+               bank, write_pointer[bank], read_pointer[bank], credit_return[bank], edge_count);
+      if (write_pointer[bank] !== 4'd0 || read_pointer[bank] !== 4'd0 || credit_return[bank] !== 1'b0) begin
+        probe_faults++;
+      end
+    end
+    probes_armed = 1'b1;
+`endif
+
     // One row per bank on an idle engine
+    $display("limits: %0d edges from link capture to queue write, %0d edges from pop to credit counter",
+             link_limit, credit_limit);
     measuring = 1'b1;
     for (int bank = 0; bank < 4; bank++) begin
       send_row(key_for_bank(bank));
@@ -296,10 +397,16 @@ module egu_latency_tb;
         $display("bank %0d: expected 8 queue writes and 8 credits", bank);
         failed = 1'b1;
       end
-      if (link_worst[bank] > LINK_LIMIT || credit_worst[bank] > CREDIT_LIMIT) begin
+      if (link_worst[bank] > link_limit || credit_worst[bank] > credit_limit) begin
         failed = 1'b1;
       end
     end
+`ifdef LATENCY_NETLIST
+    if (probe_faults != 0) begin
+      $display("%0d faults in the netlist probes", probe_faults);
+      failed = 1'b1;
+    end
+`endif
     if (unmatched != 0) begin
       $display("%0d queue writes or credits without a beat or pop before them", unmatched);
       failed = 1'b1;
