@@ -56,27 +56,53 @@ latency: $(LATENCY_DIR)/rtl/egu_latency_tb
 	$< +period_ns=$(BENCH_PERIOD_NS) | tee $(LATENCY_DIR)/rtl/latency.log
 	grep -q '^LATENCY PASS' $(LATENCY_DIR)/rtl/latency.log
 
-# Latency on a netlist that keeps u_hub and u_bank0 to u_bank3, with the kit's cell models.
-# LATENCY_DEFINES may map the probes (LATENCY_PUSH, LATENCY_POP, LATENCY_CREDIT_RETURN) to renamed nets.
-# The kit ships RVT models only, so LVT and SLVT copies are made by renaming the cells.
-ASAP7_CELL_MODELS = $(sort $(wildcard /opt/orfs/flow/platforms/asap7/verilog/stdcell/*.v))
-LATENCY_NETLIST ?=
-LATENCY_DEFINES ?=
+# Latency on the routed netlists in Poppy: the top, with the hub flattened into it, and the partitions it instantiates.
+# The testbench reads its probes from registers there (LATENCY_NETLIST). The kit ships RVT models only, so LVT
+# and SLVT copies are made by renaming the cells.
+LATENCY_NETLISTS = build/nereid_egu/5_final.v build/egu_bank/5_final.v build/egu_update/5_final.v
+LATENCY_KIT_MODELS = $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020, \
+  /opt/orfs/flow/platforms/asap7/verilog/stdcell/asap7sc7p5t_$(group).v) /opt/orfs/flow/platforms/asap7/verilog/stdcell/empty.v
+LATENCY_SIM_FLAGS = $(POPPY_FLAGS) --build-threads 4 -nospecify +define+LATENCY_NETLIST
+LATENCY_SIM_SECONDS = 900
 
-$(LATENCY_DIR)/netlist/cells.v: $(ASAP7_CELL_MODELS)
-	mkdir -p $(@D)
-	cat $(ASAP7_CELL_MODELS) > $@
-	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(ASAP7_CELL_MODELS) >> $@
-	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $(ASAP7_CELL_MODELS) >> $@
+.PHONY: latency-netlist-bad
 
-latency-netlist: $(LATENCY_DIR)/netlist/cells.v
-	test -n "$(LATENCY_NETLIST)" || { echo "set LATENCY_NETLIST to a netlist of nereid_egu"; exit 1; }
-	verilator $(VERILATOR_FLAGS) --x-initial unique --x-assign unique -Wno-lint -Wno-style $(LATENCY_DEFINES) \
-	  --top-module egu_latency_tb -Mdir $(LATENCY_DIR)/netlist -o egu_latency_tb \
-	  rtl/egu_pkg.sv $(LATENCY_DIR)/netlist/cells.v $(BENCH_MACROS) $(LATENCY_NETLIST) $(LATENCY_TB)
-	$(LATENCY_DIR)/netlist/egu_latency_tb +verilator+rand+reset+2 +period_ns=$(BENCH_PERIOD_NS) \
-	  | tee $(LATENCY_DIR)/netlist/latency.log
-	grep -q '^LATENCY PASS' $(LATENCY_DIR)/netlist/latency.log
+$(LATENCY_DIR)/netlist/cells.v: $(LATENCY_KIT_MODELS)
+	mkdir -p "$$(readlink -m $(@D))"
+	cat $(LATENCY_KIT_MODELS) > $@.new
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(LATENCY_KIT_MODELS) >> $@.new
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $(LATENCY_KIT_MODELS) >> $@.new
+	mv -f $@.new $@
+
+# Simulate into a run folder with extra plusargs: folder, plusargs.
+# A verdict counts only with the simulator's exit status 0 and the four figure lines, because a run that stops
+# early or never resolves a probe prints no verdict at all.
+define latency_netlist_run
+@for file in $(LATENCY_NETLISTS); do \
+  test -s $$file || { echo "latency: $$file is missing"; echo "LATENCY FAIL"; exit 1; }; done
+@mkdir -p "$$(readlink -m $(1))"
+@echo "latency: simulating $(LATENCY_NETLISTS) into $(1)"
+@set -o pipefail; start=$$(date +%s); \
+  timeout $(LATENCY_SIM_SECONDS) poppy sim $(LATENCY_SIM_FLAGS) --cache $(1)/cache --top egu_latency_tb \
+    rtl/egu_pkg.sv $(LATENCY_DIR)/netlist/cells.v $(BENCH_MACROS) $(LATENCY_NETLISTS) $(LATENCY_TB) \
+    +period_ns=$(BENCH_PERIOD_NS) $(2) 2>&1 | tee $(1)/latency.log; \
+  status=$$?; echo "latency: simulator exit status $$status after $$(( $$(date +%s) - start )) s"; \
+  test $$status -eq 0 && test $$(grep -c '^bank [0-3]: link capture to intake queue write [0-9]* edges' $(1)/latency.log) -eq 4 \
+    || { echo "latency: the simulation did not run to its verdict"; exit 1; }
+endef
+
+latency-netlist: $(LATENCY_DIR)/netlist/cells.v $(LATENCY_TB)
+	$(call latency_netlist_run,$(LATENCY_DIR)/netlist/run)
+	@grep -q '^LATENCY PASS$$' $(LATENCY_DIR)/netlist/run/latency.log && ! grep -q '^LATENCY FAIL' $(LATENCY_DIR)/netlist/run/latency.log
+
+# The same simulation with a link limit of 3 edges must fail on that limit alone
+latency-netlist-bad: $(LATENCY_DIR)/netlist/cells.v $(LATENCY_TB)
+	$(call latency_netlist_run,$(LATENCY_DIR)/netlist/bad,+link_limit=3)
+	@grep -q '^LATENCY FAIL$$' $(LATENCY_DIR)/netlist/bad/latency.log \
+	  && grep -q '^limits: 3 edges' $(LATENCY_DIR)/netlist/bad/latency.log \
+	  && ! grep -q 'expected 8\|faults in the netlist probes\|without a beat\|^LATENCY PASS' $(LATENCY_DIR)/netlist/bad/latency.log \
+	  || { echo "latency-netlist-bad: the 3-edge link limit was not caught"; exit 1; }
+	@echo "latency-netlist-bad: the check failed at a 3-edge link limit, as it should"
 
 # Four-state reset check: no control output is unknown after reset; the second target
 # holds the resets high from the start and must fail
