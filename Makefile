@@ -11,10 +11,44 @@ include tools/checks.mk
 
 LEVELS := egu_bank egu_update nereid_egu
 
-.PHONY: all model ci early check-floorplan-ci
+.PHONY: all model ci early check-floorplan-ci handoff signoff
 
 # Every level to its GDS, the partitions' views, and the README's picture
 all: final abstract doc/images/nereid_egu_routed.png
+
+# Hand-off views: the top's GDS, LEF, Liberty at each corner, netlist, SPEF and SDC, and the same of each partition
+HANDOFF_DIR := build/handoff
+HANDOFF_CORNERS := SS TT FF
+
+handoff: final abstract $(LAYOUT_BUILD)/nereid_egu/views/abstract.done
+	@for level in $(LEVELS); do \
+	  folder=$(HANDOFF_DIR)/$$level; rm -rf $$folder; mkdir -p $$folder; \
+	  cp build/$$level/5_final.gds $$folder/$$level.gds; \
+	  cp build/$$level/views/$$level.lef $$folder/$$level.lef; \
+	  for corner in $(HANDOFF_CORNERS); do cp build/$$level/views/$${level}_$$corner.lib $$folder/; done; \
+	  cp build/$$level/5_final.v $$folder/$$level.v; \
+	  cp build/$$level/5_final.spef $$folder/$$level.spef; \
+	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $$folder/; \
+	  echo "handoff: $$level in $$folder"; ls $$folder; done
+
+# Sign-off of every level from its GDS, then the project's own checks; every failure is listed
+SIGNOFF_JOBS := 8
+SIGNOFF_RECORD := --record
+OWN_CHECKS := check-final-egu_bank check-final-egu_update check-final-nereid_egu check-floorplan-bad \
+  scan-shift scan-shift-bad reset-check reset-check-bad flat-timing flat-timing-bad \
+  latency latency-netlist latency-netlist-bad
+
+signoff: all handoff
+	@failed=""; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/$$level \
+	    || failed="$$failed signoff:$$level"; done; \
+	for check in $(OWN_CHECKS); do \
+	  echo "signoff: own check $$check"; \
+	  $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1 || failed="$$failed $$check"; \
+	  tail -n 3 build/signoff/$$check.log; done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and every own check passed"
 
 # Protocol models, outside CI
 model:
