@@ -42,6 +42,16 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list 0 0 $die_width $die_height]
 source $platform_dir/openRoad/make_tracks.tcl
 
+# Drop the rows along the north and south edges. Their outer rails lie on the die's edge,
+# where the grid can place no via, so cells there would hang on a rail fed only from its ends.
+set die [$block getDieArea]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] == [$die yMin] || [$box yMax] == [$die yMax]} {
+    odb::dbRow_destroy $row
+  }
+}
+
 # Place the partitions
 foreach {name orient row column} $TILES {
   set y [expr {$row eq "north" ? $north_y : 0.0}]
