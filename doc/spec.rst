@@ -1012,11 +1012,16 @@ conflict table faces the lookup logic.
 
 Partitions route signals on M2 to M6 and the top on M2 to M7. A partition's
 supplies are M1 and M2 rails with M5 and M6 straps, and its supply pins are the
-M6 straps. The top joins them through sparse M7 straps to an M8 and M9 mesh,
-which carries only power and is fed at points on M9 under an assumed bump array
-with a 40 um pitch for each rail, its rows starting 9 um from the south edge.
-A bump is taken as a pad about 16 um across that meets the strap under it at
-three points 7 um apart. The static IR drop limit of 2% per rail is
+M6 straps. The top joins them through M7 straps in VSS and VDD pairs, one pair
+over the centre of every partition, to an M8 and M9 mesh of 2 um straps that
+alternate every 3 um and carry only power. The mesh is fed at points on M9
+under an assumed bump array with a 40 um pitch for each rail. The VDD bumps are
+centred at (14 + 40i, 9 + 40j) um and the VSS bumps at (34 + 40i, 29 + 40j) um
+from the die's south-west corner. A bump is taken as a pad 16 um across that
+meets every strap of its rail under it, each at three points 6 um apart. The
+top's rows along the north and south edges are left out, because their outer
+rails lie on the die's edge, where no via can join them to the straps. The
+static IR drop limit of 2% per rail is
 split as 0.5% in each partition and 1.5% at the top, because the drops of the
 two levels add. IR drop is judged at SS with the workload's activity and macro
 powers of 1.5 mW per ``fakeregfile_128x64``, 1.0 mW per ``fakeram7_256x34``
@@ -1027,9 +1032,37 @@ The tile, channel and partition sizes are derived in *Nereid-EGU floorplan*.
 Outline
 -------
 
-The die's width, height and area are set at RTL freeze, from the first
-synthesis and the floorplan derivation, and are added to the sign-off limits
-then.
+The outlines below are the specification's from RTL freeze on. They follow
+from the first synthesis and the derivation in *Nereid-EGU floorplan*, and a
+change to any of them is a change of the specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - ``egu_bank``
+     - 97.200
+     - 97.200
+     - 9,447.8
+   * - ``egu_update``
+     - 96.768
+     - 97.200
+     - 9,405.8
+   * - ``nereid_egu``
+     - 315.576
+     - 218.430
+     - 68,931.3
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 206b97e, the last change to ``rtl/`` and
+``macros/``. From then on an RTL change needs a reason from a sign-off report,
+a review finding or a failing test, and the commit that makes it names that
+reason.
 
 Sizes and margins
 -----------------
