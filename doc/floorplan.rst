@@ -276,18 +276,23 @@ Power grid
      - as M5, and a partition's M6 straps are its supply pins
    * - M7
      - 0.544 um
-     - 10.8 um
-     - top, over the whole die
+     - 10.92 um, the two straps of a pitch 0.128 um apart
+     - top, over the whole die, one pair over every partition's centre
    * - M8, M9
      - 2.0 um, the widest the layers allow
-     - 10 um
+     - 6 um, the two straps of a pitch 1 um apart
      - top mesh, supply pins on M9
 
 A pitch holds one VDD and one VSS strap. The partitions' M5 pitch was halved
 from 5.4 um after the bank's drop read 0.67% at its SRAM clock buffers against
-its 0.5% share (run 014), and the top's M8 and M9 straps were widened and
-doubled after the top's drop read 5.9% (run 015). The macros' M4 supply pins join the M5
-straps that cross them. At the top, the partitions' M6 pins join the M7 straps.
+its 0.5% share (run 014). The top's grid was rebuilt after its drop read 4.33%
+(runs 015 and 016). The drop analysis feeds each of a partition's M6 pins at its
+midpoint, so the M7 straps stand in pairs, and the pitch of 10.92 um, a tenth of
+the distance between two south-row partition centres, puts a pair within 0.5 um
+of every centre. The top's rows along the north and south edges are left out,
+because their outer rails lie on the die's edge, where no via can join them.
+The macros' M4 supply pins join the M5 straps that cross them. At the top, the
+partitions' M6 pins join the M7 straps.
 The vias from M6 to M7 are spaced at 0.078 um and those from M8 to M9 at
 0.114 um, because the grid's default arrays break the via spacing rules there.
 The platform gives M8 and M9 no resistance, so the flow sets the extraction
@@ -532,8 +537,12 @@ PASS or FAIL line for each rule and exits with 1 on any failure.
    * - ``outline``, ``tiles``, ``channels``
      - at the top: an aspect of 1.35 to 1.65, the tile orientations, channels
        of at most 12 um and a north strip of 12 um
+   * - ``threshold_voltage``
+     - at most 32% of the logic cells are SLVT, taps and fill left out
 
 ``make check-floorplan-bad`` runs the check on ``tests/cases/floorplan_bad``, a
 bank with a rotated macro, an output on the south edge, M7 in its routing
-layers, a flop left out of the chains and a chain ending on ``sync_stage1``. It
-passes only if the check fails on each of these rules.
+layers, a flop left out of the chains, a chain ending on ``sync_stage1`` and
+three SLVT inverters among seven cells. It passes only if the check fails on
+each of these rules. ``make check-final-LEVEL`` runs the same rules on a routed
+level, whose SLVT share and chains include the cells that timing repair added.

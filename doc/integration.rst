@@ -64,9 +64,12 @@ Deliverables
 Power
 -----
 
-The block has one supply pair. Its top grid ends in an M8 and M9 mesh, which
-expects bumps at a pitch of 40 um for each rail, as the sign-off configuration
-of the top lists them. The static drop is budgeted as 1.5% at the top level and
+The block has one supply pair. Its top grid ends in an M8 and M9 mesh of 2 um
+straps, which expects 16 um bumps at a pitch of 40 um for each rail. The VDD
+bumps are centred at (14 + 40i, 9 + 40j) um and the VSS bumps at
+(34 + 40i, 29 + 40j) um from the block's south-west corner, and each must meet
+every M9 strap of its rail beneath it. The sign-off configuration of the top
+lists the feed points. The static drop is budgeted as 1.5% at the top level and
 0.5% in each partition, which together stay within the 2% allowed for each
 rail.
 
