@@ -1,13 +1,14 @@
-Scan shift and flat timing checks
-=================================
+Scan shift, flat timing and latency checks
+==========================================
 
 Nereid-EGU is built as a top level ``nereid_egu`` that places four copies of
 the bank partition ``egu_bank`` (``u_bank0`` to ``u_bank3``) and one update
 partition ``egu_update`` (``u_update``). The sign-off command judges each level
-on its own and neither traces scan chains nor times the levels together. Two
-scripts of the project cover that ground. They read the routed netlists and
-parasitics under ``build/<level>/`` and write their results under
-``build/scan_shift/`` and ``build/flat_timing/``.
+on its own, and it neither traces scan chains, times the levels together nor
+counts the bank latency on a netlist. Scripts of the project cover that ground.
+They read the routed netlists and parasitics under ``build/<level>/`` and write
+their results under ``build/scan_shift/``, ``build/flat_timing/`` and
+``build/latency/``.
 
 .. list-table::
    :header-rows: 1
@@ -27,11 +28,18 @@ parasitics under ``build/<level>/`` and write their results under
    * - ``make flat-timing-bad``
      - Flat timing with ``clk`` cut to 0.8 ns
      - ``FLAT TIMING FAIL`` on setup
+   * - ``make latency-netlist``
+     - The bank latency simulation on the routed netlists
+     - ``LATENCY PASS``, 4 and 3 edges at every bank
+   * - ``make latency-netlist-bad``
+     - The same with a link limit of 3 edges
+     - ``LATENCY FAIL`` on that limit
 
-Both checks need the final stage of every level (``5_final.v``, the chain
+The checks need the final stage of every level (``5_final.v``, the chain
 report ``reports/scan_chains.rpt`` and ``5_final.spef``), so run the layout
 through the final stage first. A check whose inputs are missing fails. The
-make rules are in ``tools/checks.mk``.
+make rules are in ``tools/checks.mk`` and, for the latency simulation,
+``tools/bench.mk``.
 
 Scan shift simulation
 ---------------------
@@ -115,8 +123,9 @@ log lists them.
 Results
 -------
 
-The figures below come from the routed databases written on 2026-12-20
-between 17:12 and 17:14 UTC, with these netlists:
+The figures below come from the ``make signoff`` run of 2026-12-20 at commit
+b033ac3, on the partitions' routed databases of 18:30 UTC and the top's of
+20:25 UTC (run 016), with these netlists:
 
 .. list-table::
    :header-rows: 1
@@ -125,14 +134,14 @@ between 17:12 and 17:14 UTC, with these netlists:
      - ``5_final.v`` (SHA-256, first 12 digits)
      - ``5_final.spef``
    * - ``egu_bank``
-     - ``ea60ec497b3f``
-     - ``f7c13114d7fb``
+     - ``19732580c2b9``
+     - ``90d56d9ce920``
    * - ``egu_update``
-     - ``27e671dadedb``
-     - ``ec499477c04a``
+     - ``3e1fd412c12d``
+     - ``6eb6a21c7b47``
    * - ``nereid_egu``
-     - ``2a5185bf7366``
-     - ``e945bc657782``
+     - ``985fa4b7f71e``
+     - ``f270d9449588``
 
 Scan chains
 ~~~~~~~~~~~
@@ -183,7 +192,7 @@ the same figures when simulated alone.
    * - ``scan_in[11]``, ``scan_out[11]``
      - ``u_update`` chain 0
      - 3231
-     - 20
+     - 24
      - inverted
      - PASS
    * - ``scan_in[12]``, ``scan_out[12]``
@@ -210,24 +219,22 @@ The flat run gave ``FLAT TIMING PASS``. Slacks are in ps.
      - Hold
    * - SS
      - ``func``
-     - 71.3
-     - 28.6
+     - 69.1
+     - 22.3
    * - SS
      - ``shift``
-     - 1007.9
-     - 28.6
+     - 1015.5
+     - 22.3
    * - FF
      - ``func``
      - not timed
-     - 7.4
+     - 6.0
    * - FF
      - ``shift``
      - not timed
-     - 7.4
+     - 6.0
 
-The worst setup path at SS ends in the lane 2 adder of ``u_sums``
-(``result[25]``) in every bank copy, at 71.3 ps, the same slack as the routed
-bank alone. The worst paths across the partition boundaries are:
+The worst paths across the partition boundaries are:
 
 .. list-table::
    :header-rows: 1
@@ -238,33 +245,53 @@ bank alone. The worst paths across the partition boundaries are:
      - Hold, FF
      - Worst hold path at FF
    * - ``u_bank0``
-     - 240.8
-     - 120.8
-     - 50.9
-     - ``u_regs.cfg_data[0]`` to ``cfg_data_q[0]``
+     - 195.6
+     - 126.6
+     - 52.5
+     - ``u_regs.cfg_data[2]`` to ``cfg_data_q[2]``
    * - ``u_bank1``
-     - 381.3
-     - 96.8
-     - 36.3
+     - 242.0
+     - 95.9
+     - 40.3
      - ``scan_in[5]`` to the first flop of chain 0
    * - ``u_bank2``
-     - 213.6
-     - 132.3
-     - 45.2
-     - ``u_hub.u_gather.ev_grant[2]`` to ``ev_grant_q``
+     - 173.6
+     - 146.3
+     - 53.5
+     - ``u_hub.u_ingress.in_key[74]`` to ``in_key_q[18]``
    * - ``u_bank3``
-     - 164.0
-     - 145.7
-     - 63.3
-     - ``u_hub.u_release.rel_set[1]`` to ``rel_set_q[1]``
+     - 95.0
+     - 146.7
+     - 59.0
+     - ``u_hub.u_gather.ev_grant[3]`` to ``ev_grant_q``
    * - ``u_update``
-     - 104.5
-     - 44.1
-     - 7.4
+     - 125.3
+     - 51.2
+     - 11.4
      - ``axi_rvalid`` to ``r_valid_q``
 
-The worst flat hold at FF, 7.4 ps, is the path from the ``axi_rvalid`` port into
-``u_update``, with its input delay of 0 ps.
+The worst flat hold, 6.0 ps at FF, lies inside the top, and the worst path into
+a partition is the one from the ``axi_rvalid`` port into ``u_update``, with its
+input delay of 0 ps.
+
+Latency on the netlists
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make latency-netlist`` simulates ``tests/latency/egu_latency_tb.sv`` on the
+three routed netlists in four states, with the PDK's cell models and the
+project's SRAM models. Net names are gone in the netlists, so the bench reads
+its probes from registers, whose names the flow keeps. A step of a bank's
+intake write pointer at an edge stands for the queue write at that edge, a
+step of its read pointer for the pop, and the top's ``credit_return`` flops for
+the hub's credit counter update. The scan flops' QN pin carries the inverse of
+each register. Before it measures, the bench checks that every probe reads 0
+after reset, and it fails on a pointer that moves by anything but one or a
+probe that goes unknown.
+
+Every bank gave 4 edges from the link capture to the intake queue write and 3
+edges from the pop to the credit counter, for all 8 beats and pops, as on the
+RTL (``LATENCY PASS``). The run counts clock edges without cell delays, so it
+shows the pipeline, not its timing, which sign-off and flat timing judge.
 
 Failing cases
 ~~~~~~~~~~~~~
@@ -279,8 +306,13 @@ neither polarity, so the run ended with ``SCAN SHIFT FAIL``.
 
 ``make flat-timing-bad`` repeats the flat run with ``FLAT_CLOCK_PERIOD=800``,
 which sets the ``clk`` period in a run-time copy of each SDC. SS setup then
-failed by 378.7 ps in ``func`` mode (8366 failing endpoints) and by 2358.0 ps in
+failed by 380.9 ps in ``func`` mode (8333 failing endpoints) and by 2367.5 ps in
 ``shift`` mode, and the run ended with ``FLAT TIMING FAIL``.
+
+``make latency-netlist-bad`` repeats the netlist latency run with a link limit
+of 3 edges (``+link_limit=3``). Every bank still showed 4 edges, so the run
+ended with ``LATENCY FAIL``, and the target passes only when that limit alone
+caused the failure.
 
 Not covered
 ~~~~~~~~~~~
