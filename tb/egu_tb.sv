@@ -532,15 +532,16 @@ module egu_tb;
     reg_expect_shadow(REG_LOW_WATER);
     reg_expect(REG_CONTROL, 32'd0, "cleared by the core reset");
     reg_expect(REG_LEARNING_RATE, 32'd0, "cleared by the core reset");
-    reg_expect(REG_TABLE_BASE + 8'd6, 32'd0, "cleared by the core reset");
+    for (int t = 0; t < 32; t++) begin
+      reg_expect(REG_TABLE_BASE + 8'(t), 32'd0, "cleared by the core reset");
+    end
     reg_expect(REG_MARKERS_DONE, 32'd0, "cleared by the core reset");
     reg_expect(REG_READ_ERRORS, 32'd0, "cleared by the core reset");
     reg_expect(REG_WRITE_ERRORS, 32'd0, "cleared by the core reset");
   endtask
 
-  // End of run: drain through a marker, then settle every row and counter
-
-  task automatic finish_run();
+  // Send a marker and wait until it and every row before it are done
+  task automatic drain_marker();
     logic [31:0] count;
     longint start;
     send_marker(0);
@@ -552,7 +553,7 @@ module egu_tb;
       reg_read(REG_MARKERS_DONE, count);
       markers_done_seen(int'(count[15:0]));
       if (cycle - start > 60000) begin
-        fail($sformatf("final marker not done 60000 cycles after it was sent; %s", state_text()));
+        fail($sformatf("marker not done 60000 cycles after it was sent; %s", state_text()));
       end
     end
     start = cycle;
@@ -562,6 +563,12 @@ module egu_tb;
         fail($sformatf("AXI still busy 2000 cycles after the last marker completed; %s", state_text()));
       end
     end
+  endtask
+
+  // End of run: drain through a marker, then settle every row and counter
+
+  task automatic finish_run();
+    drain_marker();
     account_all();
 
     reg_expect(REG_READ_ERRORS, read_errors > 16'hFFFF ? 32'hFFFF : read_errors, "failed reads");
@@ -758,6 +765,29 @@ module egu_tb;
     for (int i = 0; i < 40; i++) begin
       send_row(crowded[pick(STREAM_TEST, crowded.size())], pick(STREAM_TEST, 4));
     end
+    test_low_water_zero();
+  endtask
+
+  // With LOW_WATER at 0 a bank evicts its oldest sum once all 16 slots hold one.
+  // Seventeen keys in separate sets of bank 0 fill every slot without a full set.
+  task automatic test_low_water_zero();
+    int first;
+    longint start;
+    drain_marker();
+    $display("[%0d cycles] LOW_WATER 0: 17 keys to bank 0", cycle);
+    first = rows.size();
+    for (int set = 0; set < 17; set++) begin
+      send_row(fresh_key(16, -1, 4 * set), 0);
+    end
+    start = cycle;
+    while (rows.size() <= first || rows[first].state == ROW_PENDING) begin
+      @(posedge clk);
+      if (cycle - start > 3000) begin
+        fail($sformatf("LOW_WATER 0: oldest sum not evicted 3000 cycles after 17 keys filled the slots; %s",
+                       row_text(first)));
+      end
+    end
+    $display("[%0d cycles] LOW_WATER 0: oldest sum written", cycle);
   endtask
 
   // Constant low-water pressure against merges, with back-to-back rows of one key
@@ -981,6 +1011,28 @@ module egu_tb;
       end
     end
     wait_link_idle();
+
+    // Every staging row in use while write responses come one at a time. Reads are
+    // short, so the row staged behind each retirement is read in full before the next
+    // response, and that read often fails on its last beat.
+    set_low_water(31);
+    u_axi.read_latency_min = 4;
+    u_axi.read_latency_max = 12;
+    u_axi.write_latency_min = 600;
+    u_axi.write_latency_max = 700;
+    u_axi.b_gap_cycles = 100;
+    u_axi.read_error_percent = 25;
+    u_axi.read_error_beat = 7;
+    u_axi.r_valid_percent = 100;
+    fill_pool(100, 16, -1, -1);
+    $display("[%0d cycles] staging full, write responses 100 cycles apart", cycle);
+    for (int i = 0; i < 160; i++) begin
+      send_row(pool_key(), 0);
+      if (i % 40 == 39) begin
+        send_marker(0);
+      end
+    end
+    wait_link_idle();
     end_polling();
   endtask
 
@@ -1048,6 +1100,21 @@ module egu_tb;
     endcase
   endfunction
 
+  // Weight equal to the product cut to BF16, so the difference is the product's low byte.
+  // Its leading one is kept in bits 4:1 of the 16-bit significand, 11 to 14 places down.
+  function automatic void cancel_element(output logic [15:0] weight, output logic [15:0] gradient);
+    logic [15:0] product;
+    logic [15:0] significand;
+    logic [7:0] exponent;
+    do begin
+      gradient = normal_bf16();
+      product = {8'd0, 1'b1, eta[6:0]} * {8'd0, 1'b1, gradient[6:0]};
+      significand = product[15] ? product : {product[14:0], 1'b0};
+    end while (significand[7:5] != 3'd0 || significand[4:1] == 4'd0);
+    exponent = 8'(eta[14:7] + gradient[14:7] - 8'd127 + 8'(product[15]));
+    weight = {eta[15] ^ gradient[15], exponent, significand[14:8]};
+  endfunction
+
   task automatic test_lane_corners();
     logic [27:0] key;
     logic [1023:0] gradients;
@@ -1059,6 +1126,29 @@ module egu_tb;
       key = fresh_key(16, -1, -1);
       for (int i = 0; i < 64; i++) begin
         corner_element(weights[16*i +: 16], gradients[16*i +: 16]);
+      end
+      address = row_address(key);
+      for (int beat = 0; beat < 8; beat++) begin
+        u_axi.memory[address + 40'(16 * beat)] = weights[128*beat +: 128];
+      end
+      wait_link_room();
+      u_link.push_row(key, gradients, 0);
+    end
+
+    // A learning rate with low mantissa bits, so the product needs all 16 bits,
+    // and W held back long enough that the write buffer fills
+    drain_marker();
+    eta = 16'h3F87;
+    reg_write(REG_LEARNING_RATE, {16'd0, eta});
+    reg_expect_shadow(REG_LEARNING_RATE);
+    u_axi.w_stall_percent = 2;
+    u_axi.w_stall_min = 60;
+    u_axi.w_stall_max = 200;
+    $display("[%0d cycles] learning rate %04h, weights that cancel the product to its low bits", cycle, eta);
+    for (int row = 0; row < 48; row++) begin
+      key = fresh_key(16, -1, -1);
+      for (int i = 0; i < 64; i++) begin
+        cancel_element(weights[16*i +: 16], gradients[16*i +: 16]);
       end
       address = row_address(key);
       for (int beat = 0; beat < 8; beat++) begin

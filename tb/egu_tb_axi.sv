@@ -68,7 +68,12 @@ module egu_tb_axi (
   int long_write_max = 200;
   int b_hold_cycles = 0;
   int read_error_percent = 0;
+  int read_error_beat = -1;
   int write_error_percent = 0;
+  int w_stall_percent = 0;
+  int w_stall_min = 50;
+  int w_stall_max = 150;
+  int b_gap_cycles = 0;
 
   // Memory and transaction state
   logic [127:0] memory[logic [39:0]];
@@ -80,6 +85,8 @@ module egu_tb_axi (
   int read_beat = 0;
   bit read_failing = 1'b0;
   bit b_open = 1'b0;
+  int w_stall_left = 0;
+  longint last_b_cycle = 0;
   longint cycle = 0;
   int reads_accepted = 0;
   int writes_accepted = 0;
@@ -159,6 +166,7 @@ module egu_tb_axi (
       read_beat = 0;
       read_failing = 1'b0;
       b_open = 1'b0;
+      w_stall_left = 0;
       ar_waiting = 1'b0;
       aw_waiting = 1'b0;
       w_waiting = 1'b0;
@@ -201,7 +209,7 @@ module egu_tb_axi (
       read.error_beat = -1;
       read.error_response = 2'd0;
       if (read_error_percent > 0 && chance(STREAM_AXI, read_error_percent)) begin
-        read.error_beat = pick(STREAM_AXI, 8);
+        read.error_beat = read_error_beat >= 0 ? read_error_beat : pick(STREAM_AXI, 8);
         read.error_response = chance(STREAM_AXI, 50) ? 2'd2 : 2'd3;
         injected_read_errors++;
       end
@@ -277,7 +285,17 @@ module egu_tb_axi (
     end
     w_waiting = axi_wvalid && !axi_wready;
     w_beat_held = {axi_wlast, axi_wdata};
-    wready_q <= chance(STREAM_AXI, w_ready_percent);
+
+    // Hold wready low for a stretch now and then
+    if (w_stall_left > 0) begin
+      w_stall_left--;
+      wready_q <= 1'b0;
+    end else if (w_stall_percent > 0 && chance(STREAM_AXI, w_stall_percent)) begin
+      w_stall_left = latency(w_stall_min, w_stall_max);
+      wready_q <= 1'b0;
+    end else begin
+      wready_q <= chance(STREAM_AXI, w_ready_percent);
+    end
   endtask
 
   // A burst is complete with its address and eight beats; check it against the old weights
@@ -325,9 +343,10 @@ module egu_tb_axi (
     writes_accepted++;
   endtask
 
-  // Write responses, in order; with b_hold_cycles they leave in bursts
+  // Write responses, in order; with b_hold_cycles they leave in bursts, with b_gap_cycles spaced out
   task automatic channel_b();
     if (axi_bvalid && axi_bready) begin
+      last_b_cycle = cycle;
       address_state[responses[0].address] = ADDRESS_IDLE;
       write_retired(responses[0].write_id, responses[0].response != 2'd0);
       void'(responses.pop_front());
@@ -338,6 +357,9 @@ module egu_tb_axi (
     bvalid_q <= 1'b0;
     if (responses.size() == 0) begin
       b_open = 1'b0;
+      return;
+    end
+    if (b_gap_cycles > 0 && cycle < last_b_cycle + longint'(b_gap_cycles)) begin
       return;
     end
     if (b_hold_cycles > 0 && !b_open) begin
