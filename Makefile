@@ -40,15 +40,18 @@ OWN_CHECKS := check-final-egu_bank check-final-egu_update check-final-nereid_egu
 
 signoff: all handoff
 	@failed=""; \
+	mkdir -p build/signoff; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/$$level \
-	    || failed="$$failed signoff:$$level"; done; \
+	    2>&1 | tee build/signoff/$$level.log; \
+	  grep -q "^SIGNOFF PASS $$level:" build/signoff/$$level.log \
+	    || failed="$$failed signoff:$$level($$(grep -o '^SIGNOFF [A-Z]*' build/signoff/$$level.log | tail -n 1 | cut -d' ' -f2))"; done; \
 	for check in $(OWN_CHECKS); do \
 	  echo "signoff: own check $$check"; \
 	  $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1 || failed="$$failed $$check"; \
 	  tail -n 3 build/signoff/$$check.log; done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every level and every own check passed"
+	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi; \
+	echo "signoff: SIGNOFF PASS at every level, and every own check passed"
 
 # Protocol models, outside CI
 model:
