@@ -19,3 +19,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 014,egu_update,signoff,194.1,0,6.9,0,0,3804.6,206b97e
 015,nereid_egu,5_final,146.7,0,8.3,0,,,6196796
 016,nereid_egu,5_final,142.7,0,7.1,0,0,,2012ba8
+017,egu_bank,signoff,74.4,0,8.5,0,0,3495.7,6de9ea0
+017,egu_update,signoff,194.1,0,6.9,0,0,3804.6,6de9ea0
+017,nereid_egu,signoff,137.8,0,4.6,0,0,5130.3,6de9ea0

@@ -25,3 +25,17 @@ egu_update,setup_slack_ns,0.194062
 egu_update,synth_cells,15420
 egu_update,timed_endpoints,26864
 egu_update,wire_length_um,122719
+nereid_egu,bench_intake_cycles_per_row,8.274
+nereid_egu,cell_area_um2,5130.34
+nereid_egu,core_area_um2,68760.9
+nereid_egu,die_area_um2,68931.3
+nereid_egu,excepted_endpoints,312
+nereid_egu,exceptions,12
+nereid_egu,hold_slack_ns,0.004565
+nereid_egu,max_delays_ns,1.25
+nereid_egu,period_ns,1.25
+nereid_egu,power_mw,137.248
+nereid_egu,setup_slack_ns,0.137753
+nereid_egu,synth_cells,17426
+nereid_egu,timed_endpoints,34066
+nereid_egu,wire_length_um,311786

@@ -1,0 +1,141 @@
+Nereid-EGU verification
+=======================
+
+The self-checking testbench ``egu_tb`` (``tb/``) drives the top's ports only:
+the gradient link with its credits, an AXI subordinate with a sparse memory,
+random latencies, back-pressure and error responses, and a ring master that
+configures the engine and reads its registers. Its scoreboard checks every
+write burst against the reference model in ``tb/egu_ref_pkg.sv``, applied to
+the memory's contents and to a run of consecutive pending rows of that key in
+link order, and it accounts for every row at the end of a run. A run passes
+when its last line is ``BENCH PASS``.
+
+The sign-off command runs the bench on the RTL and on each level's netlist,
+measures coverage and draws mutants. The same bench serves the partitions, at
+``dut.u_bank0`` and ``dut.u_update``.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it exercises
+   * - ``+test=workload``
+     - Rows back to back, each key twice within 32 rows; gives
+       ``intake_cycles_per_row`` and the activity for power
+   * - ``+test=random +seed=2``
+     - Random traffic, latencies and back-pressure on every channel
+   * - ``+test=markers +seed=3``
+     - Markers behind rows in flight and behind held rows
+   * - ``+test=full_set +seed=4``
+     - More live keys than one conflict-table set has ways, then
+       ``LOW_WATER`` at 0 with every slot of one bank in use
+   * - ``+test=evict_merge +seed=5``
+     - Constant low-water pressure against merges, rows of one key back to
+       back
+   * - ``+test=release_lookup +seed=6``
+     - Releases timed to meet lookups of the same key and set
+   * - ``+test=core_reset +seed=7``
+     - Core reset alone, mid-traffic, mid-row and during the table clear, and
+       accesses in the first allowed cycle after it
+   * - ``+test=ring_reset +seed=8``
+     - Ring reset alone, mid-traffic and across register writes
+   * - ``+test=axi_errors +seed=9``
+     - Read and write errors around markers, then every staging row in use
+       with spaced write responses and read errors on the last beat
+   * - ``+test=one_bank +seed=10``
+     - Every row to one bank, write responses held back and then back to back
+   * - ``+test=lane_corners +seed=11``
+     - Cancellation, tiny operands and infinities in the update lanes, then a
+       learning rate that needs the product's full width, with long W stalls
+
+The eleven runs take 10.9 s together in Verilator.
+
+Coverage and mutants
+--------------------
+
+In the ``make signoff`` run at commit 6de9ea0 (run 017), every level passed
+coverage and mutants. The mutant check draws 30 mutants over all modules and
+20 more in control logic, and the bench must catch at least 85% and 70% of
+them. Coverage must reach 90% of lines and of branches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Mutants caught, all
+     - Mutants caught, control
+   * - ``egu_bank``
+     - 99.4%
+     - 99.4%
+     - 29 of 30
+     - 18 of 20
+   * - ``egu_update``
+     - 99.0%
+     - 98.8%
+     - 28 of 30
+     - 19 of 20
+   * - ``nereid_egu``
+     - 99.3%
+     - 99.3%
+     - 28 of 30
+     - 19 of 20
+
+Mutants left alive
+~~~~~~~~~~~~~~~~~~
+
+Each survivor of the full runs was followed through the RTL. Those below were
+not answered with a test, for the reason given. Each was repeated with its
+recorded command and the bench of commit 6de9ea0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mutant
+     - Change
+     - Why no test catches it
+   * - ``egu_bank`` 28
+     - ``~current_count[BEAT_BITS]`` stuck at 1 in the merge issue term
+     - With four lanes the read hold is non-zero in exactly the cycle where
+       the beat count reaches 8, so the term is redundant.
+   * - ``egu_bank`` 90
+     - ``capture_cycle`` stuck at 0 in its increment
+     - Only the idle value changes: each merge issue resets the counter, and
+       the adder operands load only while the capture is valid.
+   * - ``egu_bank`` 91
+     - ``stat_release_errors`` stops counting
+     - A release that finds no row in flight cannot be produced through the
+       ports without breaking the AXI rules. The bench checks that
+       ``RELEASE_ERRORS`` reads 0.
+   * - ``egu_update`` 3
+     - ``cfg_write`` stuck at 0 in the read-pending term
+     - It changes the partition's ``cfg_rdata`` after a write, which the
+       partition interface leaves undefined until the next read. The top
+       samples it only after a read.
+   * - ``egu_update`` 24
+     - The sign compare of the lane's infinity case inverted
+     - With an infinite weight and product of opposite signs the add path
+       already gives the weight's infinity. A lane harness found no output
+       difference over 16.8 million inputs.
+   * - ``egu_update`` 102
+     - ``clear`` stuck at 0 in the gate of the eviction input registers
+     - Those registers have no reset and are always loaded by the next beat
+       before use.
+   * - ``nereid_egu`` 4
+     - ``~sender_busy`` stuck at 1 in the marker send
+     - During a marker drain every allocated slot is older than the marker,
+       and a slot stays allocated until its last beat is read, so the term is
+       already implied.
+   * - ``nereid_egu`` 21
+     - ``last_granted[0]`` stuck at 0 in the gather's round-robin arbiter
+     - Only the order of grants among banks changes, which the interface
+       leaves free, and the grants still rotate.
+   * - ``nereid_egu`` 102
+     - ``recover_count == RECOVER_LAST`` stuck at 1 in the ring node
+     - A ring reset is held for at least 4 cycles and the neighbour then
+       needs new credits, so no acknowledge of the cut access is still
+       pending when the count matters.
