@@ -8,7 +8,7 @@ EQCHECK_LIBS := $(EQCHECK_NLDM)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
                 $(EQCHECK_NLDM)/fakeram7_256x34.lib \
                 $(EQCHECK_NLDM)/fakeregfile_128x64.lib
 
-.PHONY: eqcheck-egu_bank eqcheck-egu_bank-placed
+.PHONY: equivalence-egu_bank equivalence-egu_bank-placed
 
 # Prove the bank's netlist ($1) equal to its RTL, in functional mode and without
 # the scan outputs. The checker refuses paths through links and inputs in its
@@ -28,13 +28,13 @@ folder=$$(readlink -m build/egu_bank/eqcheck); \
 endef
 
 # Check the synthesized netlist, or the one that EQCHECK_NETLIST names
-eqcheck-egu_bank: $(EQCHECK_NETLIST) build/egu_bank/synth/synth.v
+equivalence-egu_bank: $(EQCHECK_NETLIST) build/egu_bank/synth/synth.v
 	@folder=$$(readlink -m build/egu_bank/eqcheck); rm -rf $$folder; mkdir -p $$folder/in
 	@$(call eqcheck_bank,$(EQCHECK_NETLIST))
 
 # Check the placed bank, with its scan flops and chains, through a netlist
 # written from its DEF
-eqcheck-egu_bank-placed: $(EQCHECK_DEF) build/egu_bank/synth/synth.v
+equivalence-egu_bank-placed: $(EQCHECK_DEF) build/egu_bank/synth/synth.v
 	@folder=$$(readlink -m build/egu_bank/eqcheck); rm -rf $$folder; mkdir -p $$folder/in; \
 	  { echo "read_lef $(EQCHECK_LEF)/asap7_tech_1x_201209.lef"; \
 	    for lef in $(EQCHECK_LEF)/asap7sc7p5t_28_*_1x_220121a.lef $(EQCHECK_LEF)/fakeram7_256x34.lef $(EQCHECK_LEF)/fakeregfile_128x64.lef; do \
