@@ -28,3 +28,8 @@ top_supply_layer = "M6"
 corner = "SS"
 macro_mw.fakeregfile_128x64 = 1.5
 macro_mw.fakeram7_256x34 = 1.0
+
+# Outline frozen with the RTL: 97.2 x 97.2 um, from the starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 9448

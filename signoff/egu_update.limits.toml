@@ -27,3 +27,8 @@ top_supply_layer = "M6"
 [power]
 corner = "SS"
 macro_mw.fakeram_256x64 = 1.8
+
+# Outline frozen with the RTL: 96.768 x 97.2 um, from the starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 9406

@@ -108,3 +108,8 @@ corner = "SS"
 [[goal]]
 figure = "bench_intake_cycles_per_row"
 max = 8.0
+
+# Outline frozen with the RTL: 315.576 x 218.43 um, from the starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 68932
