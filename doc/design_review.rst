@@ -6,8 +6,11 @@ design work by reviewers who had no part in it and were given only the
 requirements (*Nereid-EGU requirements*) and the plan. R1 to R12 are their
 findings. R13 to R15 came from a second reading of the plan and the
 requirements, in which nothing was run. R16 was found when the partitions'
-interfaces were checked against each other during integration. Each fix is part
-of *Nereid-EGU specification*. The bench runs are named by their ``+test``
+interfaces were checked against each other during integration. R17 to R23 came
+from a review of the changed bank eviction and hub gather (section Eviction of
+the bank partition and section Gather and marker tokens of the hub) by a
+reviewer who had no part in the change and was given only the requirements and
+the changed specification. Each fix is part of *Nereid-EGU specification*. The bench runs are named by their ``+test``
 argument. The status is that of the bench on the RTL of commit 16acb33 in both
 simulators, the protocol models, and the placement of run 002 (see the runs
 folder).
@@ -174,6 +177,77 @@ folder).
        high, and the slice offers that ready only while three entries are free
      - ``+test=random`` with backpressure on every channel, the AXI
        subordinate's protocol checks
+     - passed
+
+   * - R17
+     - One bank that holds every evicted row (a marker drain of one bank) must
+       keep ``ev_req`` low until its last beat has left, so the hub grants it
+       again 21 cycles after the previous grant. That is 76% of the update
+       partition's rate, and a drain of 12 rows takes 252 cycles instead of
+       192.
+     - minor
+     - The bank offers its next row as soon as a grant is taken, and the hub
+       grants a bank again no sooner than 16 cycles later, when its reads can
+       follow the previous row's without a gap
+     - ``+test=one_bank``, ``+test=markers``, the gather's beat-timing
+       assertions
+     - passed
+   * - R18
+     - With three lanes a merge read falls on an eviction read cycle on every
+       beat, so a merging beat takes four cycles during an eviction. The text
+       said that neither stream stalls the other beyond one cycle.
+     - minor
+     - The specification states the three-lane rate during an eviction. The
+       design uses four lanes.
+     - None, four lanes are built
+     - not applicable
+   * - R19
+     - The gather buffer's size was derived from rows that arrive in 8 cycles,
+       and the throughput table had no row for eviction and the gather.
+     - minor
+     - New derivation under Sizes and margins and a row in the throughput
+       table
+     - ``+test=workload``
+     - passed
+   * - R20
+     - "Unanswered" was not defined. Read as "answered once delivered", the hub
+       grants the same bank again 3 cycles later on its stale request. If the
+       bank has no second row, a row buffer and a staging credit wait forever
+       for a row that never comes, and the evictions stop.
+     - serious
+     - The 16-cycle rule of R17 replaces "unanswered" and covers the stale
+       request
+     - Bank assertion on a grant without a request, the gather's assertions on
+       a beat without a grant, ``+test=one_bank``
+     - passed
+   * - R21
+     - "Every row still arriving" read as "a row whose first beat has arrived"
+       lets a grant at 102 follow one at 100, and seven beats of the two rows
+       meet in the arrival register.
+     - serious
+     - The rule is stated on grant times: every earlier grant less than 16
+       cycles before has an odd distance
+     - The gather's assertions on two rows due in one cycle and on a beat off
+       its cycle, in every bench run
+     - passed
+   * - R22
+     - "No marker is waiting" read as "a bank's token count is above zero"
+       stops the grants to a bank that still has pre-marker rows to send, so
+       its token never comes and the engine deadlocks.
+     - serious
+     - A marker waits only from the decrement of the token counts until
+       ``ev_marker`` is sent
+     - ``+test=markers``, ``+test=core_reset``
+     - passed
+   * - R23
+     - The end of a merging row's data phase was not stated. If an allocating
+       row may write from the last merge read, its writes meet the merge
+       write-backs on the single write port.
+     - minor
+     - A following merging row reads two cycles after the last merge read. A
+       following allocating row writes directly after the last merge write.
+     - Bank assertion on colliding allocation and merge writes,
+       ``+test=evict_merge``, ``+test=workload``
      - passed
 
 The reviewers also recomputed the following and found them sound: the totals

@@ -151,17 +151,32 @@ bank. The entry and its link credit are freed when the last copy has left.
 Gather and marker tokens
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The gather buffer holds two rows. A bank with ``ev_req`` high is granted when a
-row buffer is free and no earlier grant to that bank is still unanswered. The
-requesting banks are granted in turn. The row's beats arrive on eight
-consecutive cycles and are forwarded to the update partition at one beat every
-two cycles, in grant order, a whole row at a time. A row is forwarded only when
-the hub holds a staging credit. The hub starts with no staging credits after
-reset and adds one for each ``ev_credit`` pulse.
+The gather buffer holds two rows, each in a row buffer of eight beats. A bank
+with ``ev_req`` high is granted in cycle G when all of these hold:
+
+* the next row buffer is free,
+* the hub holds a staging credit,
+* the bank was last granted 16 or more cycles before G,
+* every earlier grant G' with G - G' < 16 has G - G' odd,
+* no marker is waiting, which is the case from the cycle after the token counts
+  are decremented until ``ev_marker`` is sent.
+
+The requesting banks are granted in turn, and each grant spends one staging
+credit. The hub starts with no staging credits after reset and adds one for
+each ``ev_credit`` pulse.
+
+Beat k of a row granted in cycle G reaches the hub's arrival register in cycle
+G + 6 + 2k (see `Bank eviction to hub`_). The fourth rule above keeps the beats
+of two rows apart, so that two rows can arrive interleaved, one on even and one
+on odd cycles. The hub writes each beat into the row buffer whose row is due in
+that cycle. Rows are forwarded to the update partition at one beat every two
+cycles, in grant order and a whole row at a time, each beat once it has
+arrived. A row buffer is free again once its last beat has been forwarded.
 
 The hub counts the marker tokens of each bank. When all four counts are above
-zero, it decrements them and sends ``ev_marker`` to the update partition after
-all rows that were granted before the last of those tokens arrived.
+zero, it decrements them and sends ``ev_marker`` to the update partition once
+every row granted before that has been forwarded. No row is granted while the
+marker waits.
 
 Release routing
 ~~~~~~~~~~~~~~~
@@ -423,6 +438,13 @@ cycle, so a merging beat takes two cycles. With fewer lanes each lane serves
 more than one macro, and a beat takes three cycles with three lanes and four
 with two.
 
+A merging beat is read once. The lanes take its first step straight from the
+read data and the later steps from an operand register, which is loaded in the
+first step. The read port is therefore free in every cycle in which no read is
+issued, and an eviction can use it while a row merges (see Eviction). Merge
+reads are issued at most once every two cycles with four lanes, and never in a
+cycle that an eviction read takes.
+
 The lookup of the next row overlaps the data phase of the current one. When
 two rows of one key follow each other, the second reads each beat of the shared
 slot at least 16 cycles after the first read it, against 8 cycles of lane
@@ -430,6 +452,13 @@ latency, so it always reads the first row's sum. This matters because the
 register file returns the old word for a read of the address that it writes in
 the same cycle. A new row's first allocation write may follow the previous
 row's last merge write by one cycle.
+
+A merging row's data phase ends with its last read, so the first read of a
+following merging row comes two cycles later. A following allocating row pops
+its first beat once the last merge write has reached the lanes' final stage, so
+that its first write directly follows that merge write. Between the two the
+allocating row waits for the lanes to drain, about six cycles, because the
+register files have one write port.
 
 Eviction
 ~~~~~~~~
@@ -444,10 +473,16 @@ Selection marks the slot evicting and writes its entry ``FLIGHT``, one table
 write that takes the port as soon as no lookup owns it. A later row of that key
 then allocates a new slot as ``FLIGHT_HELD``. When the ``FLIGHT`` write is done
 and the pending count is zero, ``ev_req`` rises. On the grant the bank reads the
-row's eight beats on consecutive cycles, rounds each FP32 sum to BF16 and sends
-the beats with the key, set and way. Eviction reads take the register files'
-read port ahead of merges, which stall meanwhile. The slot is free after its
-last beat is read.
+row's eight beats one every two cycles, the first in the cycle in which the
+grant is in its pin register. It rounds each FP32 sum to BF16 and sends the
+beats with the key, set and way. The eviction reads are fixed in time and take
+precedence, so a merge read that falls on an eviction cycle waits one cycle and
+the merges then take the cycles between the eviction reads. With four lanes
+neither stream stalls the other beyond that one cycle. With three lanes a
+merging beat takes four cycles while an eviction reads, and with two lanes the
+merges fit the cycles between the eviction reads. The slot is free once its
+last beat has been read, 16 cycles after the grant is in the pin register. The
+next ready row is offered as soon as the grant has been taken.
 
 Releases
 ~~~~~~~~
@@ -727,12 +762,16 @@ Bank eviction to hub
 
 ``ev_req`` is a level, high while the bank has an evicted row ready to send,
 which means a slot is selected, its entry written ``FLIGHT`` and no row pending
-on it. The hub pulses ``ev_grant`` for one cycle. The bank then drives the row's
-8 beats on 8 consecutive cycles with ``ev_valid`` high, beat 0 first, the first
-beat at most 8 cycles after the grant reaches its pin. ``ev_req`` is low in all
-cycles from the second cycle after the grant is in the pin register until the
-row's last beat has left. The hub does not grant a bank while an earlier grant
-to it is unanswered.
+on it. The hub pulses ``ev_grant`` for one cycle. If the grant is in the bank's
+pin register in cycle g, the bank drives beat k of the row with ``ev_valid``
+high in cycle g + 3 + 2k, beat 0 first, and the row's key, set and way with
+every beat. The timing is exact, because the hub interleaves two rows on its
+arrival path by it. ``ev_req`` is low in cycle g + 1 and rises again in cycle
+g + 2 if the bank has another row ready, which it then offers. The hub grants a
+bank again no sooner than 16 cycles after its previous grant to that bank. This
+covers the cycles in which the hub still sees the request that a grant
+answered, and it lets one bank send a row every 16 cycles, its reads following
+each other without a gap.
 
 A marker token is a one-cycle pulse on ``ev_marker``, not in a cycle with
 ``ev_valid``, and is sent only after all beats of the bank's earlier rows have
@@ -842,12 +881,15 @@ in rows per 8 cycles.
    * - Banks, 4 lanes, 2 cycles a merging beat
      - 2 over the four banks
      - 2.0
-   * - Banks, 3 lanes, 3 cycles a merging beat
+   * - Banks, 3 lanes, 3 cycles a merging beat (4 while an eviction reads)
      - 1.33
      - 1.33
    * - Banks, 2 lanes, 4 cycles a merging beat
      - 1
      - 1.0, fails under any imbalance
+   * - Eviction and gather, a row every 16 cycles from any bank
+     - 0.5 distinct rows
+     - 1.0 when half of the rows merge
    * - Update, 16 cycles a row
      - 0.5 distinct rows
      - 1.0 when half of the rows merge
@@ -1132,5 +1174,11 @@ Ring node wait after a ring reset
    cycles (30 ns) before it starts a new access.
 
 Gather buffer, 2 rows
-   A bank sends a row in 8 cycles and the hub forwards it in 16, so one row
-   drains while the next arrives.
+   A row holds its row buffer from its grant in cycle G until its last beat is
+   forwarded. Its beat k arrives in cycle G + 6 + 2k and can be forwarded from
+   the next cycle, so the row is forwarded from G + 7 to G + 21 at the earliest.
+   With grants every 16 cycles into alternating buffers, each buffer is free
+   again about 6 cycles before its next grant, and two buffers carry one row
+   every 16 cycles with no gap at the update partition. The second buffer also
+   lets a row be granted while the previous one still arrives, one cycle
+   later, which refills the pipeline after a pause in the evictions.

@@ -259,7 +259,7 @@ module egu_bank
     .send_set(send_set),
     .send_way(send_way),
     .slot_free(slot_free),
-    .slot_free_index(send_slot),
+    .slot_free_index(evict_read_slot),
     .pre_marker_pending(pre_marker_pending)
   );
 
@@ -335,6 +335,7 @@ module egu_bank
   logic [SLOT_BITS-1:0] evict_slot;
   logic evict_data_valid;
   logic evict_last;
+  logic [SLOT_BITS-1:0] evict_read_slot;
   logic [4*64-1:0] evict_data;
 
   egu_bank_sums #(
@@ -356,6 +357,7 @@ module egu_bank
     .evict_slot(evict_slot),
     .evict_data_valid(evict_data_valid),
     .evict_last(evict_last),
+    .evict_read_slot(evict_read_slot),
     .evict_data(evict_data)
   );
 

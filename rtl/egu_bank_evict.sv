@@ -48,9 +48,11 @@ module egu_bank_evict
     return is_nan ? 16'h7FC0 : value[31:16] + {15'd0, round_up};
   endfunction
 
-  // Offer one row at a time
+  // Offer the next row as soon as a grant is taken. The hub grants a bank again
+  // no sooner than 16 cycles later, after this row's last read.
   logic [SLOT_BITS-1:0] offer_slot;
   logic sending;
+  logic started;
 
   assign evict_start = grant & ev_req;
   assign evict_slot = offer_slot;
@@ -62,13 +64,13 @@ module egu_bank_evict
       ev_req <= 1'b0;
     end else if (grant) begin
       ev_req <= 1'b0;
-    end else if (!sending && ready_valid) begin
+    end else if (ready_valid) begin
       ev_req <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!ev_req && !sending) begin
+    if (!ev_req) begin
       offer_slot <= ready_slot;
     end
   end
@@ -83,9 +85,18 @@ module egu_bank_evict
     end
   end
 
-  // Row identity, held for all eight beats
   always_ff @(posedge clk) begin
-    if (evict_start) begin
+    if (rst) begin
+      started <= 1'b0;
+    end else begin
+      started <= evict_start;
+    end
+  end
+
+  // Row identity, taken while the granted slot is still offered and after the
+  // previous row's last beat has left
+  always_ff @(posedge clk) begin
+    if (started) begin
       ev_key <= send_key;
       ev_set <= send_set;
       ev_way <= send_way;

@@ -29,6 +29,7 @@ module egu_bank_sums
   input  logic [SLOT_BITS-1:0] evict_slot,
   output logic evict_data_valid,
   output logic evict_last,
+  output logic [SLOT_BITS-1:0] evict_read_slot,
   output logic [4*64-1:0] evict_data
 );
 
@@ -92,9 +93,7 @@ module egu_bank_sums
   logic merge_issued_last;
   logic [ADDRESS_BITS-1:0] merge_issued_address;
   logic [CYCLE_BITS-1:0] read_hold;
-  logic evict_pending;
-  logic evict_active;
-  logic evict_go;
+  logic evict_read;
 
   assign current_active = row_active | row_start;
   assign current_slot = row_start ? row_slot : row_slot_q;
@@ -103,7 +102,7 @@ module egu_bank_sums
 
   assign pop_allocate = current_active & ~current_merge & head_valid & lanes_idle;
   assign issue_merge = current_active & current_merge & ~current_count[BEAT_BITS] & head_valid
-                     & (read_hold == '0) & ~evict_pending & ~evict_active;
+                     & (read_hold == '0) & ~evict_read;
   assign pop = pop_allocate | merge_issued;
   assign row_busy = row_active;
 
@@ -147,7 +146,7 @@ module egu_bank_sums
     end
   end
 
-  // Keep the read data still while the lanes take a beat in several steps
+  // Space merge reads by the lanes' steps for a beat
   always_ff @(posedge clk) begin
     if (rst) begin
       read_hold <= '0;
@@ -158,45 +157,37 @@ module egu_bank_sums
     end
   end
 
-  // Eviction reads, eight beats on consecutive cycles, ahead of merges
+  // Eviction reads, one beat every two cycles from the grant. They are fixed in
+  // time because the hub interleaves two rows by that timing, so they take the
+  // read port ahead of merges, which use the cycles in between.
+  logic evict_active;
+  logic evict_between;
   logic [BEAT_BITS-1:0] evict_beat;
   logic [SLOT_BITS-1:0] evict_slot_q;
   logic evict_issued;
   logic evict_issued_last;
 
-  assign evict_go = evict_pending & (read_hold == '0);
+  assign evict_read = evict_start | (evict_active & ~evict_between);
+  assign evict_read_slot = evict_slot_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      evict_pending <= 1'b0;
+      evict_active <= 1'b0;
     end else if (evict_start) begin
-      evict_pending <= 1'b1;
-    end else if (evict_go) begin
-      evict_pending <= 1'b0;
+      evict_active <= 1'b1;
+    end else if (evict_read && evict_beat == 3'd7) begin
+      evict_active <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (evict_start) begin
       evict_slot_q <= evict_slot;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      evict_active <= 1'b0;
-    end else if (evict_go) begin
-      evict_active <= 1'b1;
-    end else if (evict_active && evict_beat == 3'd7) begin
-      evict_active <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (evict_go) begin
       evict_beat <= 3'd1;
+      evict_between <= 1'b1;
     end else if (evict_active) begin
-      evict_beat <= evict_beat + 1'b1;
+      evict_beat <= evict_beat + BEAT_BITS'(evict_read);
+      evict_between <= ~evict_between;
     end
   end
 
@@ -205,13 +196,13 @@ module egu_bank_sums
       evict_issued <= 1'b0;
       evict_data_valid <= 1'b0;
     end else begin
-      evict_issued <= evict_go | evict_active;
+      evict_issued <= evict_read;
       evict_data_valid <= evict_issued;
     end
   end
 
   always_ff @(posedge clk) begin
-    evict_issued_last <= evict_active & (evict_beat == 3'd7);
+    evict_issued_last <= evict_active & ~evict_between & (evict_beat == 3'd7);
     evict_last <= evict_issued_last;
   end
 
@@ -220,14 +211,14 @@ module egu_bank_sums
     if (rst) begin
       read_enable <= 1'b0;
     end else begin
-      read_enable <= evict_go | evict_active | issue_merge;
+      read_enable <= evict_read | issue_merge;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (evict_go) begin
-      read_address <= {evict_slot_q, 3'd0};
-    end else if (evict_active) begin
+    if (evict_start) begin
+      read_address <= {evict_slot, 3'd0};
+    end else if (evict_read) begin
       read_address <= {evict_slot_q, evict_beat};
     end else if (issue_merge) begin
       read_address <= {current_slot, current_count[BEAT_BITS-1:0]};
@@ -337,6 +328,25 @@ module egu_bank_sums
   // its own first write comes a cycle later
   assign lanes_idle = ~(merge_issued | capture_valid | (|stage_valid[3:0]));
 
+  // Operand register for the later steps of a beat, so that the read port is
+  // free for an eviction read while the lanes finish the beat
+  logic operand_clk;
+  logic [63:0] operand_hold [MACROS];
+
+  egu_clock_gate u_gate_operand (
+    .clk(clk),
+    .enable(capture_valid & (capture_cycle == '0)),
+    .clear(rst),
+    .scan_en(scan_en),
+    .gated_clk(operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    for (int macro = 0; macro < MACROS; macro++) begin
+      operand_hold[macro] <= read_data[macro];
+    end
+  end
+
   // Merge lanes
   logic [31:0] lane_result [MERGE_LANES];
 
@@ -349,7 +359,11 @@ module egu_bank_sums
       operand_b = '0;
       for (int cycle = 0; cycle < CYCLES_PER_BEAT; cycle++) begin
         if (capture_cycle == CYCLE_BITS'(cycle) && cycle * MERGE_LANES + lane < ELEMENTS_PER_BEAT) begin
-          operand_a = read_data[(cycle * MERGE_LANES + lane) % MACROS][((cycle * MERGE_LANES + lane) / MACROS) * 32 +: 32];
+          if (cycle == 0) begin
+            operand_a = read_data[lane % MACROS][(lane / MACROS) * 32 +: 32];
+          end else begin
+            operand_a = operand_hold[(cycle * MERGE_LANES + lane) % MACROS][((cycle * MERGE_LANES + lane) / MACROS) * 32 +: 32];
+          end
           operand_b = beat[step_element(cycle * MERGE_LANES + lane) * 16 +: 16];
         end
       end
@@ -438,8 +452,10 @@ module egu_bank_sums
         else $error("allocation and merge writes collide");
       assert (!(row_start && row_active))
         else $error("row started during a data phase");
-      assert (!(evict_start && (evict_pending || evict_active)))
+      assert (!(evict_start && evict_active))
         else $error("eviction started during an eviction");
+      assert (!(evict_read && issue_merge))
+        else $error("eviction and merge reads in one cycle");
     end
   end
 

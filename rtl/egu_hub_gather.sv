@@ -29,8 +29,8 @@ module egu_hub_gather
   input  logic update_credit
 );
 
-  localparam int FIFO_BITS = 1 + DATA_BITS;
   localparam int HEADER_BITS = BANK_BITS + KEY_BITS + SET_BITS + WAY_BITS;
+  localparam int ROW_BUFFERS = 2;
 
   logic [BANKS-1:0] request_q;
   logic [BANKS-1:0] token_q;
@@ -48,39 +48,41 @@ module egu_hub_gather
   logic [WAY_BITS-1:0] merged_way;
   logic [DATA_BITS-1:0] merged_data;
 
-  logic [BEAT_BITS-1:0] arrival_count;
-  logic row_waiting;
-  logic first_beat;
+  logic [ROW_BUFFERS-1:0] buffer_used;
+  logic [ROW_BUFFERS-1:0][BEAT_BITS:0] buffer_arrived;
+  logic [ROW_BUFFERS-1:0][4:0] buffer_age;
+  logic [ROW_BUFFERS-1:0] buffer_clear;
+  logic [ROW_BUFFERS-1:0][BANK_BITS-1:0] buffer_bank;
+  logic [ROW_BUFFERS-1:0] buffer_due;
+  logic [BANKS-1:0][3:0] bank_hold;
+  logic [BANKS-1:0] bank_held;
+  logic arrival_buffer;
+  logic [BEAT_BITS-1:0] arrival_beat;
+  logic arrival_first;
+  logic arrival_last;
 
   logic [5:0] staging_credits;
-  logic [4:0] committed;
-  logic spacing_ok;
-  logic room_ok;
+  logic next_buffer;
+  logic timing_ok;
   logic grant_allowed;
   logic [BANKS-1:0] grant_request;
   logic [BANKS-1:0] arbiter_grant;
   logic [BANKS-1:0] grant;
   logic grant_any;
+  logic [BANK_BITS-1:0] granted_bank;
 
   logic [BANKS-1:0][5:0] token_count;
   logic [BANKS-1:0] token_available;
   logic token_take;
   logic marker_pending;
-  logic marker_write;
+  logic marker_send;
 
-  logic fifo_write;
-  logic [4:0] write_pointer;
-  logic [4:0] read_pointer;
-  logic fifo_empty;
-  logic read_paced;
-  logic fifo_read;
-  logic [FIFO_BITS-1:0] fifo_read_data;
-  logic read_marker;
-  logic [DATA_BITS-1:0] read_data;
+  logic read_buffer;
   logic [BEAT_BITS-1:0] read_beat;
+  logic read_paced;
+  logic beat_read;
   logic row_read;
-  logic [1:0] row_write_pointer;
-  logic [1:0] row_read_pointer;
+  logic [DATA_BITS-1:0] read_data;
   logic [HEADER_BITS-1:0] row_read_data;
   logic [BANK_BITS-1:0] read_bank;
   logic [KEY_BITS-1:0] read_key;
@@ -100,7 +102,7 @@ module egu_hub_gather
     end
   end
 
-  // Merge the four eviction streams, of which at most one is active
+  // Merge the four eviction streams, of which at most one drives a beat in a cycle
   always_comb begin
     valid_bank = '0;
     merged_key = '0;
@@ -134,27 +136,32 @@ module egu_hub_gather
     arrival_data <= merged_data;
   end
 
-  // Follow the granted rows as their beats arrive
-  assign first_beat = arrival_valid & (arrival_count == '0);
+  // Place each arriving beat in the row buffer whose row is due in this cycle,
+  // at its count there. Beat k of a row arrives 6 + 2k cycles after its grant.
+  for (genvar buffer = 0; buffer < ROW_BUFFERS; buffer++) begin : g_due
+    assign buffer_due[buffer] = buffer_used[buffer] & ~buffer_age[buffer][0]
+                              & (buffer_age[buffer] >= 5'd6) & (buffer_age[buffer] <= 5'd20);
+  end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      arrival_count <= '0;
-      row_waiting <= 1'b0;
-    end else begin
-      arrival_count <= arrival_count + BEAT_BITS'(arrival_valid);
-      row_waiting <= grant_any | (row_waiting & ~first_beat);
+  assign arrival_buffer = buffer_due[1];
+  assign arrival_beat = buffer_arrived[arrival_buffer][BEAT_BITS-1:0];
+  assign arrival_first = arrival_valid & (buffer_arrived[arrival_buffer] == '0);
+  assign arrival_last = arrival_valid & (arrival_beat == BEAT_BITS'(BEATS_PER_ROW - 1));
+
+  // Grant into the next row buffer once it is free. A grant must not fall an
+  // even number of cycles under 16 after an earlier grant, or their beats would
+  // meet in the arrival register.
+  always_comb begin
+    timing_ok = 1'b1;
+    for (int buffer = 0; buffer < ROW_BUFFERS; buffer++) begin
+      if (buffer_used[buffer] && !buffer_age[buffer][0] && !buffer_age[buffer][4]) begin
+        timing_ok = 1'b0;
+      end
     end
   end
 
-  // Grant one row at a time. A bank can answer four cycles after the grant
-  // leaves, so the next grant waits for the fourth beat of the row before it.
-  // The granted bank's request is stale until its first beat arrives and low
-  // from then until its last, so the request needs no mask of its own.
-  assign spacing_ok = ~row_waiting & ((arrival_count == '0) | arrival_count[2]);
-  assign room_ok = (committed <= 5'(BEATS_PER_ROW));
-  assign grant_allowed = spacing_ok & room_ok & (staging_credits != '0) & ~marker_pending;
-  assign grant_request = request_q;
+  assign grant_allowed = ~buffer_used[next_buffer] & timing_ok & (staging_credits != '0) & ~marker_pending;
+  assign grant_request = request_q & ~bank_held;
 
   egu_hub_arbiter u_grant_arbiter (
     .clk(clk),
@@ -167,11 +174,79 @@ module egu_hub_gather
   assign grant = arbiter_grant & {BANKS{grant_allowed}};
   assign grant_any = |grant;
 
+  always_comb begin
+    granted_bank = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (arbiter_grant[bank]) begin
+        granted_bank = BANK_BITS'(bank);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ev_grant <= '0;
     end else begin
       ev_grant <= grant;
+    end
+  end
+
+  // Grant a bank again no sooner than 16 cycles later. Its request is stale for
+  // a few cycles after a grant, and its next row is read after this one.
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    assign bank_held[bank] = (bank_hold[bank] != '0);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        bank_hold[bank] <= '0;
+      end else if (grant[bank]) begin
+        bank_hold[bank] <= 4'd15;
+      end else if (bank_held[bank]) begin
+        bank_hold[bank] <= bank_hold[bank] - 4'd1;
+      end
+    end
+  end
+
+  // Row buffer state: in use from grant to the last beat forwarded
+  for (genvar buffer = 0; buffer < ROW_BUFFERS; buffer++) begin : g_buffer
+    assign buffer_clear[buffer] = row_read & (read_buffer == 1'(buffer));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        buffer_used[buffer] <= 1'b0;
+      end else if (grant_any && next_buffer == 1'(buffer)) begin
+        buffer_used[buffer] <= 1'b1;
+      end else if (buffer_clear[buffer]) begin
+        buffer_used[buffer] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (grant_any && next_buffer == 1'(buffer)) begin
+        buffer_arrived[buffer] <= '0;
+        buffer_age[buffer] <= 5'd1;
+      end else begin
+        if (arrival_valid && arrival_buffer == 1'(buffer)) begin
+          buffer_arrived[buffer] <= buffer_arrived[buffer] + 1'b1;
+        end
+        if (buffer_age[buffer] != '1) begin
+          buffer_age[buffer] <= buffer_age[buffer] + 5'd1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (grant_any && next_buffer == 1'(buffer)) begin
+        buffer_bank[buffer] <= granted_bank;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_buffer <= 1'b0;
+    end else if (grant_any) begin
+      next_buffer <= ~next_buffer;
     end
   end
 
@@ -199,52 +274,33 @@ module egu_hub_gather
 
   assign token_take = (&token_available) & ~marker_pending;
 
-  // Queue the marker once every row granted before it has arrived
-  assign marker_write = marker_pending & ~row_waiting & (arrival_count == '0) & ~arrival_valid & (committed != 5'd16);
+  // Send the marker once every row granted before it has been forwarded
+  assign marker_send = marker_pending & (buffer_used == '0) & ~read_paced;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       marker_pending <= 1'b0;
     end else begin
-      marker_pending <= token_take | (marker_pending & ~marker_write);
+      marker_pending <= token_take | (marker_pending & ~marker_send);
     end
   end
 
-  // Reserve a whole row of FIFO entries at each grant
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      committed <= '0;
-    end else begin
-      committed <= committed + (grant_any ? 5'(BEATS_PER_ROW) : 5'd0) + 5'(marker_write) - 5'(fifo_read);
-    end
-  end
-
-  // Gather FIFO of beats and markers
-  assign fifo_write = arrival_valid | marker_write;
-  assign fifo_empty = (write_pointer == read_pointer);
-  assign fifo_read = ~fifo_empty & ~read_paced;
-
+  // Beats of both row buffers, at {buffer, beat}
   egu_hub_storage #(
-    .WIDTH(FIFO_BITS),
+    .WIDTH(DATA_BITS),
     .INDEX_BITS(4)
-  ) u_fifo (
+  ) u_beats (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .write_enable(fifo_write),
-    .write_index(write_pointer[3:0]),
-    .write_data({~arrival_valid, arrival_data}),
-    .read_index(read_pointer[3:0]),
-    .read_data(fifo_read_data)
+    .write_enable(arrival_valid),
+    .write_index({arrival_buffer, arrival_beat}),
+    .write_data(arrival_data),
+    .read_index({read_buffer, read_beat}),
+    .read_data(read_data)
   );
 
-  assign {read_marker, read_data} = fifo_read_data;
-
-  // Keep bank, key, set and way once per row. A grant needs eight free
-  // entries, so at most two rows are between their first beat's arrival and
-  // their last beat's read.
-  assign row_read = fifo_read & ~read_marker & (read_beat == BEAT_BITS'(BEATS_PER_ROW - 1));
-
+  // Bank, key, set and way of each row buffer, from its first beat
   egu_hub_storage #(
     .WIDTH(HEADER_BITS),
     .INDEX_BITS(1)
@@ -252,35 +308,32 @@ module egu_hub_gather
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .write_enable(first_beat),
-    .write_index(row_write_pointer[0]),
+    .write_enable(arrival_first),
+    .write_index(arrival_buffer),
     .write_data({arrival_bank, arrival_key, arrival_set, arrival_way}),
-    .read_index(row_read_pointer[0]),
+    .read_index(read_buffer),
     .read_data(row_read_data)
   );
 
   assign {read_bank, read_key, read_set, read_way} = row_read_data;
 
-  // Send at most one entry every two cycles, the staging write rate
+  // Forward rows in grant order, one beat every two cycles, each beat once it has arrived
+  assign beat_read = buffer_used[read_buffer] & (buffer_arrived[read_buffer] > {1'b0, read_beat}) & ~read_paced;
+  assign row_read = beat_read & (read_beat == BEAT_BITS'(BEATS_PER_ROW - 1));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
-      row_write_pointer <= '0;
-      row_read_pointer <= '0;
+      read_buffer <= 1'b0;
       read_beat <= '0;
       read_paced <= 1'b0;
       update_valid <= 1'b0;
       update_marker <= 1'b0;
     end else begin
-      write_pointer <= write_pointer + 5'(fifo_write);
-      read_pointer <= read_pointer + 5'(fifo_read);
-      row_write_pointer <= row_write_pointer + 2'(first_beat);
-      row_read_pointer <= row_read_pointer + 2'(row_read);
-      read_beat <= read_beat + BEAT_BITS'(fifo_read && !read_marker);
-      read_paced <= fifo_read;
-      update_valid <= fifo_read & ~read_marker;
-      update_marker <= fifo_read & read_marker;
+      read_buffer <= read_buffer ^ row_read;
+      read_beat <= read_beat + BEAT_BITS'(beat_read);
+      read_paced <= beat_read | marker_send;
+      update_valid <= beat_read;
+      update_marker <= marker_send;
     end
   end
 
@@ -319,11 +372,15 @@ module egu_hub_gather
   always_ff @(posedge clk) begin
     if (rst_n && checks_armed) begin
       assert ($onehot0(ev_valid)) else $error("eviction beats from two banks at once");
-      assert (!(first_beat && !row_waiting)) else $error("eviction row without a grant");
+      assert (!(arrival_valid && buffer_due == '0)) else $error("eviction beat without a grant");
+      assert (!(arrival_valid && buffer_bank[arrival_buffer] != arrival_bank)) else $error("eviction beat from another bank than granted");
+      assert (!(arrival_valid && buffer_arrived[arrival_buffer] != 4'((buffer_age[arrival_buffer] - 5'd6) >> 1)))
+        else $error("eviction beat off its cycle");
+      assert (!(buffer_due == '1)) else $error("two rows due in one cycle");
+      assert (!(arrival_valid && buffer_arrived[arrival_buffer][BEAT_BITS])) else $error("ninth beat of a row");
       assert ((ev_valid & ev_marker) == '0) else $error("marker token with an eviction beat");
       assert (staging_credits <= 6'(STAGING_ROWS)) else $error("staging credits above the staging size");
-      assert (committed <= 5'd16) else $error("gather FIFO overcommitted");
-      assert (!(first_beat && (row_write_pointer - row_read_pointer) == 2'd2)) else $error("third row in the gather FIFO");
+      assert (!(grant_any && (grant_request & grant) == '0)) else $error("grant without a request");
     end
   end
 
