@@ -1,19 +1,15 @@
 # Bank floorplan
 
-# Size a square core from the netlist, the macros and the taps
+# Take the frozen outline and report the starting utilization
 set area [netlist_area]
 set fixed_area [expr {[dict get $area cells] + [dict get $area macros]}]
-set side [expr {sqrt($fixed_area / $CORE_UTILIZATION)}]
-for {set pass 0} {$pass < 3} {incr pass} {
-  set taps [tap_area_estimate $side $side $TAP_DISTANCE]
-  set side [expr {sqrt(($fixed_area + $taps) / $CORE_UTILIZATION)}]
-}
-set core_width [snap_up $side $SITE_STEP_X]
-set core_height [snap_up $side $SITE_STEP_Y]
-set die_width [expr {$core_width + 2 * $CORE_MARGIN}]
-set die_height [expr {$core_height + 2 * $CORE_MARGIN}]
-puts [format "bank: cells %.1f um2, macros %.1f um2, taps about %.1f um2, core %.3f x %.3f um" \
-  [dict get $area cells] [dict get $area macros] $taps $core_width $core_height]
+lassign $DIE_SIZE die_width die_height
+set core_width [expr {$die_width - 2 * $CORE_MARGIN}]
+set core_height [expr {$die_height - 2 * $CORE_MARGIN}]
+set taps [tap_area_estimate $core_width $core_height $TAP_DISTANCE]
+puts [format "bank: cells %.1f um2, macros %.1f um2, taps about %.1f um2, core %.3f x %.3f um, starting utilization %.1f%%" \
+  [dict get $area cells] [dict get $area macros] $taps $core_width $core_height \
+  [expr {100 * ($fixed_area + $taps) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

@@ -1,24 +1,15 @@
 # Update partition floorplan
 
-# Take the bank's die height, so that the top's north row has one height, and size the width from the netlist
+# Take the frozen outline, whose height is the bank's, and report the starting utilization
 set area [netlist_area]
 set fixed_area [expr {[dict get $area cells] + [dict get $area macros]}]
-if {[info exists ::env(TILE_HEIGHT_DEF)]} {
-  set die_height [def_die_height $::env(TILE_HEIGHT_DEF)]
-  set core_height [expr {$die_height - 2 * $CORE_MARGIN}]
-} else {
-  set core_height [snap_up [expr {sqrt($fixed_area / $CORE_UTILIZATION)}] $SITE_STEP_Y]
-  set die_height [expr {$core_height + 2 * $CORE_MARGIN}]
-}
-set width [expr {$fixed_area / $CORE_UTILIZATION / $core_height}]
-for {set pass 0} {$pass < 3} {incr pass} {
-  set taps [tap_area_estimate $width $core_height $TAP_DISTANCE]
-  set width [expr {($fixed_area + $taps) / $CORE_UTILIZATION / $core_height}]
-}
-set core_width [snap_up $width $SITE_STEP_X]
-set die_width [expr {$core_width + 2 * $CORE_MARGIN}]
-puts [format "update: cells %.1f um2, macros %.1f um2, taps about %.1f um2, core %.3f x %.3f um" \
-  [dict get $area cells] [dict get $area macros] $taps $core_width $core_height]
+lassign $DIE_SIZE die_width die_height
+set core_width [expr {$die_width - 2 * $CORE_MARGIN}]
+set core_height [expr {$die_height - 2 * $CORE_MARGIN}]
+set taps [tap_area_estimate $core_width $core_height $TAP_DISTANCE]
+puts [format "update: cells %.1f um2, macros %.1f um2, taps about %.1f um2, core %.3f x %.3f um, starting utilization %.1f%%" \
+  [dict get $area cells] [dict get $area macros] $taps $core_width $core_height \
+  [expr {100 * ($fixed_area + $taps) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

@@ -56,18 +56,6 @@ proc netlist_area {} {
   return [dict create cells $cells macros $macros]
 }
 
-# Read the die height from a DEF
-proc def_die_height {path} {
-  set stream [open $path]
-  set text [read $stream]
-  close $stream
-  regexp {UNITS DISTANCE MICRONS (\d+)} $text -> units
-  if {![regexp {DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $text -> x0 y0 x1 y1]} {
-    error "no die area in $path"
-  }
-  return [expr {double($y1 - $y0) / $units}]
-}
-
 # Instances of a master, in dictionary order of their names
 proc instances_of {master_name} {
   set found {}

@@ -1,6 +1,7 @@
 # Bank partition settings
 
-# Floorplan
+# Floorplan, in the outline frozen with the RTL
+set DIE_SIZE {97.2 97.2}
 set PDN_KIND partition
 set CORE_UTILIZATION 0.54
 set CORE_MARGIN 2.16
