@@ -51,7 +51,6 @@ $(addprefix picture-final-,$(LAYOUT_LEVELS)): picture-final-%: $(LAYOUT_BUILD)/%
 layout_env = FLOW_DIR=flow PLATFORM_DIR=$(LAYOUT_PLATFORM) NUM_CORES=$(LAYOUT_THREADS) DESIGN_NAME=$(1) \
   RESULTS_DIR=$(LAYOUT_BUILD)/$(1) REPORTS_DIR=$(LAYOUT_BUILD)/$(1)/reports NETLIST=$(LAYOUT_BUILD)/$(1)/synth/synth.v \
   SDC_FILE=$(LAYOUT_SDC_DIR)/$(1)_func.sdc VIEWS_SDC=$(LAYOUT_BUILD)/$(1)/synth/views.sdc $(layout_env_$(1))
-layout_env_egu_update = TILE_HEIGHT_DEF=$(LAYOUT_BUILD)/egu_bank/1_floorplan.def
 layout_timed_env = CORNERS="$(LAYOUT_CORNERS)"
 layout_env_nereid_egu = BLOCK_LEFS="$(foreach p,$(LAYOUT_PARTITIONS),$(LAYOUT_BUILD)/$(p)/views/$(p).lef)" \
   BLOCK_LIBS="$(foreach p,$(LAYOUT_PARTITIONS),$(LAYOUT_BUILD)/$(p)/views/$(p)_%CORNER%.lib)"
@@ -84,7 +83,6 @@ $(LAYOUT_BUILD)/%/1_floorplan.sha256: $(LAYOUT_BUILD)/%/synth/synth.v flow/1_flo
     flow/scan_replace.tcl $(LAYOUT_COMMON) LAYOUT_FORCE
 	$(layout_stamp)
 $(foreach p,$(LAYOUT_PARTITIONS),$(LAYOUT_BUILD)/$(p)/1_floorplan.sha256): flow/pdn_partition.tcl
-$(LAYOUT_BUILD)/egu_update/1_floorplan.sha256: $(LAYOUT_BUILD)/egu_bank/1_floorplan.odb
 $(LAYOUT_BUILD)/nereid_egu/1_floorplan.sha256: flow/pdn_top.tcl $(foreach p,$(LAYOUT_PARTITIONS),$(LAYOUT_BUILD)/$(p)/views/abstract.done)
 
 $(LAYOUT_BUILD)/%/1_floorplan.odb: $(LAYOUT_BUILD)/%/1_floorplan.sha256
