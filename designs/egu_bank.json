@@ -2,6 +2,7 @@
   "top": "egu_bank",
   "files": [
     "rtl/egu_pkg.sv",
+    "rtl/egu_checks_armed.sv",
     "rtl/egu_clock_gate.sv",
     "rtl/egu_sram_table.sv",
     "rtl/egu_sram_sums.sv",

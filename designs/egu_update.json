@@ -2,6 +2,7 @@
   "top": "egu_update",
   "files": [
     "rtl/egu_pkg.sv",
+    "rtl/egu_checks_armed.sv",
     "rtl/egu_clock_gate.sv",
     "rtl/egu_sram_staging.sv",
     "rtl/egu_update*.sv"

@@ -55,27 +55,14 @@ module egu_update_staging (
 
   assign beat_pending = ev_valid | beat_held;
 
-  // Check only once the reset has been held for four cycles, so that a random
-  // start state is not judged. These registers start low in simulation and feed
-  // the assertions alone.
-  logic [2:0] reset_cycles = 3'd0;
-  logic checks_armed = 1'b0;
+  // Arm the checks after four cycles of reset
+  logic checks_armed;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      if (reset_cycles != 3'd4) begin
-        reset_cycles <= reset_cycles + 3'd1;
-      end
-    end else begin
-      reset_cycles <= 3'd0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset && reset_cycles == 3'd3) begin
-      checks_armed <= 1'b1;
-    end
-  end
+  egu_checks_armed u_checks_armed (
+    .clk(clk),
+    .reset(reset),
+    .armed(checks_armed)
+  );
 
   // Check the hub's beat spacing
   assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) !(ev_valid & beat_held));

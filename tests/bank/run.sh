@@ -7,7 +7,7 @@ build=${BUILD:-/tmp/egu_bank_tests}
 lanes=${LANES:-4}
 mkdir -p "$build"
 
-sources="$root/rtl/egu_pkg.sv $root/rtl/egu_clock_gate.sv $root/tb/cells/ICGx2_ASAP7_75t_R.sv \
+sources="$root/rtl/egu_pkg.sv $root/rtl/egu_checks_armed.sv $root/rtl/egu_clock_gate.sv $root/tb/cells/ICGx2_ASAP7_75t_R.sv \
   $root/macros/fakeram7_256x34.sv $root/macros/fakeregfile_128x64.sv \
   $root/rtl/egu_sram_table.sv $root/rtl/egu_sram_sums.sv $root/rtl/egu_bank_*.sv $root/rtl/egu_bank.sv"
 

@@ -7,7 +7,7 @@ build=${BUILD_DIR:-$root/build}/tests/top
 mkdir -p "$build"
 cd "$root"
 
-common=(rtl/egu_pkg.sv rtl/egu_sync.sv rtl/egu_clock_gate.sv tb/cells/ICGx2_ASAP7_75t_R.sv)
+common=(rtl/egu_pkg.sv rtl/egu_checks_armed.sv rtl/egu_sync.sv rtl/egu_clock_gate.sv tb/cells/ICGx2_ASAP7_75t_R.sv)
 hub_files=(rtl/egu_hub_arbiter.sv rtl/egu_hub_storage.sv rtl/egu_hub_order.sv rtl/egu_hub_ingress.sv
            rtl/egu_hub_gather.sv rtl/egu_hub_release.sv rtl/egu_hub.sv tests/top/tb_hub.sv)
 ring_files=(rtl/egu_regs.sv rtl/egu_ring_node.sv tests/top/tb_ring.sv)

@@ -6,7 +6,7 @@ root=$(cd "$here/../.." && pwd)
 build=${BUILD:-/tmp/egu_update_tests}
 seed=${SEED:-1}
 mkdir -p "$build"
-rtl="$root/rtl/egu_pkg.sv $root/rtl/egu_clock_gate.sv $root/tb/cells/ICGx2_ASAP7_75t_R.sv \
+rtl="$root/rtl/egu_pkg.sv $root/rtl/egu_checks_armed.sv $root/rtl/egu_clock_gate.sv $root/tb/cells/ICGx2_ASAP7_75t_R.sv \
   $root/macros/fakeram_256x64.sv $root/rtl/egu_sram_staging.sv $root/rtl/egu_update_lane.sv \
   $root/rtl/egu_update_lanes.sv $root/rtl/egu_update_staging.sv $root/rtl/egu_update_row_table.sv \
   $root/rtl/egu_update_read.sv $root/rtl/egu_update_write.sv $root/rtl/egu_update_retire.sv \
