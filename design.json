@@ -52,7 +52,8 @@
       "+test=ring_reset +seed=8",
       "+test=axi_errors +seed=9",
       "+test=one_bank +seed=10",
-      "+test=lane_corners +seed=11"
+      "+test=lane_corners +seed=11",
+      "+test=workload_three +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

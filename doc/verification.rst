@@ -50,8 +50,80 @@ Runs
    * - ``+test=lane_corners +seed=11``
      - Cancellation, tiny operands and infinities in the update lanes, then a
        learning rate that needs the product's full width, with long W stalls
+   * - ``+test=workload_three +seed=12``
+     - Rows back to back, each key three times within 32 rows; gives
+       ``intake_cycles_per_row_three_copies`` over the same window as the
+       workload run
 
-The eleven runs take 10.9 s together in Verilator.
+The twelve runs take about 12 s together in Verilator (``make bench-verilator``),
+and the sign-off command runs all of them, as ``design.json`` lists them.
+
+Workload profile
+----------------
+
+``make profile`` runs ``+test=workload`` with two more plusargs and keeps its
+log in ``build/profile/``. ``+trace=FILE`` writes one line for each row sent:
+its position, key in hex, bank and the cycle of its first beat. ``+profile``
+turns on the monitor ``tb/egu_tb_profile.sv``, which reads the hub, the banks
+and the update partition by hierarchical reference and prints the lines below
+for the cycles from the first beat of row 256 to that of row 2304, the window
+of the intake figure. The monitor is bound into the bench that the make include
+builds, and not into the sign-off bench, because a netlist has none of the
+signals that it probes. Its classes are defined in comments in the monitor,
+where each probe is also kept qualified by its valid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - What is counted
+   * - ``link beats per cycle``
+     - Beats on the gradient link over the window's cycles
+   * - ``link idle``
+     - Cycles without a beat, and the share of them with 10 or more ingress
+       entries in use and with a bank out of credits
+   * - ``hub waiting for bank B``
+     - Cycles in which the hub holds a beat for bank B, in its order or in the
+       ingress register, and has no credit for it
+   * - ``bank B while waited for``
+     - What the bank does in those cycles, one class a cycle
+   * - ``gather output empty``
+     - Cycles in which no row buffer of the gather is in use
+   * - ``update lanes busy``, ``update lanes idle``
+     - Cycles in which the update lanes take a half beat, and the cause of
+       each idle cycle
+   * - ``rows in window``
+     - Distinct keys, merged and allocating rows among the 2,048 rows whose
+       first beat is in the window
+   * - ``AXI write bursts in window``
+     - Write addresses accepted in the window
+
+The run fails with ``BENCH FAIL`` if a probe is unknown once the core is out of
+reset, which the four-state simulator shows and Verilator does not. The same
+options work in ``+test=workload_three``.
+
+``make intake-model`` runs ``make profile`` and then ``scripts/intake_model.py``
+on the trace, once for each bank option below. The model follows every beat
+through the link credits, the shared ingress buffer with its bank orders and
+credits, the intake queues, the lookup, the data phase, the slots with their
+low-water eviction, the gather, the staging and the update lanes, with a fixed
+AXI round trip (``--read-cycles``, ``--write-cycles``). It prints the intake
+figure over the same window and the update bound, 16 cycles for each row of the
+window that allocates a slot, divided by 2,048. It is an estimate. It does not
+model full conflict-table sets, markers, or the spread of AXI latencies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Option
+     - Eviction reads in the bank
+   * - ``ideal``
+     - Cost merges nothing
+   * - ``stall``
+     - Take the read port ahead of merges, which stall for 8 cycles, as the
+       RTL does
+   * - ``interleave``
+     - Take only the read cycles that merges leave free, so no merge stalls
 
 Coverage and mutants
 --------------------

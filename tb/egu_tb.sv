@@ -598,7 +598,6 @@ module egu_tb;
     logic [27:0] order[$];
     int remaining;
     int index;
-    real per_row;
     configure(4);
     for (int position = 0; position < 2304; position++) begin
       remaining = 2304 - position;
@@ -619,16 +618,93 @@ module egu_tb;
         open_position.delete(index);
       end
     end
+    measure_workload(order, "intake_cycles_per_row");
+  endtask
+
+  // Each key three times, the later copies within 32 rows of the first
+  task automatic test_workload_three();
+    logic [27:0] open_keys[$];
+    int open_position[$];
+    int open_copies[$];
+    logic [27:0] order[$];
+    int copies_left;
+    int needed;
+    int index;
+    configure(4);
+    copies_left = 0;
+    for (int position = 0; position < 2304; position++) begin
+      // Take the oldest key when the copies due by some key's last row fill every row until then
+      index = -1;
+      needed = 0;
+      foreach (open_keys[i]) begin
+        needed += open_copies[i];
+        if (needed >= open_position[i] + 33 - position) begin
+          index = 0;
+        end
+      end
+
+      // Otherwise a random open key, or a new key while its two copies still fit
+      if (index < 0 && open_keys.size() > 0
+          && (2304 - position == copies_left || copies_left > 30 || chance(STREAM_TEST, 50))) begin
+        index = pick(STREAM_TEST, open_keys.size());
+      end
+
+      if (index < 0) begin
+        open_keys.push_back(fresh_key(16, -1, -1));
+        open_position.push_back(position);
+        open_copies.push_back(2);
+        copies_left += 2;
+        order.push_back(open_keys[$]);
+      end else begin
+        order.push_back(open_keys[index]);
+        copies_left--;
+        open_copies[index]--;
+        if (open_copies[index] == 0) begin
+          open_keys.delete(index);
+          open_position.delete(index);
+          open_copies.delete(index);
+        end
+      end
+    end
+    measure_workload(order, "intake_cycles_per_row_three_copies");
+  endtask
+
+  // Send the rows back to back and give the intake rate over rows 256 to 2304
+  task automatic measure_workload(input logic [27:0] order[$], input string figure);
+    real per_row;
     foreach (order[i]) begin
       send_row(order[i], 0);
     end
     while (u_link.rows_sent < 2304) begin
       @(posedge clk);
     end
+    write_trace();
+
     // First beats of rows 256 and 2304, counting rows from 1
     per_row = real'(u_link.row_cycle[2303] - u_link.row_cycle[255]) / 2048.0;
-    $display("FIGURE intake_cycles_per_row %.3f", per_row);
+    $display("FIGURE %s %.3f", figure, per_row);
   endtask
+
+  // With +trace=FILE, write each row sent: position, key, bank and first-beat cycle
+  function automatic void write_trace();
+    string path;
+    int file;
+    if (!$value$plusargs("trace=%s", path)) begin
+      return;
+    end
+    file = $fopen(path, "w");
+    if (file == 0) begin
+      fail($sformatf("cannot write the row trace %s", path));
+      return;
+    end
+    $fdisplay(file, "# position key bank first_beat_cycle");
+    for (int position = 0; position < u_link.rows_sent; position++) begin
+      $fdisplay(file, "%0d %07h %0d %0d", position, rows[position].key, key_bank(rows[position].key),
+                u_link.row_cycle[position]);
+    end
+    $fclose(file);
+    $display("[%0d cycles] row trace of %0d rows written to %s", cycle, u_link.rows_sent, path);
+  endfunction
 
   task automatic test_random();
     logic [27:0] recent[$];
@@ -1187,6 +1263,7 @@ module egu_tb;
 
     case (test_name)
       "workload": test_workload();
+      "workload_three": test_workload_three();
       "random": test_random();
       "markers": test_markers();
       "full_set": test_full_set();
