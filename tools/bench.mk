@@ -10,7 +10,8 @@ BENCH_RUNS = test=workload \
 	test=ring_reset,seed=8 \
 	test=axi_errors,seed=9 \
 	test=one_bank,seed=10 \
-	test=lane_corners,seed=11
+	test=lane_corners,seed=11 \
+	test=workload_three,seed=12
 export BENCH_RUNS
 
 BENCH_PERIOD_NS = 1.25
@@ -18,7 +19,8 @@ BENCH_DIR = build/bench
 BENCH_RTL = rtl/egu_pkg.sv $(filter-out rtl/egu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_MACROS = $(sort $(wildcard macros/*.sv))
 BENCH_CELLS = $(sort $(wildcard tb/cells/*.sv))
-BENCH_TB = tb/egu_ref_pkg.sv tb/egu_tb_pkg.sv tb/egu_tb_link.sv tb/egu_tb_axi.sv tb/egu_tb_ring.sv tb/egu_tb.sv
+BENCH_TB = tb/egu_ref_pkg.sv tb/egu_tb_pkg.sv tb/egu_tb_link.sv tb/egu_tb_axi.sv tb/egu_tb_ring.sv tb/egu_tb.sv \
+  tb/egu_tb_profile.sv
 BENCH_SOURCES = $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_CELLS) $(BENCH_TB)
 
 VERILATOR_FLAGS = --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps
@@ -42,6 +44,43 @@ $(BENCH_DIR)/poppy/sources.f: $(BENCH_SOURCES)
 bench-sim: $(BENCH_DIR)/poppy/sources.f
 	sh tb/run_bench.sh $(BENCH_DIR)/poppy/logs $(BENCH_PERIOD_NS) \
 	  poppy sim $(POPPY_FLAGS) --cache $(BENCH_DIR)/poppy/cache -f $(BENCH_DIR)/poppy/sources.f --top egu_tb --seed 1
+
+# Workload profile and row trace, then the intake model on that trace in each bank option.
+# The profile monitor probes the RTL's hierarchy, so it is bound into the bench here and not in sign-off.
+PROFILE_DIR = build/profile
+PROFILE_LINES = 'window:' 'link beats per cycle:' 'link idle' 'hub waiting for bank 0:' 'hub waiting for bank 3:' \
+  'bank 0 while waited for:' 'bank 3 while waited for:' 'all banks while waited for:' 'gather output empty:' \
+  'update lanes busy:' 'update lanes idle' 'rows in window:' 'AXI write bursts in window:'
+MODEL_OPTIONS = ideal stall interleave
+
+.PHONY: profile intake-model
+
+profile: $(BENCH_DIR)/verilator/egu_tb
+	mkdir -p $(PROFILE_DIR)
+	@echo "profile: workload run with the monitor and the row trace, log in $(PROFILE_DIR)/workload.log"
+	@rm -f $(PROFILE_DIR)/workload.trace
+	@$< +test=workload +profile +trace=$(PROFILE_DIR)/workload.trace +period_ns=$(BENCH_PERIOD_NS) \
+	  > $(PROFILE_DIR)/workload.log 2>&1; status=$$?; \
+	  grep '^PROFILE \|^FIGURE ' $(PROFILE_DIR)/workload.log; \
+	  test $$status -eq 0 && grep -q '^BENCH PASS$$' $(PROFILE_DIR)/workload.log \
+	    && ! grep -q 'BENCH FAIL' $(PROFILE_DIR)/workload.log \
+	    || { grep -m 1 'BENCH FAIL' $(PROFILE_DIR)/workload.log; echo "profile: the workload run failed"; exit 1; }
+	@for line in $(PROFILE_LINES); do \
+	  grep -q "^PROFILE $$line" $(PROFILE_DIR)/workload.log || { echo "profile: no line PROFILE $$line"; exit 1; }; done
+	@grep -q '^FIGURE intake_cycles_per_row [0-9.]*$$' $(PROFILE_DIR)/workload.log \
+	  || { echo "profile: no intake figure"; exit 1; }
+	@test "$$(grep -vc '^#' $(PROFILE_DIR)/workload.trace)" -eq 2304 \
+	  || { echo "profile: the row trace does not hold 2304 rows"; exit 1; }
+	@echo "profile: done"
+
+intake-model: profile
+	@for option in $(MODEL_OPTIONS); do \
+	  python3 scripts/intake_model.py --bank $$option $(PROFILE_DIR)/workload.trace > $(PROFILE_DIR)/model_$$option.log 2>&1 \
+	    || { cat $(PROFILE_DIR)/model_$$option.log; echo "intake-model: the $$option model failed"; exit 1; }; \
+	  cat $(PROFILE_DIR)/model_$$option.log; \
+	  for line in "$$option intake_cycles_per_row" "$$option update bound"; do \
+	    grep -q "^MODEL $$line [0-9]" $(PROFILE_DIR)/model_$$option.log \
+	      || { echo "intake-model: no line MODEL $$line"; exit 1; }; done; done
 
 # Latency on the RTL
 LATENCY_DIR = build/latency
