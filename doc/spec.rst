@@ -539,8 +539,9 @@ a cycle.
 AXI master
 ~~~~~~~~~~
 
-When a row is fully staged, the partition issues its read burst at
-``base[table] + row * 128``. Reads are issued in staging order, several can be
+When a row's first beat has been staged, the partition issues its read burst
+at ``base[table] + row * 128``, so that the read runs while the other seven
+beats arrive. Reads are issued in staging order, several can be
 outstanding, and with one ID the data returns in order. R beats enter a small
 buffer. ``axi_rready`` is lowered early enough that the beats which can still
 arrive before the lowered ready takes effect find room. The burst fields are in
@@ -569,7 +570,10 @@ Retirement
 ~~~~~~~~~~
 
 Rows retire in staging order. A row retires on its B response, or after the
-last beat of a failed read, in which case it writes nothing. A row with a failed
+last beat of a failed read, in which case it writes nothing. A read ends only
+after its row is staged, although it is issued at the first beat, because the
+lanes take R beats only for a staged row and the R buffer holds four. The row's
+location, which its release needs, is recorded with its last beat. A row with a failed
 read counts in ``READ_ERRORS`` and an error on B counts in ``WRITE_ERRORS``. On
 retirement the partition sends the release ``{bank, set, way}`` and frees the
 staging row with one ``ev_credit``. A staging row is held until its row retires,

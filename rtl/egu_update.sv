@@ -105,7 +105,9 @@ module egu_update
   logic staging_read;
   logic [7:0] staging_read_address;
   logic [5:0] arrive_pointer;
+  logic [5:0] begin_pointer;
   logic [15:0] markers_received;
+  logic address_write;
   logic entry_write;
   logic [4:0] entry_index;
   logic [39:0] entry_address;
@@ -275,6 +277,8 @@ module egu_update
     .write_phase(write_phase),
     .staging_data(staging_data),
     .arrive_pointer(arrive_pointer),
+    .begin_pointer(begin_pointer),
+    .address_write(address_write),
     .markers_received(markers_received),
     .entry_write(entry_write),
     .entry_index(entry_index),
@@ -287,6 +291,7 @@ module egu_update
     .clk(clk),
     .reset(reset),
     .scan_en(scan_en),
+    .address_write(address_write),
     .entry_write(entry_write),
     .entry_index(entry_index),
     .entry_address(entry_address),
@@ -305,7 +310,7 @@ module egu_update
     .clk(clk),
     .reset(reset),
     .scan_en(scan_en),
-    .arrive_pointer(arrive_pointer),
+    .begin_pointer(begin_pointer),
     .ar_index(ar_index),
     .ar_address(ar_address),
     .axi_arvalid(axi_arvalid),

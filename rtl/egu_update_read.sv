@@ -6,7 +6,7 @@ module egu_update_read
   input  logic clk,
   input  logic reset,
   input  logic scan_en,
-  input  logic [5:0] arrive_pointer,
+  input  logic [5:0] begin_pointer,
   output logic [4:0] ar_index,
   input  logic [39:0] ar_address,
   output logic axi_arvalid,
@@ -42,11 +42,11 @@ module egu_update_read
   logic burst_failed;
   logic burst_end;
 
-  // Issue one read burst per staged row, in row order. A request goes out
-  // only while the registered ready is high, and the top's register slice
-  // takes every request presented.
+  // Issue one read burst per row from its first staged beat, in row order. A
+  // request goes out only while the registered ready is high, and the top's
+  // register slice takes every request presented.
   assign ar_index = request_pointer[4:0];
-  assign request_pending = request_pointer != arrive_pointer;
+  assign request_pending = request_pointer != begin_pointer;
   assign request_send = ar_ready & request_pending;
 
   always_ff @(posedge clk) begin

@@ -76,6 +76,11 @@ module egu_update_retire
   // Check that the hub sent no row without a credit
   assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) (arrive_pointer - retire_pointer) <= 6'(STAGING_ROWS));
 
+  // A read is issued at a row's first beat, but its burst cannot end before the
+  // row is staged, because the lanes take its beats only then and the read
+  // buffer holds four. The row's location is written with its last beat.
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) !(retire && retire_pointer == arrive_pointer));
+
   // Release the row to its bank
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -6,6 +6,7 @@ module egu_update_row_table
   input  logic clk,
   input  logic reset,
   input  logic scan_en,
+  input  logic address_write,
   input  logic entry_write,
   input  logic [4:0] entry_index,
   input  logic [39:0] entry_address,
@@ -24,12 +25,22 @@ module egu_update_row_table
   logic [9:0] row_location [STAGING_ROWS];
   logic [15:0] row_markers [STAGING_ROWS];
 
-  // Write one entry per staged row
+  // Write the address of each row at its first beat, and its location and
+  // markers at its last
   for (genvar i = 0; i < STAGING_ROWS; i++) begin : g_entry
+    logic address_clk;
     logic entry_clk;
     logic [39:0] address;
     logic [9:0] location;
     logic [15:0] markers;
+
+    egu_clock_gate u_address_gate (
+      .clk(clk),
+      .enable(address_write & (entry_index == 5'(i))),
+      .clear(reset),
+      .scan_en(scan_en),
+      .gated_clk(address_clk)
+    );
 
     egu_clock_gate u_gate (
       .clk(clk),
@@ -39,8 +50,11 @@ module egu_update_row_table
       .gated_clk(entry_clk)
     );
 
-    always_ff @(posedge entry_clk) begin
+    always_ff @(posedge address_clk) begin
       address <= entry_address;
+    end
+
+    always_ff @(posedge entry_clk) begin
       location <= entry_location;
       markers <= entry_markers;
     end

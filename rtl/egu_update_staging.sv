@@ -18,6 +18,8 @@ module egu_update_staging (
   output logic write_phase,
   output logic [127:0] staging_data,
   output logic [5:0] arrive_pointer,
+  output logic [5:0] begin_pointer,
+  output logic address_write,
   output logic [15:0] markers_received,
   output logic entry_write,
   output logic [4:0] entry_index,
@@ -122,6 +124,20 @@ module egu_update_staging (
 
   always_ff @(posedge address_clk) begin
     row_address <= table_base[ev_key[27:24]] + {9'd0, ev_key[23:0], 7'd0};
+  end
+
+  // Record the address in the next cycle and count the row as begun, so that
+  // its read is issued while the rest of the row arrives
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      address_write <= 1'b0;
+      begin_pointer <= 6'd0;
+    end else begin
+      address_write <= address_load;
+      if (address_write) begin
+        begin_pointer <= begin_pointer + 6'd1;
+      end
+    end
   end
 
   // Record the row for the read, write and release steps

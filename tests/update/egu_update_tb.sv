@@ -403,8 +403,8 @@ module egu_update_tb;
         timed_t request;
         logic [39:0] address;
         address = ar_slice.pop_front();
-        if (ar_count >= rows_sent) begin
-          fail("read issued before its row was staged");
+        if (ar_count >= rows_sent + hub_in_row) begin
+          fail("read issued before its row's first beat was sent");
         end else if (address !== rows[ar_count].address) begin
           fail($sformatf("read address %h, expected %h for row %0d", address, rows[ar_count].address, ar_count));
         end
