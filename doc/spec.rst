@@ -902,7 +902,24 @@ The workload run sends rows back to back with random keys from a fixed seed,
 each key twice, the second copy within 32 rows of the first. After 256 rows of
 warm-up it measures 2,048 rows and prints ``FIGURE intake_cycles_per_row X``.
 The goal is at most 8.0. The same run gives the switching activity for power
-and IR analysis.
+and IR analysis. A second run, ``+test=workload_three``, sends every key three
+times in the same way and prints ``FIGURE intake_cycles_per_row_three_copies X``
+over the same window. Two thirds of its rows merge, so the update side has
+margin and the run shows what the link, the hub and the banks sustain alone.
+
+The update side sets a floor under the workload figure. Every update writes its
+row into the staging and reads it back, eight 128-bit beats each way, through
+the two single-port 256x64 macros, which take one access a cycle. An update
+therefore occupies the macros for 16 cycles, whatever the lanes and the AXI
+side do. Each row that allocates a slot becomes one update, and a row that
+merges becomes none. A window of N rows of which U allocate therefore takes the
+update side at least 16U cycles, and the figure over it is at least 16U / N.
+In the workload run's window (seed 1), the 2,048 rows hold 1,028 distinct keys,
+1,025 rows merge and 1,023 allocate, so the figure is at least
+16 x 1,023 / 2,048 = 7.992 cycles a row (``make intake-model`` prints these
+counts). The goal of 8.0 leaves 16 cycles above this floor in the whole window
+of 16,384. Every cycle in which the update lanes idle, and every update of an
+earlier row that falls into the window, uses up part of it.
 
 Clocks, modes and resets
 ------------------------

@@ -62,8 +62,10 @@ Workload profile
 ----------------
 
 ``make profile`` runs ``+test=workload`` with two more plusargs and keeps its
-log in ``build/profile/``. ``+trace=FILE`` writes one line for each row sent:
-its position, key in hex, bank and the cycle of its first beat. ``+profile``
+log in ``build/profile/``. ``+trace`` prints a line beginning ``TRACE`` for
+each row sent, with its position, key in hex, bank and the cycle of its first
+beat, and the make target collects them into ``build/profile/workload.trace``.
+The bench writes no file of its own. ``+profile``
 turns on the monitor ``tb/egu_tb_profile.sv``, which reads the hub, the banks
 and the update partition by hierarchical reference and prints the lines below
 for the cycles from the first beat of row 256 to that of row 2304, the window

@@ -685,25 +685,15 @@ module egu_tb;
     $display("FIGURE %s %.3f", figure, per_row);
   endtask
 
-  // With +trace=FILE, write each row sent: position, key, bank and first-beat cycle
+  // With +trace, print each row sent: position, key, bank and first-beat cycle
   function automatic void write_trace();
-    string path;
-    int file;
-    if (!$value$plusargs("trace=%s", path)) begin
+    if (!$test$plusargs("trace")) begin
       return;
     end
-    file = $fopen(path, "w");
-    if (file == 0) begin
-      fail($sformatf("cannot write the row trace %s", path));
-      return;
-    end
-    $fdisplay(file, "# position key bank first_beat_cycle");
     for (int position = 0; position < u_link.rows_sent; position++) begin
-      $fdisplay(file, "%0d %07h %0d %0d", position, rows[position].key, key_bank(rows[position].key),
-                u_link.row_cycle[position]);
+      $display("TRACE %0d %07h %0d %0d", position, rows[position].key, key_bank(rows[position].key),
+               u_link.row_cycle[position]);
     end
-    $fclose(file);
-    $display("[%0d cycles] row trace of %0d rows written to %s", cycle, u_link.rows_sent, path);
   endfunction
 
   task automatic test_random();
