@@ -59,7 +59,7 @@ profile: $(BENCH_DIR)/verilator/egu_tb
 	mkdir -p $(PROFILE_DIR)
 	@echo "profile: workload run with the monitor and the row trace, log in $(PROFILE_DIR)/workload.log"
 	@rm -f $(PROFILE_DIR)/workload.trace
-	@$< +test=workload +profile +trace=$(PROFILE_DIR)/workload.trace +period_ns=$(BENCH_PERIOD_NS) \
+	@$< +test=workload +profile +trace +period_ns=$(BENCH_PERIOD_NS) \
 	  > $(PROFILE_DIR)/workload.log 2>&1; status=$$?; \
 	  grep '^PROFILE \|^FIGURE ' $(PROFILE_DIR)/workload.log; \
 	  test $$status -eq 0 && grep -q '^BENCH PASS$$' $(PROFILE_DIR)/workload.log \
@@ -69,6 +69,8 @@ profile: $(BENCH_DIR)/verilator/egu_tb
 	  grep -q "^PROFILE $$line" $(PROFILE_DIR)/workload.log || { echo "profile: no line PROFILE $$line"; exit 1; }; done
 	@grep -q '^FIGURE intake_cycles_per_row [0-9.]*$$' $(PROFILE_DIR)/workload.log \
 	  || { echo "profile: no intake figure"; exit 1; }
+	@{ echo '# position key bank first_beat_cycle'; sed -n 's/^TRACE //p' $(PROFILE_DIR)/workload.log; } \
+	  > $(PROFILE_DIR)/workload.trace
 	@test "$$(grep -vc '^#' $(PROFILE_DIR)/workload.trace)" -eq 2304 \
 	  || { echo "profile: the row trace does not hold 2304 rows"; exit 1; }
 	@echo "profile: done"
