@@ -15,6 +15,7 @@ echo "run.sh: building the adder test"
 verilator --binary --timing -j 4 -CFLAGS -O0 --unroll-count 4 -Wno-fatal -Wno-INITIALDLY --top-module tb_fp32_adder -I"$root/tests/bank" \
   "$root/tests/bank/tb_fp32_adder.sv" $sources --Mdir "$build/adder" -o sim > "$build/adder.log" 2>&1
 "$build/adder/sim"
+passed=1
 
 for count in $lanes; do
   echo "run.sh: building the bank test with MERGE_LANES $count"
@@ -22,4 +23,7 @@ for count in $lanes; do
     -I"$root/tests/bank" "$root/tests/bank/tb_bank.sv" $sources --Mdir "$build/bank_$count" -o sim \
     > "$build/bank_$count.log" 2>&1
   "$build/bank_$count/sim" +seed=${SEED:-1}
+  passed=$((passed + 1))
 done
+
+echo "run.sh: $passed passed, 0 failed"

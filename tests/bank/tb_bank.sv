@@ -144,14 +144,28 @@ module tb_bank;
   bit order_check = 0;
   int expected_way = -1;
 
-  // Eviction receive state
-  int grant_cycles_left = 0;
-  longint grant_pin_cycle = -1;
-  int beats_received = 0;
-  row_t received_row;
-  logic [KEY_BITS-1:0] received_key;
-  logic [SET_BITS-1:0] received_set;
-  logic [WAY_BITS-1:0] received_way;
+  // Granted rows still leaving, in grant order. The grant cycle is the cycle in
+  // which the grant is in the bank's pin register.
+  typedef struct {
+    longint grant_cycle;
+    int slot;
+    int beats;
+    bit follows_previous;
+    row_t row;
+    logic [KEY_BITS-1:0] key;
+    logic [SET_BITS-1:0] set;
+    logic [WAY_BITS-1:0] way;
+  } granted_row_t;
+
+  localparam int GRANT_SPACING = 16;
+  localparam int FIRST_BEAT_DELAY = 3;
+  localparam int SLOT_FREE_DELAY = 16;
+
+  granted_row_t granted [$];
+  longint last_grant_cycle = -1000;
+  longint last_beat_cycle = -1000;
+  logic ev_req_previous = 1'b0;
+  int back_to_back_rows = 0;
 
   // Queue a row of eight beats
   task automatic queue_row(input logic [KEY_BITS-1:0] key, input row_t row);
@@ -247,6 +261,85 @@ module tb_bank;
     end
   endtask
 
+  // Take the due beat of the oldest granted row, and check the row once it is whole
+  task automatic receive_beat();
+    if ($isunknown({ev_key, ev_set, ev_way, ev_data})) begin
+      fail("unknown key, entry or data with an eviction beat");
+    end
+    if (granted[0].beats == 0) begin
+      granted[0].key = ev_key;
+      granted[0].set = ev_set;
+      granted[0].way = ev_way;
+      if (granted[0].follows_previous) begin
+        if (last_beat_cycle != cycle - 2) begin
+          fail($sformatf("row granted 16 cycles after the previous one starts %0d cycles after its last beat",
+                         cycle - last_beat_cycle));
+        end else begin
+          back_to_back_rows++;
+        end
+      end
+    end else if (ev_key != granted[0].key || ev_set != granted[0].set || ev_way != granted[0].way) begin
+      fail("row identity changed within a row");
+    end
+    granted[0].row[granted[0].beats * DATA_BITS +: DATA_BITS] = ev_data;
+    granted[0].beats++;
+    last_beat_cycle = cycle;
+
+    if (granted[0].beats == BEATS_PER_ROW) begin
+      granted_row_t done;
+      release_t entry;
+      done = granted.pop_front();
+      rows_evicted++;
+      if (done.set != key_set(done.key)) begin
+        fail("eviction set does not match the key");
+      end
+      if (at_update.exists(done.key)) begin
+        fail($sformatf("key %h evicted while its earlier row is still at the update side", done.key));
+      end
+      at_update[done.key] = 1'b1;
+      if (order_check) begin
+        if (order_expected.size() == 0 || order_expected[0] != done.key) begin
+          fail($sformatf("key %h evicted out of age order", done.key));
+        end else begin
+          void'(order_expected.pop_front());
+        end
+      end
+      if (expected_way >= 0 && int'(done.way) != expected_way) begin
+        fail($sformatf("row took way %0d, expected the first FREE way %0d", done.way, expected_way));
+      end
+      check_eviction(done.key, done.row);
+      entry.due = cycle + longint'(draw(0, release_delay_max));
+      entry.key = done.key;
+      entry.set = done.set;
+      entry.way = done.way;
+      release_queue.push_back(entry);
+    end
+  endtask
+
+  // The granted slot stays allocated until its last read returns in g + 16, and
+  // is freed in exactly that cycle
+  task automatic check_granted_slot(input int index);
+    longint age;
+    int slot;
+    age = cycle - granted[index].grant_cycle;
+    if (age == 0) begin
+      granted[index].slot = int'(dut.evict_slot);
+    end
+    slot = granted[index].slot;
+    if (age < 0 || age > SLOT_FREE_DELAY || slot < 0) begin
+      return;
+    end
+    if (!dut.u_slots.allocated[slot]) begin
+      fail($sformatf("slot %0d free %0d cycles after its grant, before its last read", slot, age));
+    end
+    if (dut.slot_free && int'(dut.evict_read_slot) == slot && age != SLOT_FREE_DELAY) begin
+      fail($sformatf("slot %0d released %0d cycles after its grant", slot, age));
+    end
+    if (age == SLOT_FREE_DELAY && !(dut.slot_free && int'(dut.evict_read_slot) == slot)) begin
+      fail($sformatf("slot %0d not released 16 cycles after its grant", slot));
+    end
+  endtask
+
   // Hub and update side, driven between clock edges
   longint pop_cycles [$];
   bit first_access_pending = 0;
@@ -279,8 +372,9 @@ module tb_bank;
       in_valid = 1'b0;
       ev_grant = 1'b0;
       rel_valid = 1'b0;
-      grant_cycles_left = 0;
-      beats_received = 0;
+      granted.delete();
+      last_grant_cycle = -1000;
+      ev_req_previous = 1'b0;
     end else begin
       // Control outputs are never unknown out of reset
       if ($isunknown({in_credit, ev_req, ev_valid, ev_marker, stat_ready, stat_release_errors, scan_out})) begin
@@ -331,62 +425,42 @@ module tb_bank;
         end
       end
 
-      // Eviction beats
+      // Eviction beats, beat k exactly in cycle g + 3 + 2k after a grant in cycle g
       ev_grant = 1'b0;
-      if (ev_valid) begin
-        if (beats_received == 0) begin
-          received_key = ev_key;
-          received_set = ev_set;
-          received_way = ev_way;
-          if (cycle > grant_pin_cycle + 8) begin
-            fail("first eviction beat later than 8 cycles after the grant");
-          end
-        end else if (ev_key != received_key || ev_set != received_set || ev_way != received_way) begin
-          fail("row identity changed within a row");
+      if (granted.size() > 0 && cycle == granted[0].grant_cycle + FIRST_BEAT_DELAY + 2 * granted[0].beats) begin
+        if (!ev_valid) begin
+          fail($sformatf("beat %0d of the row granted in cycle %0d missing", granted[0].beats,
+                         granted[0].grant_cycle));
+          void'(granted.pop_front());
+        end else begin
+          receive_beat();
         end
-        if (grant_cycles_left == 0) begin
-          fail("eviction beat without a grant");
-        end
-        received_row[beats_received * DATA_BITS +: DATA_BITS] = ev_data;
-        beats_received++;
-        if (beats_received == BEATS_PER_ROW) begin
-          release_t entry;
-          beats_received = 0;
-          grant_cycles_left = 0;
-          rows_evicted++;
-          if (received_set != key_set(received_key)) begin
-            fail("eviction set does not match the key");
-          end
-          if (at_update.exists(received_key)) begin
-            fail($sformatf("key %h evicted while its earlier row is still at the update side", received_key));
-          end
-          at_update[received_key] = 1'b1;
-          if (order_check) begin
-            if (order_expected.size() == 0 || order_expected[0] != received_key) begin
-              fail($sformatf("key %h evicted out of age order", received_key));
-            end else begin
-              void'(order_expected.pop_front());
-            end
-          end
-          if (expected_way >= 0 && int'(received_way) != expected_way) begin
-            fail($sformatf("row took way %0d, expected the first FREE way %0d", received_way, expected_way));
-          end
-          check_eviction(received_key, received_row);
-          entry.due = cycle + longint'(draw(0, release_delay_max));
-          entry.key = received_key;
-          entry.set = received_set;
-          entry.way = received_way;
-          release_queue.push_back(entry);
-        end
+      end else if (ev_valid) begin
+        fail("eviction beat off its cycle");
       end
       if (ev_valid && ev_marker) begin
         fail("marker token with a beat");
       end
-      if (ev_req && grant_cycles_left > 0 && cycle >= grant_pin_cycle + 2) begin
-        fail("ev_req high while a granted row is still leaving");
+
+      // Slot of each granted row, held until its last beat is read
+      foreach (granted[index]) begin
+        check_granted_slot(index);
       end
+
+      // Request rules: low in g + 1, and never withdrawn otherwise
+      if (ev_req && cycle == last_grant_cycle + 1) begin
+        fail("ev_req high in the cycle after the grant was in the pin register");
+      end
+      if (ev_req_previous && !ev_req && cycle != last_grant_cycle + 1) begin
+        fail("ev_req fell without a grant");
+      end
+      ev_req_previous = ev_req;
+
       if (ev_marker) begin
         markers_seen++;
+        if (granted.size() > 0) begin
+          fail("marker token while a granted row is still leaving");
+        end
         if (rows_before_marker.size() == 0) begin
           fail("marker token without a marker");
         end else begin
@@ -397,10 +471,17 @@ module tb_bank;
           end
         end
       end
-      if (ev_req && grant_cycles_left == 0 && draw(0, 99) < grant_percent) begin
+
+      // Grant against the request, never sooner than 16 cycles after the last grant
+      if (ev_req && cycle + 1 - last_grant_cycle >= GRANT_SPACING && draw(0, 99) < grant_percent) begin
+        granted_row_t entry;
         ev_grant = 1'b1;
-        grant_cycles_left = 1;
-        grant_pin_cycle = cycle + 1;
+        entry.grant_cycle = cycle + 1;
+        entry.slot = -1;
+        entry.beats = 0;
+        entry.follows_previous = (cycle + 1 - last_grant_cycle == GRANT_SPACING);
+        granted.push_back(entry);
+        last_grant_cycle = cycle + 1;
       end
 
       // Releases, one a cycle, in due order
@@ -459,7 +540,7 @@ module tb_bank;
     int waited;
     waited = 0;
     while ((send_queue.size() > 0 || markers_seen < markers_sent || release_queue.size() > 0
-            || beats_received > 0) && waited < limit) begin
+            || granted.size() > 0) && waited < limit) begin
       @(negedge clk);
       waited++;
     end
@@ -535,6 +616,7 @@ module tb_bank;
   initial begin
     logic [KEY_BITS-1:0] base;
     int seed;
+    int rows_before_phase;
 
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -558,6 +640,21 @@ module tb_bank;
     end
     queue_marker();
     drain("merge", 2000);
+
+    // Back to back: with rows ready, a grant every 16 cycles gets rows without a gap
+    grant_percent = 100;
+    rows_before_phase = back_to_back_rows;
+    for (int index = 0; index < 8; index++) begin
+      record_rows(28'h2800000 + 28'(index * 389), random_row());
+    end
+    queue_marker();
+    drain("back to back", 4000);
+    if (back_to_back_rows - rows_before_phase != 7) begin
+      fail($sformatf("back to back: %0d of 7 rows followed the previous row without a gap",
+                     back_to_back_rows - rows_before_phase));
+    end
+    checks++;
+    grant_percent = 50;
 
     // Age order: distinct keys leave in the order in which they took their slots
     order_check = 1;
@@ -671,8 +768,9 @@ module tb_bank;
              merges, held_allocations, releases_to_merging, full_set_stalls);
     $display("tb_bank: cases reached: %0d slot-cycles with two rows pending, %0d slot-cycles evicting with rows pending",
              double_pending, evictions_while_pending);
+    $display("tb_bank: cases reached: %0d rows sent straight after the previous row", back_to_back_rows);
     if (merges == 0 || held_allocations == 0 || releases_to_merging == 0 || full_set_stalls == 0
-        || evictions_while_pending == 0) begin
+        || evictions_while_pending == 0 || back_to_back_rows == 0) begin
       fail("a directed case was not reached");
     end
     $display("tb_bank: %0d evictions checked, %0d errors", checks, errors);

@@ -34,11 +34,12 @@ wait "$hub_build"
 wait "$ring_build"
 
 # Run both and add up their checks
+seed=${SEED:-1}
 total_passed=0
 total_failed=0
 for bench in tb_hub tb_ring; do
-  echo "tests/top: running $bench"
-  "$build/$bench/V$bench" | tee "$build/$bench.log"
+  echo "tests/top: running $bench with seed $seed"
+  "$build/$bench/V$bench" +verilator+seed+"$seed" | tee "$build/$bench.log"
   summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/$bench.log" | tail -1)
   if [ -z "$summary" ]; then
     echo "tests/top: $bench ended without a summary"

@@ -315,122 +315,126 @@ module tb_hub;
     end
   end
 
-  // Eviction models
+  // Eviction models. With the grant in the pin register in cycle g, beat k
+  // leaves in cycle g + 3 + 2k and the next row can be offered from g + 2.
+  localparam int FIRST_BEAT_DELAY = 3;
+  localparam int GRANT_SPACING = 16;
+
   eviction_t evictions [BANKS][$];
   eviction_t sent_rows [BANKS][$];
-  int grants_seen = 0;
   int bad_request = 0;
+  int beat_collisions = 0;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_evict_model
     logic grant_pin;
-    int state;
+    bit offered;
     int wait_count;
-    int beat_index;
+    longint offer_allowed;
     eviction_t current;
-    logic [DATA_BITS-1:0] beat_data;
+    eviction_t leaving [$];
+    longint leaving_grant [$];
 
     always @(posedge clk) begin
+      logic [DATA_BITS-1:0] beat_data;
+      longint offset;
+      int beat_index;
+      int due;
       grant_pin <= ev_grant[bank];
       if (!rst_n) begin
-        state = 0;
+        offered = 1'b0;
+        wait_count = 0;
+        offer_allowed = 0;
+        leaving.delete();
+        leaving_grant.delete();
         ev_req[bank] <= 1'b0;
         ev_valid[bank] <= 1'b0;
         ev_marker[bank] <= 1'b0;
       end else begin
         ev_valid[bank] <= 1'b0;
         ev_marker[bank] <= 1'b0;
-        if (grant_pin && state != 1) begin
-          bad_request++;
-        end
-        case (state)
-          0: begin
-            if (evictions[bank].size() != 0) begin
-              current = evictions[bank].pop_front();
-              if (current.token) begin
-                ev_marker[bank] <= 1'b1;
-              end else begin
-                ev_req[bank] <= 1'b1;
-                state = 1;
-              end
-            end
-          end
-          1: begin
-            if (grant_pin) begin
-              // Keep the request up for one more cycle, the latest the rules allow
-              wait_count = int'(current.delay);
-              beat_index = 0;
-              state = 2;
-            end
-          end
-          2: begin
-            ev_req[bank] <= 1'b0;
-          end
-          default: begin
-          end
-        endcase
-        if (state == 2 && wait_count == 0) begin
-          if (beat_index == 0) begin
+
+        // Take the grant that is in the pin register in this cycle
+        if (grant_pin) begin
+          if (!offered) begin
+            bad_request++;
+          end else begin
+            leaving.push_back(current);
+            leaving_grant.push_back(cycle);
             sent_rows[bank].push_back(current);
+            offered = 1'b0;
+            ev_req[bank] <= 1'b0;
+            offer_allowed = cycle + 1;
           end
-          beat_data = {current.seed, current.key, 4'(bank), 29'(beat_index), 32'(~current.seed), 3'(beat_index)};
-          ev_valid[bank] <= 1'b1;
-          ev_key[bank] <= current.key;
-          ev_set[bank] <= current.set;
-          ev_way[bank] <= current.way;
-          ev_data[bank] <= beat_data;
-          beat_index++;
-          if (beat_index == BEATS_PER_ROW) begin
-            state = 0;
+        end
+
+        // Drive the beats due in the next cycle
+        due = 0;
+        foreach (leaving[index]) begin
+          offset = cycle + 1 - leaving_grant[index] - FIRST_BEAT_DELAY;
+          if (offset >= 0 && offset % 2 == 0 && offset / 2 < BEATS_PER_ROW) begin
+            beat_index = int'(offset / 2);
+            beat_data = {leaving[index].seed, leaving[index].key, 4'(bank), 29'(beat_index),
+                         32'(~leaving[index].seed), 3'(beat_index)};
+            ev_valid[bank] <= 1'b1;
+            ev_key[bank] <= leaving[index].key;
+            ev_set[bank] <= leaving[index].set;
+            ev_way[bank] <= leaving[index].way;
+            ev_data[bank] <= beat_data;
+            due++;
           end
-        end else if (state == 2) begin
-          wait_count--;
+        end
+        if (due > 1) begin
+          beat_collisions++;
+        end
+        while (leaving.size() != 0
+               && cycle + 1 >= leaving_grant[0] + FIRST_BEAT_DELAY + 2 * (BEATS_PER_ROW - 1)) begin
+          void'(leaving.pop_front());
+          void'(leaving_grant.pop_front());
+        end
+
+        // Offer the next row, or send a token behind the rows already left
+        if (!offered && evictions[bank].size() != 0 && cycle >= offer_allowed) begin
+          if (evictions[bank][0].token) begin
+            if (leaving.size() == 0 && due == 0) begin
+              void'(evictions[bank].pop_front());
+              ev_marker[bank] <= 1'b1;
+            end
+          end else if (wait_count < int'(evictions[bank][0].delay)) begin
+            wait_count++;
+          end else begin
+            current = evictions[bank].pop_front();
+            offered = 1'b1;
+            wait_count = 0;
+            ev_req[bank] <= 1'b1;
+          end
         end
       end
     end
   end
 
-  always @(posedge clk) begin
-    if (rst_n) begin
-      grants_seen <= grants_seen + $countones(ev_grant);
-    end
-  end
-
-  // Update model: staging credits, row checks and beat pacing
-  logic up_valid;
-  logic up_marker;
-  logic [BANK_BITS-1:0] up_bank;
-  logic [SET_BITS-1:0] up_set;
-  logic [WAY_BITS-1:0] up_way;
-  logic [KEY_BITS-1:0] up_key;
-  logic [BEAT_BITS-1:0] up_beat;
-  logic [DATA_BITS-1:0] up_data;
+  // Update model: staging credits, and the forwarded rows in grant order
   int staging_to_return = 0;
   bit hold_staging = 1'b0;
+  int update_credit_delay = 0;
   int rows_received = 0;
   int markers_received = 0;
   int row_errors = 0;
   int pacing_errors = 0;
+  int marker_order_errors = 0;
   longint last_beat_cycle = -10;
   longint row_start [$];
+  int next_beat = 0;
+  int forward_bank = 0;
   eviction_t row_expected;
-  int marker_needed [$];
-  int marker_order_errors = 0;
-  int token_count [BANKS] = '{default: 0};
-  int update_credit_delay = 0;
+  int grant_order [$];
 
   always @(posedge clk) begin
-    up_valid <= update_ev_valid;
-    up_marker <= update_ev_marker;
-    up_bank <= update_ev_bank;
-    up_set <= update_ev_set;
-    up_way <= update_ev_way;
-    up_key <= update_ev_key;
-    up_beat <= update_ev_beat;
-    up_data <= update_ev_data;
     if (!rst_n) begin
       staging_to_return = 0;
       update_credit_delay = 12;
       update_ev_credit <= 1'b0;
+      next_beat = 0;
+      grant_order.delete();
     end else begin
       if (update_credit_delay > 0) begin
         update_credit_delay--;
@@ -438,41 +442,66 @@ module tb_hub;
           staging_to_return = STAGING_ROWS;
         end
       end
-      if (up_valid && up_marker) begin
+      if (update_ev_valid && update_ev_marker) begin
         row_errors++;
       end
-      if (up_valid) begin
+
+      // One beat every two cycles, beats 0 to 7 of one row, rows in grant order
+      if (update_ev_valid) begin
         if (cycle - last_beat_cycle < 2) begin
           pacing_errors++;
         end
         last_beat_cycle = cycle;
-        if (up_beat == 0) begin
+        if (next_beat == 0) begin
           row_start.push_back(cycle);
-          if (sent_rows[up_bank].size() == 0) begin
+          if (grant_order.size() == 0) begin
             row_errors++;
+            $display("FAIL at cycle %0d: row forwarded without a grant", cycle);
           end else begin
-            row_expected = sent_rows[up_bank].pop_front();
+            forward_bank = grant_order.pop_front();
+            if (int'(update_ev_bank) != forward_bank) begin
+              row_errors++;
+              $display("FAIL at cycle %0d: row of bank %0d forwarded where bank %0d was granted", cycle,
+                       update_ev_bank, forward_bank);
+            end
+            if (sent_rows[forward_bank].size() == 0) begin
+              row_errors++;
+            end else begin
+              row_expected = sent_rows[forward_bank].pop_front();
+            end
           end
         end
-        if (up_key !== row_expected.key || up_set !== row_expected.set || up_way !== row_expected.way
-            || up_data !== {row_expected.seed, row_expected.key, 4'(up_bank), 29'(up_beat), 32'(~row_expected.seed), 3'(up_beat)}) begin
+        if (int'(update_ev_beat) != next_beat || int'(update_ev_bank) != forward_bank) begin
           row_errors++;
+          $display("FAIL at cycle %0d: beat %0d of bank %0d forwarded where beat %0d of bank %0d was due", cycle,
+                   update_ev_beat, update_ev_bank, next_beat, forward_bank);
         end
-        if (up_beat == BEAT_BITS'(BEATS_PER_ROW - 1)) begin
+        if (update_ev_key !== row_expected.key || update_ev_set !== row_expected.set
+            || update_ev_way !== row_expected.way
+            || update_ev_data !== {row_expected.seed, row_expected.key, 4'(forward_bank), 29'(next_beat),
+                                   32'(~row_expected.seed), 3'(next_beat)}) begin
+          row_errors++;
+          $display("FAIL at cycle %0d: beat %0d of bank %0d has the wrong content", cycle, next_beat, forward_bank);
+        end
+        next_beat = (next_beat + 1) % BEATS_PER_ROW;
+        if (next_beat == 0) begin
           rows_received++;
           if (!hold_staging) begin
             staging_to_return++;
           end
         end
       end
-      if (up_marker) begin
+
+      // A marker only between rows, after every granted row
+      if (update_ev_marker) begin
         markers_received++;
-        if (marker_needed.size() == 0) begin
+        if (next_beat != 0 || grant_order.size() != 0) begin
           marker_order_errors++;
-        end else if (rows_received < marker_needed.pop_front()) begin
-          marker_order_errors++;
+          $display("FAIL at cycle %0d: marker forwarded with %0d granted rows not yet forwarded", cycle,
+                   grant_order.size() + int'(next_beat != 0));
         end
       end
+
       update_ev_credit <= (staging_to_return > 0);
       if (staging_to_return > 0) begin
         staging_to_return--;
@@ -480,14 +509,105 @@ module tb_hub;
     end
   end
 
-  // Record the grants issued before the last token of each marker arrived
+  // Grant rules, checked at the ev_grant outputs, one cycle after the grant cycle
+  int grants_seen = 0;
+  int grant_errors = 0;
+  int interleaved_rows = 0;
+  int marker_held_requests = 0;
+  int credits_seen = 0;
+  int grant_forwarded = 0;
+  longint recent_grants [$];
+  longint grant_log [$];
+  longint bank_grant [BANKS];
+  int token_count [BANKS] = '{default: 0};
+  longint marker_sets [$];
+  longint marker_wait_start = -1;
+
+  task automatic grant_error(input string what);
+    grant_errors++;
+    if (grant_errors <= 20) begin
+      $display("FAIL at cycle %0d: %s", cycle, what);
+    end
+  endtask
+
   always @(posedge clk) begin
     bit all_present;
     if (!rst_n) begin
+      recent_grants.delete();
+      marker_sets.delete();
+      marker_wait_start = -1;
+      grants_seen = 0;
+      credits_seen = 0;
+      grant_forwarded = 0;
       for (int bank = 0; bank < BANKS; bank++) begin
+        bank_grant[bank] = -1000;
         token_count[bank] = 0;
       end
     end else begin
+      while (recent_grants.size() != 0 && cycle - recent_grants[0] >= GRANT_SPACING) begin
+        void'(recent_grants.pop_front());
+      end
+
+      if (!$onehot0(ev_grant)) begin
+        grant_error("two banks granted in one cycle");
+      end
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (ev_grant[bank]) begin
+          if (cycle - bank_grant[bank] < GRANT_SPACING) begin
+            grant_error($sformatf("bank %0d granted %0d cycles after its previous grant", bank,
+                                  cycle - bank_grant[bank]));
+          end
+          foreach (recent_grants[index]) begin
+            if ((cycle - recent_grants[index]) % 2 == 0) begin
+              grant_error($sformatf("grant %0d cycles after an earlier grant", cycle - recent_grants[index]));
+            end
+          end
+          if (recent_grants.size() != 0 && cycle - recent_grants[recent_grants.size() - 1] < 14) begin
+            interleaved_rows++;
+          end
+          if (grants_seen - grant_forwarded >= 2) begin
+            grant_error("grant with both row buffers still holding rows");
+          end
+          if (grants_seen >= credits_seen) begin
+            grant_error("grant without a staging credit");
+          end
+          if (marker_wait_start >= 0 && cycle >= marker_wait_start) begin
+            grant_error("grant while a marker waits");
+          end
+          bank_grant[bank] = cycle;
+          recent_grants.push_back(cycle);
+          grant_order.push_back(bank);
+          grant_log.push_back(cycle);
+          grants_seen++;
+        end
+      end
+
+      if (marker_wait_start >= 0 && cycle >= marker_wait_start && ev_req != '0) begin
+        marker_held_requests++;
+      end
+
+      // Rows and credits seen up to this cycle count for the next grant
+      if (update_ev_valid && update_ev_beat == BEAT_BITS'(BEATS_PER_ROW - 1)) begin
+        grant_forwarded++;
+      end
+      if (update_ev_credit) begin
+        credits_seen++;
+      end
+
+      // Track the waiting marker. The hub takes a set of tokens two cycles after
+      // the last of them is on its pins (pin register, count), or in the cycle
+      // after the previous marker goes out, and grants nothing from the next
+      // cycle on. At the ev_grant outputs that window starts two cycles later
+      // and ends with the cycle in which the marker goes out.
+      if (update_ev_marker) begin
+        if (marker_sets.size() != 0) begin
+          void'(marker_sets.pop_front());
+        end
+        marker_wait_start = -1;
+        if (marker_sets.size() != 0) begin
+          marker_wait_start = (marker_sets[0] + 4 > cycle + 2) ? marker_sets[0] + 4 : cycle + 2;
+        end
+      end
       for (int bank = 0; bank < BANKS; bank++) begin
         token_count[bank] += int'(ev_marker[bank]);
       end
@@ -499,7 +619,10 @@ module tb_hub;
         for (int bank = 0; bank < BANKS; bank++) begin
           token_count[bank]--;
         end
-        marker_needed.push_back(grants_seen + $countones(ev_grant));
+        marker_sets.push_back(cycle);
+        if (marker_sets.size() == 1) begin
+          marker_wait_start = cycle + 4;
+        end
       end
     end
   end
@@ -567,9 +690,34 @@ module tb_hub;
     check(pending == 0, $sformatf("%0d transfers still undelivered", pending));
   endtask
 
+  // Queue rows at one bank, each offered after the given delay, or a random one for -1
+  task automatic add_rows(input int bank, input int count, input int delay);
+    for (int row = 0; row < count; row++) begin
+      eviction_t plan;
+      plan.token = 1'b0;
+      plan.key = KEY_BITS'($urandom);
+      plan.set = SET_BITS'($urandom);
+      plan.way = WAY_BITS'($urandom);
+      plan.delay = (delay < 0) ? 3'($urandom) : 3'(delay);
+      plan.seed = $urandom;
+      evictions[bank].push_back(plan);
+    end
+  endtask
+
+  task automatic wait_rows(input int target, input int limit);
+    int waited;
+    waited = 0;
+    while (rows_received < target && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    repeat (20) @(negedge clk);
+  endtask
+
   initial begin
     int credits_before;
     int count_before;
+    int grants_before;
     longint span;
     int rows;
 
@@ -657,56 +805,76 @@ module tb_hub;
     check(credit_latency_bad == 0, "a bank credit took other than three cycles");
 
     $display("tb_hub: gather pacing, one row every 16 cycles");
-    row_start.delete();
-    for (int row = 0; row < 32; row++) begin
-      eviction_t plan;
-      plan.token = 1'b0;
-      plan.key = KEY_BITS'($urandom);
-      plan.set = SET_BITS'($urandom);
-      plan.way = WAY_BITS'($urandom);
-      plan.delay = 3'($urandom);
-      plan.seed = $urandom;
-      evictions[row % BANKS].push_back(plan);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      longint shortest;
+      longint longest;
+      rows = rows_received;
+      row_start.delete();
+      add_rows(bank, 8, 0);
+      wait_rows(rows + 8, 400);
+      check(rows_received - rows == 8, $sformatf("bank %0d alone: %0d of 8 rows gathered", bank, rows_received - rows));
+      shortest = 1000;
+      longest = 0;
+      for (int row = 1; row < row_start.size(); row++) begin
+        shortest = (row_start[row] - row_start[row - 1] < shortest) ? row_start[row] - row_start[row - 1] : shortest;
+        longest = (row_start[row] - row_start[row - 1] > longest) ? row_start[row] - row_start[row - 1] : longest;
+      end
+      $display("  bank %0d alone: 8 rows, first beats %0d to %0d cycles apart", bank, shortest, longest);
+      check(shortest == 16 && longest == 16, $sformatf("bank %0d alone: rows not forwarded every 16 cycles", bank));
     end
-    repeat (700) @(negedge clk);
-    check(rows_received == 32, $sformatf("%0d of 32 rows gathered", rows_received));
     check(row_errors == 0, "gathered row content or order wrong");
     check(pacing_errors == 0, "beats closer than two cycles");
     check(bad_request == 0, "grant to a bank that did not request");
-    span = row_start[row_start.size() - 1] - row_start[0];
+
+    $display("tb_hub: gather from four banks at once");
+    row_start.delete();
+    rows = rows_received;
+    for (int row = 0; row < 32; row++) begin
+      add_rows(row % BANKS, 1, -1);
+    end
+    wait_rows(rows + 32, 700);
+    check(rows_received - rows == 32, $sformatf("%0d of 32 rows gathered", rows_received - rows));
+    span = (row_start.size() > 1) ? row_start[row_start.size() - 1] - row_start[0] : 0;
     $display("  32 rows, first beats %0d cycles apart on average (x100: %0d)", span / 31, span * 100 / 31);
     check(span <= 31 * 16 + 8, "gather slower than one row every 16 cycles");
+    check(row_errors == 0 && pacing_errors == 0, "rows wrong from four banks");
 
-    $display("tb_hub: gather with the longest grant delay");
+    $display("tb_hub: gather with rows offered late");
     row_start.delete();
+    rows = rows_received;
     for (int row = 0; row < 16; row++) begin
-      eviction_t plan;
-      plan.token = 1'b0;
-      plan.key = KEY_BITS'($urandom);
-      plan.set = SET_BITS'($urandom);
-      plan.way = WAY_BITS'($urandom);
-      plan.delay = 3'd7;
-      plan.seed = $urandom;
-      evictions[row % BANKS].push_back(plan);
+      add_rows(row % BANKS, 1, 7);
     end
-    repeat (400) @(negedge clk);
-    check(rows_received == 48, $sformatf("%0d of 48 rows gathered", rows_received));
-    span = row_start[row_start.size() - 1] - row_start[0];
+    wait_rows(rows + 16, 400);
+    check(rows_received - rows == 16, $sformatf("%0d of 16 rows gathered", rows_received - rows));
+    span = (row_start.size() > 1) ? row_start[row_start.size() - 1] - row_start[0] : 0;
     check(span <= 15 * 16 + 8, $sformatf("gather with delay 7 took %0d cycles for 15 rows", span));
     check(row_errors == 0 && pacing_errors == 0, "rows wrong with delay 7");
+
+    $display("tb_hub: two banks' rows arrive interleaved");
+    repeat (40) @(negedge clk);
+    rows = rows_received;
+    count_before = interleaved_rows;
+    grants_before = grant_log.size();
+    add_rows(1, 3, 0);
+    add_rows(2, 3, 0);
+    wait_rows(rows + 6, 400);
+    check(rows_received - rows == 6, $sformatf("%0d of 6 interleaved rows gathered", rows_received - rows));
+    check(grant_log.size() - grants_before == 6, "interleaved rows not granted six times");
+    if (grant_log.size() - grants_before >= 2) begin
+      $display("  second grant %0d cycle after the first, %0d rows overlapping the previous row",
+               grant_log[grants_before + 1] - grant_log[grants_before], interleaved_rows - count_before);
+      check(grant_log[grants_before + 1] - grant_log[grants_before] == 1,
+            "second bank not granted in the cycle after the first");
+    end
+    check(interleaved_rows - count_before >= 1, "no rows arrived interleaved");
+    check(row_errors == 0 && pacing_errors == 0, "interleaved rows forwarded wrong");
 
     $display("tb_hub: staging credits limit the rows in flight");
     hold_staging = 1'b1;
     rows = rows_received;
     for (int row = 0; row < 40; row++) begin
-      eviction_t plan;
-      plan.token = 1'b0;
-      plan.key = KEY_BITS'($urandom);
-      plan.set = SET_BITS'($urandom);
-      plan.way = WAY_BITS'($urandom);
-      plan.delay = 3'($urandom);
-      plan.seed = $urandom;
-      evictions[row % BANKS].push_back(plan);
+      add_rows(row % BANKS, 1, -1);
     end
     repeat (800) @(negedge clk);
     check(rows_received - rows == STAGING_ROWS, $sformatf("%0d rows sent on 32 staging credits", rows_received - rows));
@@ -718,23 +886,14 @@ module tb_hub;
     $display("tb_hub: marker tokens behind earlier rows");
     count_before = markers_received;
     for (int bank = 0; bank < BANKS; bank++) begin
-      for (int row = 0; row < 2 + bank; row++) begin
-        eviction_t plan;
-        plan.token = 1'b0;
-        plan.key = KEY_BITS'($urandom);
-        plan.set = SET_BITS'($urandom);
-        plan.way = WAY_BITS'($urandom);
-        plan.delay = 3'($urandom);
-        plan.seed = $urandom;
-        evictions[bank].push_back(plan);
-      end
+      add_rows(bank, 2 + bank, -1);
       evictions[bank].push_back('{token: 1'b1, default: '0});
       evictions[bank].push_back('{token: 1'b0, key: KEY_BITS'($urandom), set: '0, way: '0, delay: 3'd2, seed: 32'd7});
       evictions[bank].push_back('{token: 1'b1, default: '0});
     end
     repeat (600) @(negedge clk);
     check(markers_received - count_before == 2, $sformatf("%0d markers forwarded, not 2", markers_received - count_before));
-    check(marker_order_errors == 0, "marker overtook a row granted before its last token");
+    check(marker_order_errors == 0, "marker forwarded before a row granted ahead of it");
     check(row_errors == 0 && pacing_errors == 0, "rows wrong around markers");
 
     $display("tb_hub: marker waits for a row still in flight");
@@ -748,6 +907,14 @@ module tb_hub;
     repeat (100) @(negedge clk);
     check(markers_received - count_before == 1, "marker not forwarded");
     check(marker_order_errors == 0, "marker overtook a row in flight");
+
+    $display("tb_hub: grant rules over all eviction cases");
+    $display("  %0d grants, %0d rows overlapping the previous row, %0d request cycles held by a waiting marker",
+             grants_seen, interleaved_rows, marker_held_requests);
+    check(grant_errors == 0, "the gather broke a grant rule");
+    check(marker_held_requests > 0, "no request met a waiting marker");
+    check(bad_request == 0, "grant to a bank that did not request");
+    check(beat_collisions == 0, "two rows of one bank due in one cycle");
 
     $display("tb_hub: release routing");
     for (int bank = 0; bank < BANKS; bank++) begin
