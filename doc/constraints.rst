@@ -74,7 +74,7 @@ Port budgets
 ------------
 
 Budgets count from the mean clock arrival at the registers. Each SDC sources
-the sign-off helper ``/opt/signoff/sdc.tcl`` after its clocks, case analysis and
+the sign-off command's script ``/opt/signoff/sdc.tcl`` after its clocks, case analysis and
 loads, and takes the clock words for every port delay from
 ``at_mean_arrival``. Before the clock tree is built this gives the ideal clock.
 After it, the delay refers to the register nearest the mean arrival, at every

@@ -7,9 +7,10 @@ that reads the conflict table and writes it back later. The message model
 (``model/egu_messages.m``) treats each partition as a state machine that
 exchanges whole messages. The bank pipeline model
 (``model/egu_bank_pipeline.m``) steps one bank cycle by cycle, with its table
-port, slot table, in-flight bitmap, release FIFO and eviction engine, and
-abstracts the hub, the link and the update partition around it. Both are run
-with Rumur at the smallest sizes at which requests collide.
+port, slot table, in-flight bitmap, release FIFO, merge lanes, the ports of its
+partial sums and its eviction engine, and abstracts the hub, the link and the
+update partition around it. Both are run with Rumur at the smallest sizes at
+which requests collide.
 
 Running the models
 ------------------
@@ -24,7 +25,8 @@ property, or a cover property that was never reached, and ``make`` stops there.
 ``make -C model clean`` removes the build folder. The models are not part of
 CI.
 
-Last results, with rumur v2025.02.02 on four threads:
+Last results, with rumur v2025.02.02 on four threads. The run time depends on
+the load of the machine, and the state counts do not.
 
 .. list-table::
    :header-rows: 1
@@ -35,14 +37,14 @@ Last results, with rumur v2025.02.02 on four threads:
      - Run time
      - Result
    * - ``egu_messages.m``
-     - 2,334,969
-     - 8,144,556
-     - 98 s
+     - 2,372,458
+     - 8,171,811
+     - 143 s
      - No error, all covers reached
    * - ``egu_bank_pipeline.m``
-     - 383,176
-     - 1,064,723
-     - 36 s
+     - 537,391
+     - 1,417,565
+     - 67 s
      - No error, all covers reached
 
 Message model
@@ -81,7 +83,7 @@ expect ends the run with an error.
        is still counted
    * - Row, marker
      - Hub to update partition
-     - A row without a staging credit, a marker while another is incomplete
+     - A row with no free staging row, a marker while another is incomplete
    * - ``ev_credit``
      - Update partition to hub
      - The hub already holds all staging credits
@@ -96,6 +98,16 @@ the pop of the row are one step. The row's write into its sum is a later step,
 so a slot can be selected for eviction while rows are pending on it. Retiring a
 row stands for the AXI read, the lanes and the write response together, and the
 update partition may retire its staged rows in any order.
+
+The hub grants a bank only while a row buffer is free, a staging credit is
+held and no marker waits, and the grant spends the credit. The update side
+offers one or two staging rows, chosen at the start like ``LOW_WATER``, because
+with two ways no more than two rows can be outside the bank and two staging
+rows would never run out of credits. Rows arrive at the hub interleaved beat by
+beat only from two different banks, and the model has one bank, so a row stays
+one message in the gather buffer. The bank also sends its evicted row in one
+step, although it reads the row over 16 cycles between merge reads, because
+the pipeline model checks that interleaving cycle by cycle.
 
 .. list-table::
    :header-rows: 1
@@ -125,7 +137,7 @@ update partition may retire its staged rows in any order.
      - 2 rows
      - 2 rows
    * - Staging rows
-     - 2
+     - 1 and 2
      - 32
    * - Release FIFO
      - 2
@@ -149,10 +161,12 @@ Bank pipeline model
 One rule of this model is one clock cycle. In each cycle the environment
 chooses what the hub sends (nothing, the next beat of the current row, beat 0
 of a new row, or a marker), whether the update side releases one of the rows it
-holds, and whether the hub grants a pending ``ev_req``. The bank then updates
-all its registers from their values at the start of the cycle, following the
-specification's sections Conflict table, Lookup, Slot table, Data phase and
-merge lanes, Eviction, Releases, Marker drain and Reset.
+holds, and whether the hub grants a pending ``ev_req``. A grant may come in any
+cycle in which ``ev_req`` is high, which includes every grant time that the
+hub's own rules allow. The bank then updates all its registers from their
+values at the start of the cycle, following the specification's sections
+Conflict table, Lookup, Slot table, Data phase and merge lanes, Eviction,
+Releases, Marker drain and Reset.
 
 .. list-table::
    :header-rows: 1
@@ -163,18 +177,34 @@ merge lanes, Eviction, Releases, Marker drain and Reset.
      - One access a cycle. The reset clear goes first, then a lookup in
        progress, then the ``FLIGHT`` write, the release write, and a new lookup
    * - Lookup
-     - Reads way 0 and way 1 on consecutive cycles, then spends one cycle on
-       the write-back, which writes nothing when the row must wait. A waiting
-       lookup is retried after a table write or a slot free
+     - Starts once beat 0 of the next row is in the intake queue, also behind
+       the beats of the row in its data phase. Reads way 0 and way 1 on
+       consecutive cycles, then spends one cycle on the write-back, which
+       writes nothing when the row must wait. A waiting lookup is retried
+       after a table write or a slot free
    * - Data phase
-     - An allocation writes one beat a cycle. A merge reads a beat, adds it in
-       the next cycle and writes it back in the cycle after, while the next
-       beat is read. A merge read waits while the eviction reads
+     - Starts in the cycle after the previous row has popped its last beat.
+       An allocation writes one beat a cycle once the lanes and the merge
+       write-back are empty. A merge reads a beat at most every second cycle,
+       counted across rows, and a read that falls on an eviction read waits
+       one cycle
+   * - Merge lanes
+     - Four lanes, two steps a beat. The first step takes the read data in
+       the cycle after the read and loads the operand register, the second
+       takes the operand register, and the sum is written back in the cycle
+       after that. The pending count drops with the last beat's write
+   * - Partial sums
+     - One read port and one write port. The read data holds until the next
+       read, and a read of a word written in the same cycle returns the old
+       word
    * - Eviction
-     - Selection, ``FLIGHT`` write, ``ev_req`` once the pending count is zero,
-       beat reads on consecutive cycles after the grant reaches the pin
-       register, ``ev_valid`` one cycle after each read. The slot is free
-       after the last read. ``ev_req`` falls as late as the interface allows
+     - Selection, ``FLIGHT`` write, ``ev_req`` once the pending count is zero.
+       The beat reads come 0 and 2 cycles after the grant is in the pin
+       register. Each word is taken from the read data in the next cycle and
+       leaves with ``ev_valid`` a cycle later, so beat k leaves 3 + 2k cycles
+       after the grant. The slot is free 4 cycles after the grant, once the
+       last word has been taken. ``ev_req`` falls as late as the interface
+       allows
    * - Releases
      - The release pin register feeds the FIFO, and each entry is applied by
        one table write that uses the in-flight bitmap and the held flags
@@ -187,7 +217,10 @@ merge lanes, Eviction, Releases, Marker drain and Reset.
 
 The partial sums are kept per slot and beat as the key and the range of row
 numbers that the word holds, so a torn eviction, a lost row or a row merged
-twice shows up as a mismatch.
+twice shows up as a mismatch. The read data, and the operand register loaded
+from it, carry a tag that names the read behind the word. A beat or an operand
+taken from another read therefore fails the run in the cycle it is taken, even
+where the words happen to agree.
 
 .. list-table::
    :header-rows: 1
@@ -207,6 +240,12 @@ twice shows up as a mismatch.
    * - Beats per row
      - 2
      - 8
+   * - Merge lanes
+     - 4
+     - 2 to 4
+   * - Merge read to write-back
+     - 3 cycles
+     - 8 cycles
    * - Intake queue
      - 4 beats
      - 16 beats
@@ -243,7 +282,8 @@ What the models check
      - Every row that crosses the link is counted exactly once, in the intake,
        in a sum, on its way out or as applied (message model, in every state),
        and every row has been applied once the system is idle. An eviction
-       row's beats must hold the same sum (pipeline model)
+       row's beats must hold the same sum, and both lane steps of a merging
+       beat must take the same word (pipeline model)
    * - Order
      - A row merges only as the next row of its key in link order, and a sum is
        applied only if it starts with the next unapplied row of its key. No row
@@ -255,11 +295,18 @@ What the models check
        back to idle (a liveness property)
    * - Credits
      - Intake and staging credits are conserved, and a credit beyond the
-       buffer depth is an error
+       buffer depth is an error. A staging credit counts as spent from the
+       grant until the row retires
+   * - Read port
+     - Every eviction word and every merge operand comes from the read made
+       for it. Eviction beat k leaves exactly 3 + 2k cycles after the grant
+       is in the pin register, a merge read waits at most one cycle for the
+       eviction, and the partial sums take at most one read and one write a
+       cycle (pipeline model)
    * - R1
      - The eviction reads a slot only while its pending count is zero and no
-       data phase or merge write targets it, including two rows of one key
-       back to back and a newly allocated row
+       data phase, lane step or merge write targets it, including two rows of
+       one key back to back and a newly allocated row
    * - R2
      - No release or ``FLIGHT`` write lands in the set between a lookup's
        first read and its write-back
@@ -269,16 +316,24 @@ and a run that misses one fails. Among them: a release and a ``FLIGHT`` write
 that wait while a lookup owns the port, a slot that is selected while a row
 merges into it, while it is being allocated, and while the next row of its key
 is being looked up, a lookup that hits a ``FLIGHT`` entry, a row that merges
-into a held sum, a full set, and a marker drain that waits for a held sum.
+into a held sum, a full set, and a marker drain that waits for a held sum. The
+pipeline model also reaches a merge read that waits for an eviction read, a
+merge read between two eviction reads, a second lane step while the read data
+holds an eviction word, the next row of a key that is due to read a beat in the
+cycle in which the previous row writes it, and an allocation that waits for the
+last merge write. The message model reaches a request that waits for a staging
+credit and one that waits while the marker waits.
 
 What the models leave out
 -------------------------
 
 The models do not contain the arithmetic, the BF16 and FP32 formats, the
 hash, the hub's ingress buffer and crossbar, the AXI master, the configuration
-bus or the ring. The message model has one bank, so the hub's token counting
+bus or the ring. The hub's arrival timing, and the grant spacing that keeps two
+interleaved rows apart, are in neither model. The message model has one bank, so the hub's token counting
 across banks and the arbitration between banks are not checked. The pipeline
-model has one set, so tables of other sets are not checked. The hub in the
+model has one set, so tables of other sets are not checked. It has four merge
+lanes, so the read spacing of three or two lanes is not checked. The hub in the
 pipeline model may send a beat in any cycle in which it holds a credit, which
 includes every latency of the pin registers and the credit path. A core reset
 in mid-traffic is not modeled, only the clear after power-up. The bounds on the
@@ -291,7 +346,8 @@ Fault injection
 
 To confirm that the checks catch real faults, each fault below was put into a
 scratch copy of a model, which then failed. None of them is in the models that
-``make model`` runs.
+``make model`` runs. The state counts vary a little from run to run, because
+the four threads explore in a different order.
 
 .. list-table::
    :header-rows: 1
@@ -305,23 +361,46 @@ scratch copy of a model, which then failed. None of them is in the models that
      - Pipeline
      - The R2 invariant, and without it the entry and slot agreement
        (``FLIGHT_HELD`` entry with no row in flight)
-     - 313 and 268
+     - 703 and 1,560
    * - ``ev_req`` rises before the pending count is zero
      - Pipeline
-     - The R1 assertion, and without it a merge into the freed slot
-     - 874 and 1,345
+     - The R1 assertion, and without it the pending count, which underflows
+       when the row's last write reaches the freed slot
+     - 828 and 2,838
+   * - The eviction takes its word from the read data in the cycle in which
+       it drives the pins
+     - Pipeline
+     - The eviction beat's read tag, and without it a beat that holds another
+       key's sum at the hub
+     - 6,374 and 7,541
+   * - The second lane step takes the read data instead of the operand
+       register
+     - Pipeline
+     - The operand's read tag, and without it two lane steps that took
+       different words
+     - 8,801 and 8,581
+   * - The bank drives each eviction beat one cycle early
+     - Pipeline
+     - Eviction beat outside its fixed cycle
+     - 188
    * - ``ev_req`` rises before the pending count is zero
      - Messages
      - Eviction read while a row is merging
-     - 705
+     - 2,805
    * - A release ignores the held slot and frees the entry
      - Messages
      - One open sum per key
-     - 5,548
+     - 54,700
    * - The hub grants while an earlier grant is unanswered
      - Messages
-     - ``ev_grant`` without ``ev_req`` at the bank
-     - 1,092
+     - Staging credit conservation, and without it ``ev_grant`` without
+       ``ev_req`` at the bank
+     - 1,288 and 5,031
+   * - The hub grants without a staging credit
+     - Messages
+     - Staging credit conservation, and without it a row with no free staging
+       row
+     - 44,913 and 116,156
 
 Counterexamples and decisions
 -----------------------------
@@ -337,8 +416,6 @@ and the RTL and the testbench should take the same ones.
   first. ``ev_req`` may still be high in the cycle after the grant reaches the
   bank's pin register, so a hub that counted the first beat could see that
   stale level and grant again.
-- The hub grants only while its gather buffer has room for the rows of every
-  grant it has given, so a granted row never waits inside the bank.
 - A bank with several evicting slots requests them in the order in which it
   selected them.
 - A lookup that writes nothing records whether it met a full set. The record is
@@ -346,17 +423,41 @@ and the RTL and the testbench should take the same ones.
   selection active until then. As written, the rule can therefore evict more
   than one ``MERGING`` way of a full set before the head row gets its way. A
   variant that selects only while no way of the set is already on its way to
-  ``FREE`` also passed (363,722 states). The model keeps the rule as written
+  ``FREE`` also passed (512,505 states). The model keeps the rule as written
   because a full set is rare.
 - When a slot frees, or the table is written, in the same cycle as a lookup
   gives up, the retry is still allowed. The model also passed with the other
-  order (364,840 states), because the release of the freed slot's row always
+  order (538,577 states), because the release of the freed slot's row always
   triggers a later retry.
-- A merging beat is read, added in the next cycle and written in the cycle
-  after, and the pending count drops with the last beat's write. With two beats
-  to a row this is the shortest timing at which the next row of the key can be
-  looked up while the current one is still merging. The pending count never
-  exceeded 2.
+- A merge read is made in cycle r. The lanes take the first step from the
+  read data in r + 1 and load the operand register, take the second step from
+  it in r + 2, and the sum is written in r + 3. The pending count drops with the
+  last beat's write. Merge reads are spaced by at least two cycles from the
+  previous merge read, also across rows, so the next row of a key reads a beat
+  no earlier than the cycle after the previous row wrote it. This cuts the
+  design's 16 cycles against 8 of lane latency to 4 against 3. The pending
+  count reached 2 and never exceeded it.
+- The data phase of a row ends when its last beat leaves the intake queue,
+  which for a merge is its last read, and the next row starts in the following
+  cycle. An allocation then waits until the lanes and the merge write-back are
+  empty, because both use the one write port, so its first write comes at
+  least one cycle after the last merge write.
+- The lookup of the next row starts once its beat 0 is anywhere in the intake
+  queue, as the section Lookup states. A lookup that waited for beat 0 to reach
+  the head of the queue would never let the next row of a key read right
+  behind the current one, and that case would go unchecked.
+- The eviction takes each word from the read data in the cycle after its read
+  and holds it in a register until it drives the pins. The specification fixes
+  only the read cycle and the pin cycle. The capture cycle follows from them,
+  because a merge read may follow an eviction read in the next cycle and
+  replaces the read data one cycle later.
+- The slot is freed once the last word has been taken, so it is free 4 cycles
+  after the grant is in the pin register (16 in the design). A lookup can
+  allocate it in that cycle, and the first allocation write comes later than
+  the last eviction read.
+- No row is granted while the marker waits, as specified. The message model
+  also passed without that rule (3,791,812 states), because its gather buffer
+  keeps the marker in order with the rows.
 - A release for an entry that is not in flight is an error in both models. The
   RTL counts it in ``stat_release_errors``, but with a correct update partition
   it never happens.
@@ -364,7 +465,7 @@ and the RTL and the testbench should take the same ones.
 The specification's section Eviction selects while the number of slots that
 are free or already evicting is at or under ``LOW_WATER``, where the bank rules
 count free slots only. Both forms passed: the message model with the
-specification's form explored 2,013,876 states without error, and the pipeline
+specification's form explored 2,060,333 states without error, and the pipeline
 model with it found no error but no longer reached its cover for a slot
 selected while the next row of its key is looked up. The models keep the form
 of the bank rules. The RTL uses the specification's form, because with free
@@ -374,7 +475,7 @@ waits for its grant, and merging stops.
 Bench tests
 -----------
 
-No counterexample needs its own test. The two review cases that the injected
+No counterexample needs its own test. The review cases that the injected
 faults reproduced give the following bench tests.
 
 Release against a lookup (R2). Send a row of key K and let the bank evict it,
@@ -395,3 +496,13 @@ a later row holding the second, and the scoreboard checks each element. Repeat
 with the grant held back by different numbers of cycles. With the fault an
 evicted row holds a partial sum and the second row's beats are added to a
 freed or reused slot.
+
+Eviction beside a merge (read port). Set ``LOW_WATER`` so that a slot of key A
+is selected while rows of key B merge into another slot. Grant the eviction in
+different cycles against the merge reads of B, so that a merge read falls on
+the grant's cycle, on a later eviction read, and between two eviction reads.
+Beat k of the evicted row must arrive at the hub exactly 3 + 2k cycles after
+the grant is in the bank's pin register, every beat must hold the sum of A, and
+the scoreboard checks the sum of B when it is evicted in turn. With either
+fault that takes a word one cycle late, an evicted beat or a merged sum holds
+the other row's data.

@@ -788,8 +788,8 @@ Hub to update partition
 0 to 7 of a row are consecutive in that order, with no other row between them,
 and each carries ``ev_bank``, ``ev_set``, ``ev_way``, ``ev_key``, ``ev_beat``
 and ``ev_data``. ``ev_marker`` is a one-cycle pulse, not in a cycle with
-``ev_valid``, sent as described under Gather and marker tokens. The hub sends a
-row only when it holds a staging credit, and the update partition returns one
+``ev_valid``, sent as described under Gather and marker tokens. The hub spends a
+staging credit when it grants a row, and the update partition returns one
 ``ev_credit`` pulse per freed staging row.
 
 Release ports

@@ -53,6 +53,16 @@ type
     pre_marker: boolean;
   end;
 
+  -- read data of the partial sums, tagged with the read that loaded it
+  ReadSource: enum { READ_MERGE, READ_EVICT };
+
+  ReadData: record
+    source: ReadSource;
+    slot: Slot;
+    beat: Beat;
+    word: Sum;
+  end;
+
   IntakeEntry: record
     marker: boolean;
     key: Key;
@@ -81,8 +91,18 @@ type
   Engine: record
     job: RowJob;
     beat: Beat;
-    adding: boolean;
-    captured: Sum;
+    waited: boolean;
+  end;
+
+  -- merging beat in the lanes
+  LaneBeat: record
+    valid: boolean;
+    second_step: boolean;
+    slot: Slot;
+    beat: Beat;
+    key: Key;
+    seq: Seq;
+    first_word: Sum;
   end;
 
   MergeWrite: record
@@ -93,7 +113,8 @@ type
     last: boolean;
   end;
 
-  EvictState: enum { EV_IDLE, EV_REQUEST, EV_READ, EV_FLUSH };
+  EvictState: enum { EV_IDLE, EV_REQUEST, EV_SEND };
+  EvictCycle: 0..2*BEATS;
 
   BankState: record
     table: array [Way] of Entry;
@@ -109,6 +130,9 @@ type
     set_full: boolean;
     result: RowJob;
     engine: Engine;
+    lane: LaneBeat;
+    operand: ReadData;
+    read_data: ReadData;
     merge_write: MergeWrite;
     flight_pending: boolean;
     flight_slot: Slot;
@@ -117,7 +141,10 @@ type
     release_count: 0..RELEASE_DEPTH;
     evict_state: EvictState;
     evict_slot: Slot;
-    evict_beat: Beat;
+    evict_cycle: EvictCycle;
+    evict_key: Key;
+    evict_way: Way;
+    evict_word: Sum;
 
     -- pin registers
     in_credit: boolean;
@@ -155,7 +182,7 @@ type
     token_seen: boolean;
     boundary: array [Key] of RowCount;
     granted: boolean;
-    grant_age: 0..3;
+    grant_age: 0..2*BEATS+2;
     gather: Sum;
     gather_beat: Beat;
     outside: array [Outside] of OutsideRow;
@@ -170,7 +197,7 @@ var
   env: Environment;
   written_during_lookup: boolean;
 
--- Slot table helpers
+-- Slot table functions
 
 function free_slots(b: BankState): SlotCount;
 var n: SlotCount;
@@ -315,16 +342,26 @@ begin
   undefine e.slot;
 end;
 
--- Head of the intake queue is beat 0 of a row that has no lookup yet
+-- Queue position of beat 0 of the next row to look up. It can sit behind the
+-- beats of the row in its data phase, but not behind a marker.
+function next_row(b: BankState): 0..INTAKE_BEATS;
+begin
+  for i := 0 to INTAKE_BEATS-1 do
+    if i < b.intake_count then
+      if b.intake[i].marker then return INTAKE_BEATS; endif;
+      if b.intake[i].beat = 0 then
+        if !b.engine.job.valid then return i; endif;
+        if b.intake[i].key != b.engine.job.key | b.intake[i].seq != b.engine.job.seq then return i; endif;
+      endif;
+    endif;
+  endfor;
+  return INTAKE_BEATS;
+end;
+
 function lookup_can_start(b: BankState): boolean;
 begin
-  if b.intake_count = 0 then return false; endif;
-  if b.intake[0].marker then return false; endif;
-  if b.intake[0].beat != 0 then return false; endif;
   if b.result.valid then return false; endif;
-  if b.engine.job.valid then
-    if b.engine.job.key = b.intake[0].key & b.engine.job.seq = b.intake[0].seq then return false; endif;
-  endif;
+  if next_row(b) = INTAKE_BEATS then return false; endif;
   return b.lookup.phase = LOOKUP_IDLE & !b.draining & !b.lookup_blocked & b.clear_way = WAYS;
 end;
 
@@ -349,7 +386,8 @@ var cur: BankState;
 var port_busy: boolean;
 var table_written: boolean;
 var slot_freed: boolean;
-var evict_reading: boolean;
+var evict_read: boolean;
+var sums_written: boolean;
 var hit: WayIndex;
 var free_way: WayIndex;
 var s: SlotIndex;
@@ -357,12 +395,13 @@ var stall: boolean;
 var ok: boolean;
 var k: Key;
 var o: 0..OUTSIDE_ROWS;
+var c: EvictCycle;
 begin
   cur := bank;
   port_busy := false;
   table_written := false;
   slot_freed := false;
-  evict_reading := false;
+  sums_written := false;
 
   -- Drop single-cycle pulses
   bank.in_credit := false;
@@ -376,16 +415,21 @@ begin
   undefine bank.ev_beat;
   undefine bank.ev_data;
 
-  -- Hub side of the eviction stream
-  if env.granted & env.grant_age < 3 then
+  -- Hub side of the eviction stream. grant_age is 1 in the cycle in which the
+  -- grant is in the bank's pin register, so beat k is due at age 4 + 2k.
+  if env.granted then
     env.grant_age := env.grant_age + 1;
   endif;
-  if cur.ev_req & env.granted & env.grant_age = 3 then
+  if cur.ev_req & env.granted & env.grant_age >= 3 then
     error "ev_req still high two cycles after the grant";
+  endif;
+  if env.granted & !cur.ev_valid & env.grant_age = 4 + 2 * env.gather_beat then
+    error "eviction beat missing at its fixed cycle";
   endif;
   if cur.ev_valid then
     if !env.granted then error "eviction beat without a grant"; endif;
     if cur.ev_beat != env.gather_beat then error "eviction beats out of order"; endif;
+    if env.grant_age != 4 + 2 * env.gather_beat then error "eviction beat outside its fixed cycle"; endif;
     if cur.ev_beat = 0 then
       env.gather := cur.ev_data;
     elsif env.gather != cur.ev_data then
@@ -465,7 +509,33 @@ begin
     bank.release_count := bank.release_count + 1;
   endif;
 
-  -- Eviction engine
+  -- Eviction reads come 0, 2, 4 ... cycles after the grant is in the pin
+  -- register and are never moved. Each word is taken from the read data in the
+  -- next cycle, because a merge read may follow, and leaves a cycle later.
+  evict_read := (cur.evict_state = EV_REQUEST & cur.grant_in) |
+                (cur.evict_state = EV_SEND & cur.evict_cycle % 2 = 0 & cur.evict_cycle < 2 * BEATS);
+  if evict_read then
+    s := cur.evict_slot;
+    if cur.slots[s].pending != 0 then error "eviction reads a slot while a row merges into it"; endif;
+    if cur.engine.job.valid then
+      if cur.engine.job.slot = s then error "eviction reads the slot the data phase is writing"; endif;
+    endif;
+    if cur.lane.valid then
+      if cur.lane.slot = s then error "eviction reads the slot the lanes are merging"; endif;
+    endif;
+    if cur.merge_write.valid then
+      if cur.merge_write.slot = s then error "eviction reads the slot a merge is writing"; endif;
+    endif;
+    bank.read_data.source := READ_EVICT;
+    bank.read_data.slot := s;
+    if cur.evict_state = EV_REQUEST then
+      bank.read_data.beat := 0;
+    else
+      bank.read_data.beat := cur.evict_cycle / 2;
+    endif;
+    bank.read_data.word := cur.sums[s][bank.read_data.beat];
+  endif;
+
   switch cur.evict_state
   case EV_IDLE:
     s := evict_head(cur);
@@ -478,39 +548,44 @@ begin
     endif;
   case EV_REQUEST:
     if cur.grant_in then
-      bank.evict_state := EV_READ;
-      bank.evict_beat := 0;
+      bank.evict_state := EV_SEND;
+      bank.evict_cycle := 1;
+      bank.evict_key := cur.slots[cur.evict_slot].key;
+      bank.evict_way := cur.slots[cur.evict_slot].way;
       -- ev_req may stay high for one more cycle
       bank.ev_req := true;
     endif;
-  case EV_READ:
+  case EV_SEND:
     bank.ev_req := false;
-    evict_reading := true;
-    s := cur.evict_slot;
-    if cur.slots[s].pending != 0 then error "eviction reads a slot while a row merges into it"; endif;
-    if cur.engine.job.valid then
-      if cur.engine.job.slot = s then error "eviction reads the slot the data phase is writing"; endif;
-    endif;
-    if cur.merge_write.valid then
-      if cur.merge_write.slot = s then error "eviction reads the slot a merge is writing"; endif;
-    endif;
-    bank.ev_valid := true;
-    bank.ev_key := cur.slots[s].key;
-    bank.ev_way := cur.slots[s].way;
-    bank.ev_beat := cur.evict_beat;
-    bank.ev_data := cur.sums[s][cur.evict_beat];
-    if cur.evict_beat = BEATS - 1 then
-      free_slot(bank, s);
-      slot_freed := true;
-      undefine bank.evict_slot;
-      undefine bank.evict_beat;
-      bank.evict_state := EV_FLUSH;
+    c := cur.evict_cycle;
+    if c % 2 = 1 then
+      alias r: cur.read_data do
+        if r.source != READ_EVICT | r.slot != cur.evict_slot | r.beat != c / 2 then
+          error "eviction beat taken from another read";
+        endif;
+        bank.evict_word := r.word;
+      endalias;
+      if c = 2 * BEATS - 1 then
+        free_slot(bank, cur.evict_slot);
+        slot_freed := true;
+        undefine bank.evict_slot;
+      endif;
     else
-      bank.evict_beat := cur.evict_beat + 1;
+      bank.ev_valid := true;
+      bank.ev_key := cur.evict_key;
+      bank.ev_way := cur.evict_way;
+      bank.ev_beat := c / 2 - 1;
+      bank.ev_data := cur.evict_word;
+      undefine bank.evict_word;
     endif;
-  case EV_FLUSH:
-    bank.ev_req := false;
-    bank.evict_state := EV_IDLE;
+    if c = 2 * BEATS then
+      bank.evict_state := EV_IDLE;
+      undefine bank.evict_cycle;
+      undefine bank.evict_key;
+      undefine bank.evict_way;
+    else
+      bank.evict_cycle := c + 1;
+    endif;
   endswitch;
 
   -- Table port: reset clear, then a lookup in progress, FLIGHT write, release, new lookup
@@ -638,8 +713,8 @@ begin
   if !port_busy & lookup_can_start(cur) then
     port_busy := true;
     bank.lookup.phase := LOOKUP_READ;
-    bank.lookup.key := cur.intake[0].key;
-    bank.lookup.seq := cur.intake[0].seq;
+    bank.lookup.key := cur.intake[next_row(cur)].key;
+    bank.lookup.seq := cur.intake[next_row(cur)].seq;
     bank.lookup.seen[0] := cur.table[0];
     if WAYS = 1 then
       bank.lookup.phase := LOOKUP_WRITE;
@@ -672,7 +747,7 @@ begin
     endif;
   endif;
 
-  -- Merge write-back, one cycle after the add
+  -- Merge write-back, one cycle after the second step
   if cur.merge_write.valid then
     alias m: cur.merge_write do
       bank.sums[m.slot][m.beat] := m.sum;
@@ -680,6 +755,7 @@ begin
         bank.slots[m.slot].pending := bank.slots[m.slot].pending - 1;
       endif;
     endalias;
+    sums_written := true;
     bank.merge_write.valid := false;
     undefine bank.merge_write.slot;
     undefine bank.merge_write.beat;
@@ -687,63 +763,111 @@ begin
     undefine bank.merge_write.last;
   endif;
 
-  -- Data phase: allocation writes one beat a cycle, a merge reads, adds and writes back
-  if cur.engine.job.valid | cur.result.valid then
-    if cur.engine.job.valid then
-      bank.engine.job := cur.engine.job;
-    else
-      bank.engine.job := cur.result;
-      bank.engine.beat := 0;
-      bank.engine.adding := false;
-      bank.result.valid := false;
-      undefine bank.result.slot;
-      undefine bank.result.allocate;
-      undefine bank.result.key;
-      undefine bank.result.seq;
-    endif;
+  -- First lane step from the read data
+  if cur.lane.valid & !cur.lane.second_step then
+    alias r: cur.read_data do
+      if r.source != READ_MERGE | r.slot != cur.lane.slot | r.beat != cur.lane.beat then
+        error "merge step taken from another read";
+      endif;
+      bank.lane.first_word := r.word;
+      bank.operand := r;
+      bank.lane.second_step := true;
+    endalias;
+  endif;
+
+  -- Second lane step from the operand register
+  if cur.lane.valid & cur.lane.second_step then
+    alias l: cur.lane do
+    alias r: cur.operand do
+      if r.source != READ_MERGE | r.slot != l.slot | r.beat != l.beat then
+        error "merge operand taken from another read";
+      endif;
+      if r.word != l.first_word then error "merge steps took different words"; endif;
+      if r.word.key != l.key then error "merge into a sum of another key"; endif;
+      if l.seq != r.word.first + r.word.count then error "rows of a key merged out of link order"; endif;
+      if env.marker_outstanding | env.token_seen then
+        if r.word.first < env.boundary[l.key] & l.seq >= env.boundary[l.key] then
+          error "row after a marker merged into a sum from before it";
+        endif;
+      endif;
+      bank.merge_write.valid := true;
+      bank.merge_write.slot := l.slot;
+      bank.merge_write.beat := l.beat;
+      bank.merge_write.sum.key := l.key;
+      bank.merge_write.sum.first := r.word.first;
+      bank.merge_write.sum.count := r.word.count + 1;
+      bank.merge_write.last := l.beat = BEATS - 1;
+    endalias;
+    endalias;
+    bank.lane.valid := false;
+    undefine bank.lane.second_step;
+    undefine bank.lane.slot;
+    undefine bank.lane.beat;
+    undefine bank.lane.key;
+    undefine bank.lane.seq;
+    undefine bank.lane.first_word;
+    undefine bank.operand;
+  endif;
+
+  -- Data phase of the decided row
+  bank.engine.waited := false;
+  if !cur.engine.job.valid & cur.result.valid then
+    bank.engine.job := cur.result;
+    bank.engine.beat := 0;
+    bank.result.valid := false;
+    undefine bank.result.slot;
+    undefine bank.result.allocate;
+    undefine bank.result.key;
+    undefine bank.result.seq;
+  endif;
+  if bank.engine.job.valid & cur.intake_count > 0 then
     alias job: bank.engine.job do
     alias beat: bank.engine.beat do
       ok := false;
-      if bank.engine.adding then
-        alias c: bank.engine.captured do
-          if c.key != job.key then error "merge into a sum of another key"; endif;
-          if job.seq != c.first + c.count then error "rows of a key merged out of link order"; endif;
-          if env.marker_outstanding | env.token_seen then
-            if c.first < env.boundary[job.key] & job.seq >= env.boundary[job.key] then
-              error "row after a marker merged into a sum from before it";
-            endif;
-          endif;
-          bank.merge_write.valid := true;
-          bank.merge_write.slot := job.slot;
-          bank.merge_write.beat := beat;
-          bank.merge_write.sum.key := job.key;
-          bank.merge_write.sum.first := c.first;
-          bank.merge_write.sum.count := c.count + 1;
-          bank.merge_write.last := beat = BEATS - 1;
-        endalias;
-        undefine bank.engine.captured;
-        bank.engine.adding := false;
-        ok := true;
-      elsif cur.intake_count > 0 & (job.allocate | !evict_reading) then
+      if job.allocate then
+        -- An allocation shares the write port with the merge write-back, so it
+        -- waits until the lanes are empty.
+        if !cur.lane.valid & !cur.merge_write.valid then
+          ok := true;
+        endif;
+      elsif !(cur.lane.valid & !cur.lane.second_step) then
+        -- A merge read that falls on an eviction read waits one cycle
+        if evict_read then
+          bank.engine.waited := true;
+        else
+          ok := true;
+        endif;
+      endif;
+      if cur.engine.waited & !ok then
+        error "merge read waited more than one cycle for the eviction";
+      endif;
+      if ok then
         if cur.intake[0].marker | cur.intake[0].key != job.key | cur.intake[0].seq != job.seq |
            cur.intake[0].beat != beat then
           error "data phase out of step with the intake queue";
         endif;
         pop_intake(bank);
         if job.allocate then
+          if sums_written then error "two writes to the partial sums in one cycle"; endif;
           bank.sums[job.slot][beat].key := job.key;
           bank.sums[job.slot][beat].first := job.seq;
           bank.sums[job.slot][beat].count := 1;
           if beat = BEATS - 1 then
             bank.slots[job.slot].pending := bank.slots[job.slot].pending - 1;
           endif;
-          ok := true;
         else
-          bank.engine.captured := cur.sums[job.slot][beat];
-          bank.engine.adding := true;
+          if evict_read then error "two reads of the partial sums in one cycle"; endif;
+          bank.read_data.source := READ_MERGE;
+          bank.read_data.slot := job.slot;
+          bank.read_data.beat := beat;
+          bank.read_data.word := cur.sums[job.slot][beat];
+          bank.lane.valid := true;
+          bank.lane.second_step := false;
+          bank.lane.slot := job.slot;
+          bank.lane.beat := beat;
+          bank.lane.key := job.key;
+          bank.lane.seq := job.seq;
         endif;
-      endif;
-      if ok then
         if beat = BEATS - 1 then
           job.valid := false;
           undefine job.slot;
@@ -861,7 +985,8 @@ begin
   bank.set_full := false;
   bank.result.valid := false;
   bank.engine.job.valid := false;
-  bank.engine.adding := false;
+  bank.engine.waited := false;
+  bank.lane.valid := false;
   bank.merge_write.valid := false;
   bank.flight_pending := false;
   bank.draining := false;
@@ -960,7 +1085,8 @@ function idle(): boolean;
 begin
   return bank.clear_way = WAYS & bank.init_credits = 0 &
          bank.intake_count = 0 & bank.lookup.phase = LOOKUP_IDLE &
-         !bank.result.valid & !bank.engine.job.valid & !bank.merge_write.valid & !bank.flight_pending &
+         !bank.result.valid & !bank.engine.job.valid & !bank.lane.valid & !bank.merge_write.valid &
+         !bank.flight_pending &
          !bank.draining & bank.release_count = 0 & bank.evict_state = EV_IDLE &
          !bank.in_credit & !bank.rel_valid_in & !bank.ev_req & !bank.ev_valid & !bank.ev_marker &
          free_slots(bank) = SLOTS &
@@ -1043,3 +1169,15 @@ cover "a release turns a held slot into MERGING during a drain"
     bank.slots[s].age = 0 endexists;
 cover "a full set stalls the head row"
   bank.set_full;
+cover "a merge read waits one cycle for an eviction read"
+  bank.engine.waited;
+cover "a merge read between two eviction reads, with an eviction beat in its register"
+  bank.evict_state = EV_SEND & bank.evict_cycle % 2 = 0 & bank.evict_cycle < 2 * BEATS &
+  bank.lane.valid & !bank.lane.second_step;
+cover "a merge takes its second step while the read data holds an eviction beat"
+  bank.lane.valid & bank.lane.second_step & bank.read_data.source = READ_EVICT;
+cover "the next row of a key is due to read a beat in the cycle in which the previous row writes it"
+  bank.merge_write.valid & bank.engine.job.valid & !bank.engine.job.allocate &
+  bank.engine.job.slot = bank.merge_write.slot & bank.engine.beat = bank.merge_write.beat;
+cover "an allocation waits for the last merge write"
+  bank.engine.job.valid & bank.engine.job.allocate & bank.merge_write.valid;

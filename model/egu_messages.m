@@ -25,6 +25,7 @@ type
   Pending: 0..MERGE_DEPTH;
   Staging: 0..STAGING_ROWS-1;
   LowWater: 0..SLOTS-1;
+  StagingCount: 1..STAGING_ROWS;
 
   EntryState: enum { FREE, MERGING, FLIGHT, FLIGHT_HELD };
 
@@ -120,6 +121,7 @@ type
 
 var
   low_water: LowWater;
+  staging_rows: StagingCount;
   banks: array [Bank] of BankState;
   hub: array [Bank] of HubBank;
 
@@ -148,7 +150,7 @@ begin
   return 0;
 end;
 
--- Slot helpers
+-- Slot functions
 
 function free_slots(b: Bank): SlotCount;
 var n: SlotCount;
@@ -226,7 +228,7 @@ begin
   endfor;
 end;
 
--- Channel helpers
+-- Channel functions
 
 procedure push_event(b: Bank; kind: EventKind);
 begin
@@ -298,6 +300,17 @@ begin
     endif;
   endfor;
   return n;
+end;
+
+function marker_waiting(): boolean;
+begin
+  if marker_armed then return true; endif;
+  for i := 0 to GATHER_ROWS do
+    if i < gather_count then
+      if gather[i].marker then return true; endif;
+    endif;
+  endfor;
+  return false;
 end;
 
 function granted_count(): 0..BANKS;
@@ -448,7 +461,7 @@ begin
          gather_count = 0 &
          (forall i: Staging do !staging[i].valid endforall) &
          !marker_outstanding & !marker_armed & !update_marker &
-         staging_credits = STAGING_ROWS;
+         staging_credits = staging_rows;
 end;
 
 function staged_rows(): 0..STAGING_ROWS;
@@ -541,10 +554,12 @@ end;
 
 -- Start state
 
-ruleset lw: LowWater do
+-- The update side offers one or two staging rows, so that a grant can wait for a credit
+ruleset lw: LowWater; rows: StagingCount do
 startstate "reset"
 begin
   low_water := lw;
+  staging_rows := rows;
   for b: Bank do
     for w: Way do
       clear_entry(banks[b].table[w]);
@@ -584,7 +599,7 @@ begin
   undefine gather;
   gather_count := 0;
   marker_armed := false;
-  staging_credits := STAGING_ROWS;
+  staging_credits := staging_rows;
 
   for i: Staging do
     staging[i].valid := false;
@@ -878,11 +893,14 @@ end;
 
 rule "hub grants an eviction"
   hub[b].request_seen & !hub[b].granted &
-  gather_rows() + granted_count() < GATHER_ROWS
+  gather_rows() + granted_count() < GATHER_ROWS &
+  staging_credits > 0 &
+  !marker_waiting()
 ==>
 begin
   hub[b].granted := true;
   banks[b].grant_wire := true;
+  staging_credits := staging_credits - 1;
 end;
 
 endruleset;
@@ -898,9 +916,9 @@ begin
   push_gather(true, r);
 end;
 
+-- The row's staging credit was spent at its grant
 rule "hub forwards the gather head"
-  gather_count > 0 &
-  (gather[0].marker | staging_credits > 0)
+  gather_count > 0
 ==>
 var g: GatherEntry;
 var free: 0..STAGING_ROWS;
@@ -922,12 +940,11 @@ begin
       staging[i].pre_marker := staging[i].valid;
     endfor;
   else
-    staging_credits := staging_credits - 1;
     free := STAGING_ROWS;
     for i: Staging do
-      if !staging[i].valid then free := i; endif;
+      if !staging[i].valid & i < staging_rows then free := i; endif;
     endfor;
-    if free = STAGING_ROWS then error "row without a staging credit"; endif;
+    if free = STAGING_ROWS then error "row with no free staging row"; endif;
     staging[free].valid := true;
     staging[free].row := g.row;
     staging[free].pre_marker := false;
@@ -956,7 +973,7 @@ begin
   staging[i].valid := false;
   undefine staging[i].row;
   staging[i].pre_marker := false;
-  if staging_credits = STAGING_ROWS then
+  if staging_credits = staging_rows then
     error "staging credit beyond the staging rows";
   endif;
   staging_credits := staging_credits + 1;
@@ -1021,7 +1038,7 @@ invariant "intake credits conserved"
   endforall;
 
 invariant "staging credits conserved"
-  staging_credits + staged_rows() = STAGING_ROWS;
+  staging_credits + granted_count() + gather_rows() + staged_rows() = staging_rows;
 
 liveness "the system can drain to idle" system_idle();
 
@@ -1038,5 +1055,11 @@ cover "a slot is selected while a row merges into it"
   endexists endexists;
 cover "a full set stalls the head row"
   exists b: Bank do set_full_stall(b) endexists;
+cover "a request waits for a staging credit"
+  exists b: Bank do hub[b].request_seen & !hub[b].granted & staging_credits = 0 &
+    gather_rows() + granted_count() < GATHER_ROWS endexists;
+cover "a request waits while the marker waits"
+  exists b: Bank do hub[b].request_seen & !hub[b].granted & staging_credits > 0 &
+    gather_rows() + granted_count() < GATHER_ROWS & marker_waiting() endexists;
 cover "a marker drain waits for a held sum"
   exists b: Bank do banks[b].draining & exists s: Slot do banks[b].slots[s].held endexists endexists;

@@ -233,7 +233,7 @@ package egu_ref_pkg;
     return fp32_to_bf16(fp32_sub(bf16_to_fp32(weight), bf16_mul(eta, gradient)));
   endfunction
 
-  // Row helpers on a 1024-bit row, element i in bits 16i+15:16i
+  // Row functions on a 1024-bit row, element i in bits 16i+15:16i
   function automatic logic [2047:0] row_start_sum(input logic [1023:0] row);
     logic [2047:0] sum;
     for (int i = 0; i < 64; i++) begin
