@@ -505,4 +505,8 @@ Beat k of the evicted row must arrive at the hub exactly 3 + 2k cycles after
 the grant is in the bank's pin register, every beat must hold the sum of A, and
 the scoreboard checks the sum of B when it is evicted in turn. With either
 fault that takes a word one cycle late, an evicted beat or a merged sum holds
-the other row's data.
+the other row's data. No directed bench run does this. The case occurs throughout
+``+test=workload`` and ``+test=evict_merge``, where the profile of the
+workload run counts merge reads delayed by an eviction read, the scoreboard
+checks every sum and the gather's assertions check the cycle of every beat, but
+no run is arranged to put a merge read on each of the three positions.
