@@ -31,19 +31,29 @@ handoff: final abstract $(LAYOUT_BUILD)/nereid_egu/views/abstract.done
 	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $$folder/; \
 	  echo "handoff: $$level in $$folder"; ls $$folder; done
 
-# Sign-off of every level from its GDS, then the project's own checks; every failure is listed
-SIGNOFF_JOBS := 8
+# Sign-off of every level from its GDS, then the project's own checks; every failure is listed.
+# The partitions are judged side by side, and the top after them, because its drop analysis takes
+# their power from their runs.
+SIGNOFF_JOBS := 7
 SIGNOFF_RECORD := --record
 OWN_CHECKS := check-final-egu_bank check-final-egu_update check-final-nereid_egu check-floorplan-bad \
   scan-shift scan-shift-bad reset-check reset-check-bad flat-timing flat-timing-bad \
   latency latency-netlist latency-netlist-bad
 
+signoff_level = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/$(1) \
+  > build/signoff/$(1).log 2>&1
+
 signoff: all handoff
 	@failed=""; \
 	mkdir -p build/signoff; \
+	echo "signoff: egu_bank and egu_update, logs in build/signoff"; \
+	( $(call signoff_level,egu_bank) ) & bank=$$!; \
+	( $(call signoff_level,egu_update) ) & update=$$!; \
+	wait $$bank; wait $$update; \
+	echo "signoff: nereid_egu, log in build/signoff"; \
+	$(call signoff_level,nereid_egu); \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/$$level \
-	    2>&1 | tee build/signoff/$$level.log; \
+	  grep -E '^(FAIL|OPEN) |^ +fail |^SIGNOFF ' build/signoff/$$level.log; \
 	  grep -q "^SIGNOFF PASS $$level:" build/signoff/$$level.log \
 	    || failed="$$failed signoff:$$level($$(grep -o '^SIGNOFF [A-Z]*' build/signoff/$$level.log | tail -n 1 | cut -d' ' -f2))"; done; \
 	for check in $(OWN_CHECKS); do \
