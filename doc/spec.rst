@@ -1122,10 +1122,13 @@ change to any of them is a change of the specification.
 RTL freeze
 ----------
 
-The RTL was frozen at commit 206b97e, the last change to ``rtl/`` and
-``macros/``. From then on an RTL change needs a reason from a sign-off report,
-a review finding or a failing test, and the commit that makes it names that
-reason.
+The RTL was first frozen at commit 206b97e. It was opened for the intake work
+of runs 019 and 020 (the interleaved eviction reads and gather, the read issue
+at a row's first beat, review findings R17 to R23) and for one shared
+definition of the assertion arming, and frozen again at commit bd46bf8, the
+last change to ``rtl/`` and ``macros/``. From then on an RTL change needs a
+reason from a sign-off report, a review finding or a failing test, and the
+commit that makes it names that reason.
 
 Sizes and margins
 -----------------
