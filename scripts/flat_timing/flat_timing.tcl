@@ -77,8 +77,8 @@ foreach check $checks {
   set failing [sta::endpoint_violation_count $delay]
   puts $summary "$corner $mode $check worst $worst tns $total failing $failing"
   puts "flat timing: $corner $mode $check worst slack $worst ps, total negative $total ps, $failing failing ends"
-  report_checks -path_delay $delay -group_path_count 5 -format end -digits 1 >> $paths
-  report_checks -path_delay $delay -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $paths
+  report_checks -path_delay $delay -group_path_count 10 -format end -digits 1 >> $paths
+  report_checks -path_delay $delay -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $paths
 }
 
 # Report the worst path across each partition boundary
