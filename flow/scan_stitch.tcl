@@ -78,6 +78,18 @@ proc remove_dead_drivers {net} {
   }
 }
 
+# A flop that may end a chain: no synchronizer's first stage, and few loads on its output
+proc fits_chain_end {inst} {
+  if {[string match *sync_stage1* [$inst getName]]} {
+    return 0
+  }
+  set net [[$inst findITerm QN] getNet]
+  if {$net eq "NULL"} {
+    return 1
+  }
+  return [expr {[llength [$net getITerms]] - 1 <= $::SCAN_END_FANOUT}]
+}
+
 # Drive a scan output port from a chain's last net in place of its tie
 proc drive_port {port net} {
   set bterm [[ord::get_db_block] findBTerm $port]
@@ -186,10 +198,12 @@ foreach {clock bits} $SCAN_CHAINS {
       lappend members [lindex $item 3]
     }
 
-    # A chain must not end on a synchronizer's first stage: move the nearest other flop to the end
-    if {[string match *sync_stage1* [[lindex $members end] getName]]} {
+    # A chain must not end on a synchronizer's first stage, nor on a flop with a wide fanout such
+    # as a reset register, whose buffer tree would put the scan output far from the flop. Move the
+    # nearest other flop to the end.
+    if {![fits_chain_end [lindex $members end]]} {
       for {set index [expr {[llength $members] - 2}]} {$index >= 0} {incr index -1} {
-        if {![string match *sync_stage1* [[lindex $members $index] getName]]} {
+        if {[fits_chain_end [lindex $members $index]]} {
           set moved [lindex $members $index]
           set members [linsert [lreplace $members $index $index] end $moved]
           break

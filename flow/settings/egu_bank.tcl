@@ -31,6 +31,7 @@ set PINS_EAST {
 # Scan port bits of each clock's chains
 set SCAN_CHAINS {clk {0 1}}
 set SCAN_BAND 5.4
+set SCAN_END_FANOUT 4
 
 # Routing
 set MIN_ROUTING_LAYER M2

@@ -40,6 +40,7 @@ set PINS_WEST {scan_en scan_in scan_out}
 # Scan port bits of each clock's chains
 set SCAN_CHAINS {clk {0 1} ring_clk {2}}
 set SCAN_BAND 5.4
+set SCAN_END_FANOUT 4
 
 # Routing: M7 alone crosses the partitions
 set MIN_ROUTING_LAYER M2
