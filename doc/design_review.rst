@@ -11,8 +11,8 @@ from a review of the changed bank eviction and hub gather (section Eviction of
 the bank partition and section Gather and marker tokens of the hub) by a
 reviewer who had no part in the change and was given only the requirements and
 the changed specification. Each fix is part of *Nereid-EGU specification*. The bench runs are named by their ``+test``
-argument. The status is that of the bench on the RTL of commit 16acb33 in both
-simulators, the protocol models, and the placement of run 002 (see the runs
+argument. The status is that of the bench on the RTL of commit c6ebd9c in both
+simulators, the protocol models, and the layout of run 021 (see the runs
 folder).
 
 .. list-table::
@@ -53,7 +53,7 @@ folder).
      - 32 sets of 8 ways, which makes a full set rarer than one in a million
        new keys
      - ``+test=full_set``, ``+test=workload``
-     - ``full_set`` passed; workload 8.274, goal missed
+     - ``full_set`` passed; workload 8.123, goal missed
    * - R4
      - With one ingress FIFO, three rows in a row to one bank use up its
        credits and the head beat blocks the other banks. Random keys then give
@@ -62,7 +62,7 @@ folder).
      - Shared 16-beat ingress buffer with an order per bank, allocation writes
        without the lanes, 4 merge lanes
      - ``+test=workload``, latency simulation
-     - latency passed; workload 8.274, goal missed
+     - latency passed; workload 8.123, goal missed
    * - R5
      - The conflict table keeps its words through a core reset and powers up
        unknown. A stale ``MERGING`` entry adds a gradient into another key's

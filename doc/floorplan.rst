@@ -76,6 +76,14 @@ take 5.6 um2 more than their estimate, so the bank reaches 53.95% where 54% was
 aimed at. The plan expected at least 8,400 um2 for a bank core, and the netlist
 needs 8,627 um2.
 
+These outlines were frozen with the RTL (specification, section Outline), and
+the floorplan scripts now take them from the settings (``DIE_SIZE``) instead of
+deriving them from the netlist. Each floorplan prints the starting utilization
+that the current netlist gives in the frozen outline. At commit c6ebd9c the
+bank reads 54.5% (3,160.8 um2 of cells with scan flops, the operand register of
+run 019 included) and the update partition 55.8%, within the floorplan check's
+tolerance of one point of the targets.
+
 Bank partition
 --------------
 
@@ -472,8 +480,12 @@ After the floorplan every flop is swapped for its scan twin (``DFFHQNx*`` for
 and clock gate's SE pin. After a first global placement the chains are stitched
 by location: the flops of each clock are sorted along a serpentine of 5.4 um
 bands, and the sequence is cut into as many chains as the clock has. A chain
-never ends on a synchronizer's first stage (``sync_stage1``). When one falls
-last, the nearest other flop is moved behind it. The chain's last flop drives its
+never ends on a synchronizer's first stage (``sync_stage1``), nor on a flop
+whose output has more than four loads (``SCAN_END_FANOUT``). When such a flop
+falls last, the nearest other flop is moved behind it. The second rule keeps
+``scan_out`` off the end of a buffer tree: the update partition's chain once
+ended on its reset pin register, and flat timing then missed by 22.1 ps on that
+path to the top's ``scan_out[12]``. The chain's last flop drives its
 ``scan_out`` port in place of the tie that the RTL puts there.
 
 .. list-table:: Scan chains
