@@ -37,14 +37,14 @@ the load of the machine, and the state counts do not.
      - Run time
      - Result
    * - ``egu_messages.m``
-     - 2,372,458
-     - 8,171,811
-     - 143 s
+     - 2,502,776
+     - 8,572,341
+     - 124 s
      - No error, all covers reached
    * - ``egu_bank_pipeline.m``
-     - 537,391
-     - 1,417,565
-     - 67 s
+     - 599,396
+     - 1,564,975
+     - 87 s
      - No error, all covers reached
 
 Message model
@@ -70,17 +70,19 @@ expect ends the run with an error.
      - The hub already holds all intake credits
    * - ``ev_req`` rising, ``ev_req`` falling
      - Bank to hub
-     - Rising while a grant is unanswered, falling without a grant
+     - Rising while it is high, falling other than once after each grant
    * - ``ev_grant``
      - Hub to bank
-     - The bank's ``ev_req`` is not high
+     - The bank's ``ev_req`` is not high, or the bank is still reading the
+       previous row
    * - Evicted row
      - Bank to hub
-     - No grant is unanswered, or ``ev_req`` is still high
+     - No row is owed, or the only row owed is that of a grant whose
+       ``ev_req`` fall has not arrived
    * - Marker token
      - Bank to hub
-     - A grant is unanswered, ``ev_req`` is high, or the bank's previous token
-       is still counted
+     - A row is owed, ``ev_req`` is high, or the bank's previous token is still
+       counted
    * - Row, marker
      - Hub to update partition
      - A row with no free staging row, a marker while another is incomplete
@@ -108,6 +110,12 @@ beat only from two different banks, and the model has one bank, so a row stays
 one message in the gather buffer. The bank also sends its evicted row in one
 step, although it reads the row over 16 cycles between merge reads, because
 the pipeline model checks that interleaving cycle by cycle.
+
+The bank offers its next row as soon as it has taken a grant, so ``ev_req``
+may rise while the granted row is still on its way to the hub. The hub may
+grant the bank again before that row has arrived and can owe it two rows. The
+16-cycle spacing between the two grants has no message, and the model stands
+in for it as described under Counterexamples and decisions.
 
 .. list-table::
    :header-rows: 1
@@ -161,12 +169,19 @@ Bank pipeline model
 One rule of this model is one clock cycle. In each cycle the environment
 chooses what the hub sends (nothing, the next beat of the current row, beat 0
 of a new row, or a marker), whether the update side releases one of the rows it
-holds, and whether the hub grants a pending ``ev_req``. A grant may come in any
-cycle in which ``ev_req`` is high, which includes every grant time that the
-hub's own rules allow. The bank then updates all its registers from their
-values at the start of the cycle, following the specification's sections
-Conflict table, Lookup, Slot table, Data phase and merge lanes, Eviction,
-Releases, Marker drain and Reset.
+holds, and whether the hub grants a pending ``ev_req``. The bank then updates
+all its registers from their values at the start of the cycle, following the
+specification's sections Conflict table, Lookup, Slot table, Data phase and
+merge lanes, Eviction, Releases, Marker drain and Reset.
+
+The hub may grant in any cycle in which it sees ``ev_req`` high and its
+previous grant to the bank is at least 4 cycles old (2 cycles a beat, the
+model's counterpart of 16). The grant reaches the bank's pin register two
+cycles later, through the hub's output register. The hub sees ``ev_req`` in the
+cycle in which the bank drives it, one cycle earlier than through its own pin
+register. With two beats a row, the next row's request would otherwise reach
+the hub too late for a grant 4 cycles after the previous one. The hub tracks
+two granted rows, the most that the spacing allows.
 
 .. list-table::
    :header-rows: 1
@@ -198,13 +213,15 @@ Releases, Marker drain and Reset.
        read, and a read of a word written in the same cycle returns the old
        word
    * - Eviction
-     - Selection, ``FLIGHT`` write, ``ev_req`` once the pending count is zero.
-       The beat reads come 0 and 2 cycles after the grant is in the pin
-       register. Each word is taken from the read data in the next cycle and
-       leaves with ``ev_valid`` a cycle later, so beat k leaves 3 + 2k cycles
-       after the grant. The slot is free 4 cycles after the grant, once the
-       last word has been taken. ``ev_req`` falls as late as the interface
-       allows
+     - Selection, ``FLIGHT`` write, ``ev_req`` once the pending count is zero
+       for the first slot in selection order. With the grant in the pin
+       register in cycle g, ``ev_req`` is low in g + 1 and high again in g + 2
+       if the next slot is ready, which is then offered. The beat reads come
+       in g and g + 2. Each word is taken from the read data in the next cycle
+       and leaves with ``ev_valid`` a cycle later, so beat k leaves in
+       g + 3 + 2k. Key and way are taken in g + 1 from the slot offered at the
+       grant and stay on the pins until the row's last beat has left. The slot
+       read is free in g + 4, once its last word has been taken
    * - Releases
      - The release pin register feeds the FIFO, and each entry is applied by
        one table write that uses the in-flight bitmap and the held flags
@@ -252,6 +269,9 @@ where the words happen to agree.
    * - Release FIFO
      - 2
      - 40
+   * - Grants to one bank, apart
+     - 4 cycles or more
+     - 16 cycles or more
    * - Rows held by the update side
      - 2
      - 32 and the paths
@@ -303,6 +323,19 @@ What the models check
        is in the pin register, a merge read waits at most one cycle for the
        eviction, and the partial sums take at most one read and one write a
        cycle (pipeline model)
+   * - Eviction stream
+     - ``ev_req`` is low in the cycle after each grant, and the bank sees no
+       grant without ``ev_req`` and none before the previous row's last word
+       has been taken. The beats of a row arrive in order, each in its fixed
+       cycle, also when the next grant follows 4 cycles after the previous
+       one. Every beat carries the key of the sum that it holds and a way
+       whose entry is in flight for that key, and all beats of a row carry
+       the same key and way. The offered slot is selected, written ``FLIGHT``
+       and first in selection order, only the slot being read is marked
+       granted, and the slot freed at the end of the reads is that slot
+       (pipeline model). In the message model a row reaches the hub only for
+       a grant that the bank has taken, and the bank sends the slot that it
+       was granted and takes no grant while it reads
    * - R1
      - The eviction reads a slot only while its pending count is zero and no
        data phase, lane step or merge write targets it, including two rows of
@@ -320,34 +353,41 @@ into a held sum, a full set, and a marker drain that waits for a held sum. The
 pipeline model also reaches a merge read that waits for an eviction read, a
 merge read between two eviction reads, a second lane step while the read data
 holds an eviction word, the next row of a key that is due to read a beat in the
-cycle in which the previous row writes it, and an allocation that waits for the
-last merge write. The message model reaches a request that waits for a staging
-credit and one that waits while the marker waits.
+cycle in which the previous row writes it, an allocation that waits for the
+last merge write, the next row offered in the second cycle after a grant, and a
+second grant that reaches the bank 4 cycles after the first, so that its reads
+follow the previous row's without a gap. The message model reaches a request
+that waits for a staging credit, one that waits while the marker waits, a
+request raised while the granted row is still on its way, and a second grant to
+a bank before its previous row has reached the hub.
 
 What the models leave out
 -------------------------
 
 The models do not contain the arithmetic, the BF16 and FP32 formats, the
 hash, the hub's ingress buffer and crossbar, the AXI master, the configuration
-bus or the ring. The hub's arrival timing, and the grant spacing that keeps two
-interleaved rows apart, are in neither model. The message model has one bank, so the hub's token counting
-across banks and the arbitration between banks are not checked. The pipeline
-model has one set, so tables of other sets are not checked. It has four merge
-lanes, so the read spacing of three or two lanes is not checked. The hub in the
-pipeline model may send a beat in any cycle in which it holds a credit, which
-includes every latency of the pin registers and the credit path. A core reset
-in mid-traffic is not modeled, only the clear after power-up. The bounds on the
-rows sent and the buffer depths are far below the design's, and the release
-FIFO depth of 40 is covered by its overflow assertion in the RTL, not by the
-models.
+bus or the ring. Both models have one bank, so the hub's arrival register, the
+rule on odd distances that keeps the beats of two banks' rows apart, the hub's
+token counting across banks and the arbitration between banks are not checked.
+The spacing of grants to one bank is checked in the pipeline model only, with
+the hub's view of ``ev_req`` one cycle early as described above. The pipeline
+model has one set, so tables of other sets and the set carried with each beat
+are not checked. It has four merge lanes, so the read spacing of three or two
+lanes is not checked. The hub in the pipeline model may send a beat in any
+cycle in which it holds a credit, which includes every latency of the pin
+registers and the credit path. A core reset in mid-traffic is not modeled, only
+the clear after power-up. The bounds on the rows sent and the buffer depths are
+far below the design's, and the release FIFO depth of 40 is covered by its
+overflow assertion in the RTL, not by the models.
 
 Fault injection
 ---------------
 
 To confirm that the checks catch real faults, each fault below was put into a
 scratch copy of a model, which then failed. None of them is in the models that
-``make model`` runs. The state counts vary a little from run to run, because
-the four threads explore in a different order.
+``make model`` runs. Every fault was run on the models as they stand. The state
+counts vary a little from run to run, because the four threads explore in a
+different order.
 
 .. list-table::
    :header-rows: 1
@@ -360,74 +400,118 @@ the four threads explore in a different order.
        write-back
      - Pipeline
      - The R2 invariant, and without it the entry and slot agreement
-       (``FLIGHT_HELD`` entry with no row in flight)
-     - 703 and 1,560
+     - 742 and 1,001
    * - ``ev_req`` rises before the pending count is zero
      - Pipeline
-     - The R1 assertion, and without it the pending count, which underflows
-       when the row's last write reaches the freed slot
-     - 828 and 2,838
+     - The offered-row invariant, and without it the R1 assertion
+     - 305 and 880
    * - The eviction takes its word from the read data in the cycle in which
        it drives the pins
      - Pipeline
      - The eviction beat's read tag, and without it a beat that holds another
        key's sum at the hub
-     - 6,374 and 7,541
+     - 8,885 and 13,441
    * - The second lane step takes the read data instead of the operand
        register
      - Pipeline
      - The operand's read tag, and without it two lane steps that took
        different words
-     - 8,801 and 8,581
+     - 9,278 and 8,201
    * - The bank drives each eviction beat one cycle early
      - Pipeline
      - Eviction beat outside its fixed cycle
-     - 188
+     - 334
+   * - The bank takes the row's key and way in the cycle of the grant instead
+       of the cycle after
+     - Pipeline
+     - A beat that holds another key's sum at the hub, and without it beats of
+       one row with different keys or ways
+     - 7,160 and 6,682
+   * - The hub grants a bank again 2 cycles after its previous grant (14 in
+       the design)
+     - Pipeline
+     - Eviction grant without a request, and without it a grant while the
+       previous row is being read
+     - 234 and 221
+   * - The slot freed at the end of the reads is the offered slot whenever
+       one is offered
+     - Pipeline
+     - Freed slot that is not the slot whose reads ended, and without it the
+       offered-row invariant
+     - 6,243 and 5,971
+   * - ``ev_req`` stays high in the cycle after the grant
+     - Pipeline
+     - The offered-row invariant, and without it ``ev_req`` high in the cycle
+       after the grant at the hub
+     - 117 and 157
    * - ``ev_req`` rises before the pending count is zero
      - Messages
      - Eviction read while a row is merging
-     - 2,805
+     - 2,042
    * - A release ignores the held slot and frees the entry
      - Messages
      - One open sum per key
-     - 54,700
-   * - The hub grants while an earlier grant is unanswered
+     - 55,106
+   * - The hub grants on the request that it saw before its previous grant
+       was taken
      - Messages
-     - Staging credit conservation, and without it ``ev_grant`` without
-       ``ev_req`` at the bank
-     - 1,288 and 5,031
+     - ``ev_grant`` without ``ev_req`` at the bank, and without it a grant with
+       no slot to evict
+     - 7,175 and 6,846
+   * - The bank sends the row first in selection order instead of the granted
+       row
+     - Messages
+     - Eviction of a slot that was not granted, and without it an eviction
+       read while a row is merging
+     - 8,248 and 8,749
    * - The hub grants without a staging credit
      - Messages
      - Staging credit conservation, and without it a row with no free staging
        row
-     - 44,913 and 116,156
+     - 35,244 and 131,192
 
 Counterexamples and decisions
 -----------------------------
 
 No counterexample against the bank rules or the partition interfaces was
-found. The runs that failed while the models were written showed faults of
-the models themselves, such as a FIFO shift that read empty entries.
+found, before or after the change of R17. The runs that failed while the models
+were written showed faults of the models themselves, such as a FIFO shift that
+read empty entries.
 
 The rules leave the following points open. The models take the choices below,
 and the RTL and the testbench should take the same ones.
 
-- The hub treats a grant as answered when the row's last beat arrives, not the
-  first. ``ev_req`` may still be high in the cycle after the grant reaches the
-  bank's pin register, so a hub that counted the first beat could see that
-  stale level and grant again.
+- Within the 16 cycles between two grants to one bank, the hub sees ``ev_req``
+  fall for the previous grant, and the bank reads the previous row. The
+  message model's hub therefore grants only on a request raised after that
+  fall, and only while the bank is not reading.
+- The pipeline model's hub sees ``ev_req`` one cycle early (see Bank pipeline
+  model), so it sees the request that a grant answers for two cycles after the
+  grant, where the design's hub sees it for three. A spacing of 4 cycles
+  covers both, and a spacing of 2 grants that stale request.
 - A bank with several evicting slots requests them in the order in which it
-  selected them.
+  selected them. A slot leaves that order when its grant is taken, and the bank
+  records it as the slot being read. The slot freed after the last read is the
+  recorded one, because the next slot may already be offered by then.
+- The specification does not fix the cycle in which the bank takes the row's
+  key, set and way. The model takes them in g + 1, from the slot offered at
+  the grant, as the RTL does. With grants 16 cycles apart (4 in the model) the
+  previous row's last beat is on the pins in g + 1, so no earlier cycle works.
+- The pipeline model's bank flags a grant in any cycle before the previous
+  row's last word has been taken. The RTL assertion on an eviction started
+  during an eviction ends one cycle earlier, with the last read. A grant in
+  that cycle would also take the new row's key while the previous row's last
+  beat is on the pins.
 - A lookup that writes nothing records whether it met a full set. The record is
   cleared by the next lookup that succeeds, and it keeps the full-set
   selection active until then. As written, the rule can therefore evict more
   than one ``MERGING`` way of a full set before the head row gets its way. A
   variant that selects only while no way of the set is already on its way to
-  ``FREE`` also passed (512,505 states). The model keeps the rule as written
-  because a full set is rare.
+  ``FREE`` also passed (512,505 states, run before the change of R17 and not
+  since). The model keeps the rule as written because a full set is rare.
 - When a slot frees, or the table is written, in the same cycle as a lookup
   gives up, the retry is still allowed. The model also passed with the other
-  order (538,577 states), because the release of the freed slot's row always
+  order (601,131 states), because the release of the freed slot's row always
   triggers a later retry.
 - A merge read is made in cycle r. The lanes take the first step from the
   read data in r + 1 and load the operand register, take the second step from
@@ -456,7 +540,7 @@ and the RTL and the testbench should take the same ones.
   allocate it in that cycle, and the first allocation write comes later than
   the last eviction read.
 - No row is granted while the marker waits, as specified. The message model
-  also passed without that rule (3,791,812 states), because its gather buffer
+  also passed without that rule (3,994,350 states), because its gather buffer
   keeps the marker in order with the rows.
 - A release for an entry that is not in flight is an error in both models. The
   RTL counts it in ``stat_release_errors``, but with a correct update partition
@@ -465,7 +549,7 @@ and the RTL and the testbench should take the same ones.
 The specification's section Eviction selects while the number of slots that
 are free or already evicting is at or under ``LOW_WATER``, where the bank rules
 count free slots only. Both forms passed: the message model with the
-specification's form explored 2,060,333 states without error, and the pipeline
+specification's form explored 2,144,933 states without error, and the pipeline
 model with it found no error but no longer reached its cover for a slot
 selected while the next row of its key is looked up. The models keep the form
 of the bank rules. The RTL uses the specification's form, because with free
@@ -496,6 +580,20 @@ a later row holding the second, and the scoreboard checks each element. Repeat
 with the grant held back by different numbers of cycles. With the fault an
 evicted row holds a partial sum and the second row's beats are added to a
 freed or reused slot.
+
+Rows of one bank granted 16 cycles apart (R17, R20). Send rows of many keys to
+one bank with a low-water mark at which every allocation is selected, and let
+the update side return its staging credits without delay, so that the bank
+always has a second row ready and the hub grants it every 16 cycles. The bank
+must raise ``ev_req`` two cycles after each grant reaches its pin register, the
+beats of consecutive rows must follow each other every two cycles in order, and
+every beat must carry the key, set and way of the sum that it holds. With the
+key taken one cycle early, the last beat of each row carries the next row's
+key. With the hub granting after 14 cycles, the bank sees a grant without
+``ev_req`` or one during the previous row's reads. The bank's unit testbench
+(``tests/bank/run.sh``) does this in its back-to-back phase, which requires
+every row granted 16 cycles after the previous one to start two cycles after
+that row's last beat.
 
 Eviction beside a merge (read port). Set ``LOW_WATER`` so that a slot of key A
 is selected while rows of key B merge into another slot. Grant the eviction in

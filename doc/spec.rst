@@ -771,8 +771,11 @@ pin register in cycle g, the bank drives beat k of the row with ``ev_valid``
 high in cycle g + 3 + 2k, beat 0 first, and the row's key, set and way with
 every beat. The timing is exact, because the hub interleaves two rows on its
 arrival path by it. ``ev_req`` is low in cycle g + 1 and rises again in cycle
-g + 2 if the bank has another row ready, which it then offers. The hub grants a
-bank again no sooner than 16 cycles after its previous grant to that bank. This
+g + 2 if the bank has another row ready, which it then offers. The bank takes
+the granted row's key, set and way in cycle g + 1, from the slot that was
+offered at the grant, and after the last read it frees the slot that it read,
+not the slot then offered. The hub grants a bank again no sooner than 16 cycles
+after its previous grant to that bank. This
 covers the cycles in which the hub still sees the request that a grant
 answered, and it lets one bank send a row every 16 cycles, its reads following
 each other without a gap.

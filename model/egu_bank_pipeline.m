@@ -10,6 +10,7 @@ const
   OUTSIDE_ROWS: 2;
   ROWS_PER_KEY: 3;
   LINK_ROWS: 4;
+  GRANT_SPACING: 2 * BEATS;
 
 type
   Key: scalarset(KEYS);
@@ -48,6 +49,7 @@ type
     pending: Pending;
     held: boolean;
     evicting: boolean;
+    granted: boolean;
     flight_written: boolean;
     evict_rank: 0..SLOTS-1;
     pre_marker: boolean;
@@ -113,8 +115,7 @@ type
     last: boolean;
   end;
 
-  EvictState: enum { EV_IDLE, EV_REQUEST, EV_SEND };
-  EvictCycle: 0..2*BEATS;
+  EvictCycle: 1..2*BEATS;
 
   BankState: record
     table: array [Way] of Entry;
@@ -139,11 +140,10 @@ type
     draining: boolean;
     releases: array [0..RELEASE_DEPTH-1] of Way;
     release_count: 0..RELEASE_DEPTH;
-    evict_state: EvictState;
-    evict_slot: Slot;
+    offer_slot: Slot;
+    sending: boolean;
+    read_slot: Slot;
     evict_cycle: EvictCycle;
-    evict_key: Key;
-    evict_way: Way;
     evict_word: Sum;
 
     -- pin registers
@@ -169,6 +169,16 @@ type
     pre_marker: boolean;
   end;
 
+  -- row granted by the hub and not yet gathered
+  GrantedRow: record
+    valid: boolean;
+    age: 0..2*BEATS+3;
+    beat: Beat;
+    sum: Sum;
+    key: Key;
+    way: Way;
+  end;
+
   -- abstract hub, link and update partition
   Environment: record
     credits: 0..INTAKE_BEATS;
@@ -181,10 +191,9 @@ type
     marker_outstanding: boolean;
     token_seen: boolean;
     boundary: array [Key] of RowCount;
-    granted: boolean;
-    grant_age: 0..2*BEATS+2;
-    gather: Sum;
-    gather_beat: Beat;
+    grant_out: boolean;
+    hold: 0..GRANT_SPACING-1;
+    rows: array [0..1] of GrantedRow;
     outside: array [Outside] of OutsideRow;
     applied: array [Key] of RowCount;
   end;
@@ -248,10 +257,26 @@ begin
   return n;
 end;
 
+-- Selected slots that wait for their grant, in the order of selection
+function is_queued(b: BankState; s: Slot): boolean;
+begin
+  return b.slots[s].allocated & b.slots[s].evicting & !b.slots[s].granted;
+end;
+
+function queued_slots(b: BankState): SlotCount;
+var n: SlotCount;
+begin
+  n := 0;
+  for s: Slot do
+    if is_queued(b, s) then n := n + 1; endif;
+  endfor;
+  return n;
+end;
+
 function evict_head(b: BankState): SlotIndex;
 begin
   for s: Slot do
-    if b.slots[s].allocated & b.slots[s].evicting then
+    if is_queued(b, s) then
       if b.slots[s].evict_rank = 0 then return s; endif;
     endif;
   endfor;
@@ -274,6 +299,7 @@ begin
   r.pending := 0;
   r.held := false;
   r.evicting := false;
+  r.granted := false;
   r.flight_written := false;
   r.pre_marker := false;
   undefine r.key;
@@ -282,23 +308,30 @@ begin
   undefine r.evict_rank;
 end;
 
+-- The send order drops a slot at its grant, so a freed slot holds no rank
 procedure free_slot(var b: BankState; s: Slot);
 var age: 0..SLOTS-1;
-var rank: 0..SLOTS-1;
 begin
   age := b.slots[s].age;
-  rank := b.slots[s].evict_rank;
   clear_slot(b.slots[s]);
   for t: Slot do
     if b.slots[t].allocated then
       if b.slots[t].age > age then b.slots[t].age := b.slots[t].age - 1; endif;
-      if b.slots[t].evicting then
-        if b.slots[t].evict_rank > rank then b.slots[t].evict_rank := b.slots[t].evict_rank - 1; endif;
-      endif;
     endif;
   endfor;
   for beat: Beat do
     undefine b.sums[s][beat];
+  endfor;
+end;
+
+procedure take_grant(var b: BankState; s: Slot);
+begin
+  b.slots[s].granted := true;
+  undefine b.slots[s].evict_rank;
+  for t: Slot do
+    if t != s & is_queued(b, t) then
+      b.slots[t].evict_rank := b.slots[t].evict_rank - 1;
+    endif;
   endfor;
 end;
 
@@ -311,6 +344,7 @@ begin
   b.slots[s].pending := 1;
   b.slots[s].held := held;
   b.slots[s].evicting := false;
+  b.slots[s].granted := false;
   b.slots[s].flight_written := false;
   undefine b.slots[s].evict_rank;
   b.slots[s].pre_marker := false;
@@ -365,6 +399,16 @@ begin
   return b.lookup.phase = LOOKUP_IDLE & !b.draining & !b.lookup_blocked & b.clear_way = WAYS;
 end;
 
+procedure clear_granted_row(var r: GrantedRow);
+begin
+  r.valid := false;
+  undefine r.age;
+  undefine r.beat;
+  undefine r.sum;
+  undefine r.key;
+  undefine r.way;
+end;
+
 -- Rows of key k that have left the bank
 
 function rows_left(k: Key): 0..255;
@@ -396,6 +440,9 @@ var ok: boolean;
 var k: Key;
 var o: 0..OUTSIDE_ROWS;
 var c: EvictCycle;
+var due: 0..2;
+var entry: 0..1;
+var row_done: boolean;
 begin
   cur := bank;
   port_busy := false;
@@ -405,59 +452,84 @@ begin
 
   -- Drop single-cycle pulses
   bank.in_credit := false;
-  bank.grant_in := false;
   bank.rel_valid_in := false;
   undefine bank.rel_way_in;
   bank.ev_valid := false;
   bank.ev_marker := false;
-  undefine bank.ev_key;
-  undefine bank.ev_way;
   undefine bank.ev_beat;
   undefine bank.ev_data;
 
-  -- Hub side of the eviction stream. grant_age is 1 in the cycle in which the
-  -- grant is in the bank's pin register, so beat k is due at age 4 + 2k.
-  if env.granted then
-    env.grant_age := env.grant_age + 1;
+  -- Move the hub's grant register into the bank's pin register
+  bank.grant_in := env.grant_out;
+  env.grant_out := false;
+  if env.hold > 0 then
+    env.hold := env.hold - 1;
   endif;
-  if cur.ev_req & env.granted & env.grant_age >= 3 then
-    error "ev_req still high two cycles after the grant";
-  endif;
-  if env.granted & !cur.ev_valid & env.grant_age = 4 + 2 * env.gather_beat then
+
+  -- Hub side of the eviction stream. A row's age is 2 in the cycle in which its
+  -- grant is in the bank's pin register, so its beat k is due at age 5 + 2k.
+  due := 2;
+  for i := 0 to 1 do
+    if env.rows[i].valid then
+      env.rows[i].age := env.rows[i].age + 1;
+      if cur.ev_req & env.rows[i].age = 3 then
+        error "ev_req high in the cycle after the grant";
+      endif;
+      if env.rows[i].age = 5 + 2 * env.rows[i].beat then
+        if due != 2 then error "beats of two rows due in one cycle"; endif;
+        due := i;
+      endif;
+    endif;
+  endfor;
+  if due != 2 & !cur.ev_valid then
     error "eviction beat missing at its fixed cycle";
   endif;
+  row_done := false;
   if cur.ev_valid then
-    if !env.granted then error "eviction beat without a grant"; endif;
-    if cur.ev_beat != env.gather_beat then error "eviction beats out of order"; endif;
-    if env.grant_age != 4 + 2 * env.gather_beat then error "eviction beat outside its fixed cycle"; endif;
-    if cur.ev_beat = 0 then
-      env.gather := cur.ev_data;
-    elsif env.gather != cur.ev_data then
-      error "torn eviction: beats of one row hold different sums";
-    endif;
-    if cur.ev_data.key != cur.ev_key then error "eviction beat holds another key's sum"; endif;
-    if cur.ev_beat = BEATS - 1 then
-      o := OUTSIDE_ROWS;
-      for i: Outside do
-        if !env.outside[i].valid then o := i; endif;
-      endfor;
-      if o = OUTSIDE_ROWS then error "more rows outside the bank than the model holds"; endif;
-      env.outside[o].valid := true;
-      env.outside[o].key := cur.ev_key;
-      env.outside[o].way := cur.ev_way;
-      env.outside[o].first := cur.ev_data.first;
-      env.outside[o].count := cur.ev_data.count;
-      env.outside[o].pre_marker := false;
-      env.granted := false;
-      env.grant_age := 0;
-      undefine env.gather;
-      env.gather_beat := 0;
-    else
-      env.gather_beat := env.gather_beat + 1;
-    endif;
+    if !env.rows[0].valid then error "eviction beat without a grant"; endif;
+    if due != 0 then error "eviction beat outside its fixed cycle"; endif;
+    alias g: env.rows[0] do
+      if cur.ev_beat != g.beat then error "eviction beats out of order"; endif;
+      if cur.ev_data.key != cur.ev_key then error "eviction beat holds another key's sum"; endif;
+      alias e: cur.table[cur.ev_way] do
+        if (e.state != FLIGHT & e.state != FLIGHT_HELD) | e.key != cur.ev_key then
+          error "eviction beat carries a way that is not in flight for its key";
+        endif;
+      endalias;
+      if cur.ev_beat = 0 then
+        g.sum := cur.ev_data;
+        g.key := cur.ev_key;
+        g.way := cur.ev_way;
+      else
+        if g.sum != cur.ev_data then error "torn eviction: beats of one row hold different sums"; endif;
+        if g.key != cur.ev_key | g.way != cur.ev_way then
+          error "eviction beats of one row carry different keys or ways";
+        endif;
+      endif;
+      if cur.ev_beat = BEATS - 1 then
+        o := OUTSIDE_ROWS;
+        for i: Outside do
+          if !env.outside[i].valid then o := i; endif;
+        endfor;
+        if o = OUTSIDE_ROWS then error "more rows outside the bank than the model holds"; endif;
+        env.outside[o].valid := true;
+        env.outside[o].key := g.key;
+        env.outside[o].way := g.way;
+        env.outside[o].first := g.sum.first;
+        env.outside[o].count := g.sum.count;
+        env.outside[o].pre_marker := false;
+        row_done := true;
+      else
+        g.beat := g.beat + 1;
+      endif;
+    endalias;
+  endif;
+  if row_done then
+    env.rows[0] := env.rows[1];
+    clear_granted_row(env.rows[1]);
   endif;
   if cur.ev_marker then
-    if cur.ev_valid | env.granted then error "marker token during an eviction row"; endif;
+    if cur.ev_valid | env.rows[0].valid then error "marker token during an eviction row"; endif;
     if !env.marker_outstanding | env.token_seen then error "marker token without a marker"; endif;
     for kk: Key do
       if rows_left(kk) < env.boundary[kk] then
@@ -469,11 +541,20 @@ begin
       env.outside[i].pre_marker := env.outside[i].valid;
     endfor;
   endif;
+
+  -- Grant through the hub's output register and the bank's pin register
   if grant then
-    if !cur.ev_req | env.granted then error "grant not allowed"; endif;
-    env.granted := true;
-    env.grant_age := 0;
-    bank.grant_in := true;
+    if !cur.ev_req | env.rows[1].valid then error "grant not allowed"; endif;
+    env.hold := GRANT_SPACING - 1;
+    env.grant_out := true;
+    if env.rows[0].valid then
+      entry := 1;
+    else
+      entry := 0;
+    endif;
+    env.rows[entry].valid := true;
+    env.rows[entry].age := 0;
+    env.rows[entry].beat := 0;
   endif;
 
   -- Update side releases a row that has retired
@@ -509,13 +590,28 @@ begin
     bank.release_count := bank.release_count + 1;
   endif;
 
+  -- Check the grant against the offered row
+  if cur.grant_in then
+    if !cur.ev_req then error "eviction grant without a request"; endif;
+    if cur.sending & cur.evict_cycle != 2 * BEATS then
+      error "eviction grant while the previous row is being read";
+    endif;
+  endif;
+
   -- Eviction reads come 0, 2, 4 ... cycles after the grant is in the pin
   -- register and are never moved. Each word is taken from the read data in the
   -- next cycle, because a merge read may follow, and leaves a cycle later.
-  evict_read := (cur.evict_state = EV_REQUEST & cur.grant_in) |
-                (cur.evict_state = EV_SEND & cur.evict_cycle % 2 = 0 & cur.evict_cycle < 2 * BEATS);
+  evict_read := cur.grant_in |
+                (cur.sending & cur.evict_cycle % 2 = 0 & cur.evict_cycle < 2 * BEATS);
   if evict_read then
-    s := cur.evict_slot;
+    if cur.grant_in then
+      s := cur.offer_slot;
+    else
+      s := cur.read_slot;
+    endif;
+    if !cur.slots[s].allocated | !cur.slots[s].evicting | !cur.slots[s].flight_written then
+      error "eviction reads a slot that is not selected";
+    endif;
     if cur.slots[s].pending != 0 then error "eviction reads a slot while a row merges into it"; endif;
     if cur.engine.job.valid then
       if cur.engine.job.slot = s then error "eviction reads the slot the data phase is writing"; endif;
@@ -528,7 +624,7 @@ begin
     endif;
     bank.read_data.source := READ_EVICT;
     bank.read_data.slot := s;
-    if cur.evict_state = EV_REQUEST then
+    if cur.grant_in then
       bank.read_data.beat := 0;
     else
       bank.read_data.beat := cur.evict_cycle / 2;
@@ -536,57 +632,72 @@ begin
     bank.read_data.word := cur.sums[s][bank.read_data.beat];
   endif;
 
-  switch cur.evict_state
-  case EV_IDLE:
-    s := evict_head(cur);
-    if s != SLOTS then
-      if cur.slots[s].flight_written & cur.slots[s].pending = 0 then
-        bank.evict_state := EV_REQUEST;
-        bank.evict_slot := s;
-        bank.ev_req := true;
-      endif;
-    endif;
-  case EV_REQUEST:
-    if cur.grant_in then
-      bank.evict_state := EV_SEND;
-      bank.evict_cycle := 1;
-      bank.evict_key := cur.slots[cur.evict_slot].key;
-      bank.evict_way := cur.slots[cur.evict_slot].way;
-      -- ev_req may stay high for one more cycle
-      bank.ev_req := true;
-    endif;
-  case EV_SEND:
-    bank.ev_req := false;
+  -- Drop the row identity once the row's last beat has left
+  if cur.ev_valid & cur.ev_beat = BEATS - 1 then
+    undefine bank.ev_key;
+    undefine bank.ev_way;
+  endif;
+
+  -- Send the granted row
+  if cur.sending then
     c := cur.evict_cycle;
     if c % 2 = 1 then
       alias r: cur.read_data do
-        if r.source != READ_EVICT | r.slot != cur.evict_slot | r.beat != c / 2 then
+        if r.source != READ_EVICT | r.slot != cur.read_slot | r.beat != c / 2 then
           error "eviction beat taken from another read";
         endif;
         bank.evict_word := r.word;
       endalias;
+
+      -- The identity is taken in the cycle after the grant, from the slot that
+      -- was offered at the grant. One cycle earlier it would replace the
+      -- previous row's identity while that row's last beat is still on the pins.
+      if c = 1 then
+        bank.ev_key := cur.slots[cur.offer_slot].key;
+        bank.ev_way := cur.slots[cur.offer_slot].way;
+      endif;
+
+      -- Free the slot being read, not the one offered now
       if c = 2 * BEATS - 1 then
-        free_slot(bank, cur.evict_slot);
+        s := cur.read_slot;
+        if !cur.slots[s].granted then error "freed slot is not the slot whose reads ended"; endif;
+        free_slot(bank, s);
         slot_freed := true;
-        undefine bank.evict_slot;
+        undefine bank.read_slot;
       endif;
     else
       bank.ev_valid := true;
-      bank.ev_key := cur.evict_key;
-      bank.ev_way := cur.evict_way;
       bank.ev_beat := c / 2 - 1;
       bank.ev_data := cur.evict_word;
       undefine bank.evict_word;
     endif;
     if c = 2 * BEATS then
-      bank.evict_state := EV_IDLE;
+      bank.sending := false;
       undefine bank.evict_cycle;
-      undefine bank.evict_key;
-      undefine bank.evict_way;
     else
       bank.evict_cycle := c + 1;
     endif;
-  endswitch;
+  endif;
+
+  -- Take the grant. ev_req is low in the next cycle, and the offered slot is
+  -- kept for one more cycle for the row identity.
+  if cur.grant_in then
+    bank.sending := true;
+    bank.evict_cycle := 1;
+    bank.read_slot := cur.offer_slot;
+    take_grant(bank, cur.offer_slot);
+    bank.ev_req := false;
+  elsif !cur.ev_req then
+    -- Offer the next ready row, also while the previous row is being read
+    s := evict_head(cur);
+    undefine bank.offer_slot;
+    if s != SLOTS then
+      if cur.slots[s].flight_written & cur.slots[s].pending = 0 then
+        bank.ev_req := true;
+        bank.offer_slot := s;
+      endif;
+    endif;
+  endif;
 
   -- Table port: reset clear, then a lookup in progress, FLIGHT write, release, new lookup
   if cur.clear_way != WAYS then
@@ -740,7 +851,7 @@ begin
     endif;
     if s != SLOTS then
       if !bank.slots[s].allocated then error "selected slot freed in the same cycle"; endif;
-      bank.slots[s].evict_rank := evicting_slots(bank);
+      bank.slots[s].evict_rank := queued_slots(bank);
       bank.slots[s].evicting := true;
       bank.flight_pending := true;
       bank.flight_slot := s;
@@ -892,7 +1003,7 @@ begin
       endfor;
     endif;
   endif;
-  if cur.draining & cur.evict_state = EV_IDLE & !cur.flight_pending &
+  if cur.draining & !cur.sending & !cur.ev_req & !cur.flight_pending &
      evicting_slots(cur) = 0 &
      (forall t: Slot do !(cur.slots[t].allocated & cur.slots[t].pre_marker) endforall) then
     if !cur.intake[0].marker then error "drain without a marker at the head"; endif;
@@ -991,7 +1102,7 @@ begin
   bank.flight_pending := false;
   bank.draining := false;
   bank.release_count := 0;
-  bank.evict_state := EV_IDLE;
+  bank.sending := false;
   bank.in_credit := false;
   bank.grant_in := false;
   bank.rel_valid_in := false;
@@ -1010,9 +1121,11 @@ begin
   env.link_rows := 0;
   env.marker_outstanding := false;
   env.token_seen := false;
-  env.granted := false;
-  env.grant_age := 0;
-  env.gather_beat := 0;
+  env.grant_out := false;
+  env.hold := 0;
+  for i := 0 to 1 do
+    clear_granted_row(env.rows[i]);
+  endfor;
   for i: Outside do
     env.outside[i].valid := false;
     env.outside[i].pre_marker := false;
@@ -1028,9 +1141,12 @@ begin
   return env.outside[release].valid;
 end;
 
+-- The hub sees ev_req in the cycle in which the bank drives it, a cycle before
+-- its own pin register would. With two beats a row the next row's request
+-- could otherwise not be granted GRANT_SPACING cycles after the previous grant.
 function grant_allowed(grant: boolean): boolean;
 begin
-  return !grant | (bank.ev_req & !env.granted);
+  return !grant | (bank.ev_req & env.hold = 0 & !env.rows[1].valid);
 end;
 
 ruleset release: 0..OUTSIDE_ROWS; grant: boolean do
@@ -1087,11 +1203,12 @@ begin
          bank.intake_count = 0 & bank.lookup.phase = LOOKUP_IDLE &
          !bank.result.valid & !bank.engine.job.valid & !bank.lane.valid & !bank.merge_write.valid &
          !bank.flight_pending &
-         !bank.draining & bank.release_count = 0 & bank.evict_state = EV_IDLE &
+         !bank.draining & bank.release_count = 0 & !bank.sending &
          !bank.in_credit & !bank.rel_valid_in & !bank.ev_req & !bank.ev_valid & !bank.ev_marker &
          free_slots(bank) = SLOTS &
          (forall w: Way do bank.table[w].state = FREE & !bank.in_flight[w] endforall) &
-         env.credits = INTAKE_BEATS & !env.row_active & !env.marker_outstanding & !env.granted &
+         env.credits = INTAKE_BEATS & !env.row_active & !env.marker_outstanding &
+         !env.grant_out & !env.rows[0].valid &
          (forall i: Outside do !env.outside[i].valid endforall);
 end;
 
@@ -1143,6 +1260,20 @@ invariant "entries and slots agree"
     (bank.table[w].state = FREE -> !bank.in_flight[w])
   endforall;
 
+invariant "the offered row is selected, written FLIGHT and first in the send order"
+  bank.ev_req ->
+    (bank.slots[bank.offer_slot].allocated & bank.slots[bank.offer_slot].evicting &
+     !bank.slots[bank.offer_slot].granted & bank.slots[bank.offer_slot].flight_written &
+     bank.slots[bank.offer_slot].pending = 0 & bank.slots[bank.offer_slot].evict_rank = 0);
+
+invariant "only the slot being read is granted"
+  forall s: Slot do
+    ((bank.slots[s].allocated & bank.slots[s].granted) ->
+       (bank.sending & bank.evict_cycle < 2 * BEATS & bank.read_slot = s)) &
+    ((bank.sending & bank.evict_cycle < 2 * BEATS & bank.read_slot = s) ->
+       (bank.slots[s].allocated & bank.slots[s].granted))
+  endforall;
+
 invariant "a drained bank holds every row"
   idle() -> forall k: Key do env.applied[k] = env.sent[k] endforall;
 
@@ -1172,7 +1303,7 @@ cover "a full set stalls the head row"
 cover "a merge read waits one cycle for an eviction read"
   bank.engine.waited;
 cover "a merge read between two eviction reads, with an eviction beat in its register"
-  bank.evict_state = EV_SEND & bank.evict_cycle % 2 = 0 & bank.evict_cycle < 2 * BEATS &
+  bank.sending & bank.evict_cycle % 2 = 0 & bank.evict_cycle < 2 * BEATS &
   bank.lane.valid & !bank.lane.second_step;
 cover "a merge takes its second step while the read data holds an eviction beat"
   bank.lane.valid & bank.lane.second_step & bank.read_data.source = READ_EVICT;
@@ -1181,3 +1312,7 @@ cover "the next row of a key is due to read a beat in the cycle in which the pre
   bank.engine.job.slot = bank.merge_write.slot & bank.engine.beat = bank.merge_write.beat;
 cover "an allocation waits for the last merge write"
   bank.engine.job.valid & bank.engine.job.allocate & bank.merge_write.valid;
+cover "the next row is offered in the second cycle after the grant"
+  bank.ev_req & bank.sending & bank.evict_cycle = 2;
+cover "a second grant reaches the bank as early as allowed after the first"
+  bank.grant_in & bank.sending & bank.evict_cycle = 2 * BEATS;

@@ -43,6 +43,7 @@ type
     pending: Pending;
     held: boolean;
     evicting: boolean;
+    granted: boolean;
     evict_rank: 0..SLOTS-1;
     pre_marker: boolean;
     first: Seq;
@@ -83,8 +84,6 @@ type
     row: Row;
   end;
 
-  EvictState: enum { EV_IDLE, EV_REQUEST, EV_SEND };
-
   LookupOutcome: enum { STALL, HIT_MERGE, HIT_FLIGHT, MISS_ALLOCATE };
 
   BankState: record
@@ -98,7 +97,9 @@ type
     releases: array [0..RELEASE_DEPTH-1] of Way;
     release_count: 0..RELEASE_DEPTH;
     draining: boolean;
-    evict_state: EvictState;
+    requesting: boolean;
+    sending: boolean;
+    read_slot: Slot;
     events: array [0..EVENT_DEPTH-1] of Event;
     event_count: 0..EVENT_DEPTH;
     grant_wire: boolean;
@@ -108,7 +109,8 @@ type
     credits: 0..INTAKE_DEPTH;
     marker_pending: boolean;
     request_seen: boolean;
-    granted: boolean;
+    drop_owed: boolean;
+    rows_owed: 0..GATHER_ROWS;
     token: boolean;
     marker_hold: boolean;
   end;
@@ -177,6 +179,21 @@ begin
   return n;
 end;
 
+function is_queued(b: Bank; s: Slot): boolean;
+begin
+  return banks[b].slots[s].allocated & banks[b].slots[s].evicting & !banks[b].slots[s].granted;
+end;
+
+function queued_slots(b: Bank): SlotCount;
+var n: SlotCount;
+begin
+  n := 0;
+  for s: Slot do
+    if is_queued(b, s) then n := n + 1; endif;
+  endfor;
+  return n;
+end;
+
 function is_merging(b: Bank; s: Slot): boolean;
 begin
   return banks[b].slots[s].allocated & !banks[b].slots[s].held & !banks[b].slots[s].evicting;
@@ -187,6 +204,7 @@ begin
   r.allocated := false;
   r.held := false;
   r.evicting := false;
+  r.granted := false;
   r.pre_marker := false;
   r.pending := 0;
   undefine r.key;
@@ -204,26 +222,30 @@ begin
   undefine e.slot;
 end;
 
--- Release a slot and close the gaps in age and eviction order
+-- Release a slot and close the gap in age. The slot left the eviction order
+-- at its grant.
 procedure free_slot(b: Bank; s: Slot);
 var age: 0..SLOTS-1;
-var rank: 0..SLOTS-1;
-var was_evicting: boolean;
 begin
   age := banks[b].slots[s].age;
-  was_evicting := banks[b].slots[s].evicting;
-  if was_evicting then rank := banks[b].slots[s].evict_rank; else rank := 0; endif;
   clear_slot(banks[b].slots[s]);
   for t: Slot do
     if banks[b].slots[t].allocated then
       if banks[b].slots[t].age > age then
         banks[b].slots[t].age := banks[b].slots[t].age - 1;
       endif;
-      if was_evicting & banks[b].slots[t].evicting then
-        if banks[b].slots[t].evict_rank > rank then
-          banks[b].slots[t].evict_rank := banks[b].slots[t].evict_rank - 1;
-        endif;
-      endif;
+    endif;
+  endfor;
+end;
+
+-- Take the granted slot out of the eviction order
+procedure take_grant(b: Bank; s: Slot);
+begin
+  banks[b].slots[s].granted := true;
+  undefine banks[b].slots[s].evict_rank;
+  for t: Slot do
+    if t != s & is_queued(b, t) then
+      banks[b].slots[t].evict_rank := banks[b].slots[t].evict_rank - 1;
     endif;
   endfor;
 end;
@@ -313,12 +335,12 @@ begin
   return false;
 end;
 
-function granted_count(): 0..BANKS;
-var n: 0..BANKS;
+function granted_count(): 0..GATHER_ROWS;
+var n: 0..GATHER_ROWS;
 begin
   n := 0;
   for b: Bank do
-    if hub[b].granted then n := n + 1; endif;
+    n := n + hub[b].rows_owed;
   endfor;
   return n;
 end;
@@ -382,7 +404,7 @@ end;
 function evict_head(b: Bank): 0..SLOTS;
 begin
   for s: Slot do
-    if banks[b].slots[s].allocated & banks[b].slots[s].evicting then
+    if is_queued(b, s) then
       if banks[b].slots[s].evict_rank = 0 then return s; endif;
     endif;
   endfor;
@@ -422,6 +444,7 @@ begin
   banks[b].slots[s].pending := 0;
   banks[b].slots[s].held := held;
   banks[b].slots[s].evicting := false;
+  banks[b].slots[s].granted := false;
   undefine banks[b].slots[s].evict_rank;
   banks[b].slots[s].pre_marker := false;
   undefine banks[b].slots[s].first;
@@ -448,11 +471,11 @@ begin
   return banks[b].intake_count = 0 & banks[b].merge_count = 0 &
          banks[b].release_count = 0 & banks[b].event_count = 0 &
          !banks[b].grant_wire & !banks[b].draining &
-         banks[b].evict_state = EV_IDLE &
+         !banks[b].requesting & !banks[b].sending &
          allocated_slots(b) = 0 &
          (forall w: Way do banks[b].table[w].state = FREE & !banks[b].in_flight[w] endforall) &
          hub[b].credits = INTAKE_DEPTH & !hub[b].marker_pending &
-         !hub[b].request_seen & !hub[b].granted & !hub[b].token;
+         !hub[b].request_seen & !hub[b].drop_owed & hub[b].rows_owed = 0 & !hub[b].token;
 end;
 
 function system_idle(): boolean;
@@ -575,7 +598,9 @@ begin
     undefine banks[b].releases;
     banks[b].release_count := 0;
     banks[b].draining := false;
-    banks[b].evict_state := EV_IDLE;
+    banks[b].requesting := false;
+    banks[b].sending := false;
+    undefine banks[b].read_slot;
     undefine banks[b].events;
     banks[b].event_count := 0;
     banks[b].grant_wire := false;
@@ -583,7 +608,8 @@ begin
     hub[b].credits := INTAKE_DEPTH;
     hub[b].marker_pending := false;
     hub[b].request_seen := false;
-    hub[b].granted := false;
+    hub[b].drop_owed := false;
+    hub[b].rows_owed := 0;
     hub[b].token := false;
     hub[b].marker_hold := false;
   endfor;
@@ -742,40 +768,54 @@ begin
     endif;
     banks[b].table[r.way].state := FLIGHT;
     banks[b].in_flight[r.way] := true;
-    r.evict_rank := evicting_slots(b);
+    r.evict_rank := queued_slots(b);
     r.evicting := true;
   endalias;
 end;
 
+-- The bank offers the next row as soon as the previous grant is taken, also
+-- while that row is still being read
 rule "bank raises ev_req"
-  banks[b].evict_state = EV_IDLE &
+  !banks[b].requesting &
   evict_ready(b)
 ==>
 begin
-  banks[b].evict_state := EV_REQUEST;
+  banks[b].requesting := true;
   push_event(b, REQ_UP);
 end;
 
 rule "bank receives ev_grant"
   banks[b].grant_wire
 ==>
+var s: 0..SLOTS;
 begin
   banks[b].grant_wire := false;
-  if banks[b].evict_state != EV_REQUEST then
+  if !banks[b].requesting then
     error "ev_grant without ev_req";
   endif;
-  banks[b].evict_state := EV_SEND;
+  if banks[b].sending then
+    error "ev_grant while the previous row is being read";
+  endif;
+  s := evict_head(b);
+  if s = SLOTS then error "grant with no slot to evict"; endif;
+  banks[b].requesting := false;
+  banks[b].sending := true;
+  banks[b].read_slot := s;
+  take_grant(b, s);
   push_event(b, REQ_DOWN);
 end;
 
+-- The row read is the granted one, which need not be the head of the order now
 rule "bank sends the evicted row"
-  banks[b].evict_state = EV_SEND
+  banks[b].sending
 ==>
-var s: 0..SLOTS;
+var s: Slot;
 var r: Row;
 begin
-  s := evict_head(b);
-  if s = SLOTS then error "grant with no slot to evict"; endif;
+  s := banks[b].read_slot;
+  if !banks[b].slots[s].allocated | !banks[b].slots[s].granted then
+    error "eviction of a slot that was not granted";
+  endif;
   if banks[b].slots[s].pending != 0 then error "eviction read while a row is merging"; endif;
   if banks[b].slots[s].count = 0 then error "eviction of an empty slot"; endif;
   r.bank := b;
@@ -785,7 +825,8 @@ begin
   r.count := banks[b].slots[s].count;
   push_row(b, r);
   free_slot(b, s);
-  banks[b].evict_state := EV_IDLE;
+  banks[b].sending := false;
+  undefine banks[b].read_slot;
 end;
 
 rule "bank applies a release"
@@ -837,7 +878,7 @@ end;
 
 rule "bank sends its marker token"
   banks[b].draining &
-  banks[b].evict_state = EV_IDLE &
+  !banks[b].requesting & !banks[b].sending &
   evicting_slots(b) = 0 &
   (forall s: Slot do !(banks[b].slots[s].allocated & banks[b].slots[s].pre_marker) endforall)
 ==>
@@ -858,47 +899,57 @@ begin
   pop_event(b);
   switch e.kind
   case REQ_UP:
-    if hub[b].request_seen | hub[b].granted then
-      error "ev_req raised while a grant is unanswered";
+    if hub[b].request_seen then
+      error "ev_req raised while it is high";
     endif;
     hub[b].request_seen := true;
   case REQ_DOWN:
-    if !hub[b].request_seen | !hub[b].granted then
+    if !hub[b].request_seen | !hub[b].drop_owed then
       error "ev_req dropped without a grant";
     endif;
     hub[b].request_seen := false;
+    hub[b].drop_owed := false;
   case EV_ROW:
-    if !hub[b].granted | hub[b].request_seen then
+    if hub[b].rows_owed = 0 then
       error "eviction row without a grant";
     endif;
-    hub[b].granted := false;
+    if hub[b].drop_owed & hub[b].rows_owed = 1 then
+      error "eviction row before the bank took its grant";
+    endif;
+    hub[b].rows_owed := hub[b].rows_owed - 1;
     push_gather(false, e.row);
-    if marker_armed & hub[b].marker_hold then
+    if marker_armed & hub[b].marker_hold & hub[b].rows_owed = 0 then
       hub[b].marker_hold := false;
     endif;
   case EV_TOKEN:
-    if hub[b].granted | hub[b].request_seen | hub[b].token then
+    if hub[b].rows_owed > 0 | hub[b].request_seen | hub[b].token then
       error "marker token while a row is owed";
     endif;
     hub[b].token := true;
     if forall c: Bank do hub[c].token endforall then
       marker_armed := true;
       for c: Bank do
-        hub[c].marker_hold := hub[c].granted;
+        hub[c].marker_hold := hub[c].rows_owed > 0;
         hub[c].token := false;
       endfor;
     endif;
   endswitch;
 end;
 
+-- The 16-cycle spacing of grants to one bank has no message of its own. Within
+-- it the hub sees ev_req fall for the previous grant and the bank reads the
+-- previous row, so the hub grants only on a request raised after that fall and
+-- only while the bank is not reading.
 rule "hub grants an eviction"
-  hub[b].request_seen & !hub[b].granted &
+  hub[b].request_seen & !hub[b].drop_owed &
+  !banks[b].sending &
   gather_rows() + granted_count() < GATHER_ROWS &
   staging_credits > 0 &
   !marker_waiting()
 ==>
 begin
-  hub[b].granted := true;
+  hub[b].rows_owed := hub[b].rows_owed + 1;
+  hub[b].drop_owed := true;
   banks[b].grant_wire := true;
   staging_credits := staging_credits - 1;
 end;
@@ -1056,10 +1107,14 @@ cover "a slot is selected while a row merges into it"
 cover "a full set stalls the head row"
   exists b: Bank do set_full_stall(b) endexists;
 cover "a request waits for a staging credit"
-  exists b: Bank do hub[b].request_seen & !hub[b].granted & staging_credits = 0 &
+  exists b: Bank do hub[b].request_seen & !hub[b].drop_owed & staging_credits = 0 &
     gather_rows() + granted_count() < GATHER_ROWS endexists;
 cover "a request waits while the marker waits"
-  exists b: Bank do hub[b].request_seen & !hub[b].granted & staging_credits > 0 &
+  exists b: Bank do hub[b].request_seen & !hub[b].drop_owed & staging_credits > 0 &
     gather_rows() + granted_count() < GATHER_ROWS & marker_waiting() endexists;
+cover "a bank requests its next row while the granted row is still on its way"
+  exists b: Bank do hub[b].request_seen & !hub[b].drop_owed & hub[b].rows_owed > 0 endexists;
+cover "a bank is granted again before its previous row has reached the hub"
+  exists b: Bank do hub[b].rows_owed = 2 endexists;
 cover "a marker drain waits for a held sum"
   exists b: Bank do banks[b].draining & exists s: Slot do banks[b].slots[s].held endexists endexists;
