@@ -72,7 +72,7 @@ set SCAN_ENABLE_BRANCH_FANOUT 8
 
 # Timing repair, in ps
 set SETUP_MARGIN 20
-set HOLD_MARGIN 10
+set HOLD_MARGIN 20
 set ROUTE_SETUP_MARGIN 10
 
 # Global routing: capacity kept back on each layer, and the slack in ps that detailed routing waits for
