@@ -76,8 +76,12 @@ rail.
 Known limits
 ------------
 
-The intake rate measured on the workload is 8.27 cycles a row, against the
-requirement of at most 8.0. The run record on workload throughput gives the
-cause and the measured effect of larger buffers. A pooling engine that sends
-faster simply holds more credits back, so nothing is lost, but the engine
-sustains less than the full rate.
+The intake rate measured on the workload, where exactly half of the rows
+merge, is 8.12 cycles a row, against the requirement of at most 8.0. The update
+side retires one update every 16 cycles, the full rate of its staging macros,
+so at half the rows merging it has no margin, and every cycle in which its
+lanes wait shows in the intake rate (specification, section Throughput, and
+runs 019 and 020). With two thirds of the rows merging the intake rate is 8.19,
+bound by bursts of rows to one bank. A pooling engine that sends faster simply
+holds more credits back, so nothing is lost, but the engine sustains less than
+the full rate.
