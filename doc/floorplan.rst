@@ -81,7 +81,7 @@ the floorplan scripts now take them from the settings (``DIE_SIZE``) instead of
 deriving them from the netlist. Each floorplan prints the starting utilization
 that the current netlist gives in the frozen outline. At commit c6ebd9c the
 bank reads 54.5% (3,160.8 um2 of cells with scan flops, the operand register of
-run 019 included) and the update partition 55.8%, within the floorplan check's
+run 019 included) and the update partition 55.9%, within the floorplan check's
 tolerance of one point of the targets.
 
 Bank partition
