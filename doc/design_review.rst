@@ -11,7 +11,7 @@ from a review of the changed bank eviction and hub gather (section Eviction of
 the bank partition and section Gather and marker tokens of the hub) by a
 reviewer who had no part in the change and was given only the requirements and
 the changed specification. Each fix is part of *Nereid-EGU specification*. The bench runs are named by their ``+test``
-argument. The status is that of the bench on the RTL of commit c6ebd9c in both
+argument. The status is that of the bench on the RTL of commit aec3e3c in both
 simulators, the protocol models, and the layout of run 021 (see the runs
 folder).
 

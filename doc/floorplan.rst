@@ -79,7 +79,7 @@ needs 8,627 um2.
 These outlines were frozen with the RTL (specification, section Outline), and
 the floorplan scripts now take them from the settings (``DIE_SIZE``) instead of
 deriving them from the netlist. Each floorplan prints the starting utilization
-that the current netlist gives in the frozen outline. At commit c6ebd9c the
+that the current netlist gives in the frozen outline. At commit aec3e3c the
 bank reads 54.5% (3,160.8 um2 of cells with scan flops, the operand register of
 run 019 included) and the update partition 55.9%, within the floorplan check's
 tolerance of one point of the targets.
