@@ -130,10 +130,10 @@ model full conflict-table sets, markers, or the spread of AXI latencies.
 Coverage and mutants
 --------------------
 
-In the ``make signoff`` run at commit 6de9ea0 (run 017), every level passed
-coverage and mutants. The mutant check draws 30 mutants over all modules and
-20 more in control logic, and the bench must catch at least 85% and 70% of
-them. Coverage must reach 90% of lines and of branches.
+In the ``make signoff`` run from a clean checkout of commit aec3e3c (run 021),
+every level passed coverage and mutants. The mutant check draws 30 mutants over
+all modules and 20 more in control logic, and the bench must catch at least 85%
+and 70% of them. Coverage must reach 90% of lines and of branches.
 
 .. list-table::
    :header-rows: 1
@@ -147,15 +147,15 @@ them. Coverage must reach 90% of lines and of branches.
      - 99.4%
      - 99.4%
      - 29 of 30
-     - 18 of 20
+     - 17 of 20
    * - ``egu_update``
      - 99.0%
      - 98.8%
      - 28 of 30
-     - 19 of 20
+     - 20 of 20
    * - ``nereid_egu``
      - 99.3%
-     - 99.3%
+     - 99.2%
      - 28 of 30
      - 19 of 20
 
@@ -163,8 +163,9 @@ Mutants left alive
 ~~~~~~~~~~~~~~~~~~
 
 Each survivor of the full runs was followed through the RTL. Those below were
-not answered with a test, for the reason given. Each was repeated with its
-recorded command and the bench of commit 6de9ea0.
+not answered with a test, for the reason given. The numbers are those of run
+021; the draw numbers its mutants afresh when the RTL changes, so the same
+mutant had another number in run 017.
 
 .. list-table::
    :header-rows: 1
@@ -172,7 +173,7 @@ recorded command and the bench of commit 6de9ea0.
    * - Level, mutant
      - Change
      - Why no test catches it
-   * - ``egu_bank`` 28
+   * - ``egu_bank`` 27
      - ``~current_count[BEAT_BITS]`` stuck at 1 in the merge issue term
      - With four lanes the read hold is non-zero in exactly the cycle where
        the beat count reaches 8, so the term is redundant.
@@ -185,6 +186,11 @@ recorded command and the bench of commit 6de9ea0.
      - A release that finds no row in flight cannot be produced through the
        ports without breaking the AXI rules. The bench checks that
        ``RELEASE_ERRORS`` reads 0.
+   * - ``egu_bank`` 107
+     - ``read_enable`` held at 1 during reset in the partial sums
+     - The register files are then read during reset, which changes only
+       their read data. After reset every merge and eviction issues its own
+       read before it uses the data, so nothing at the ports changes.
    * - ``egu_update`` 3
      - ``cfg_write`` stuck at 0 in the read-pending term
      - It changes the partition's ``cfg_rdata`` after a write, which the
@@ -195,20 +201,16 @@ recorded command and the bench of commit 6de9ea0.
      - With an infinite weight and product of opposite signs the add path
        already gives the weight's infinity. A lane harness found no output
        difference over 16.8 million inputs.
-   * - ``egu_update`` 102
-     - ``clear`` stuck at 0 in the gate of the eviction input registers
-     - Those registers have no reset and are always loaded by the next beat
-       before use.
-   * - ``nereid_egu`` 4
+   * - ``nereid_egu`` 5
      - ``~sender_busy`` stuck at 1 in the marker send
      - During a marker drain every allocated slot is older than the marker,
        and a slot stays allocated until its last beat is read, so the term is
        already implied.
-   * - ``nereid_egu`` 21
+   * - ``nereid_egu`` 20
      - ``last_granted[0]`` stuck at 0 in the gather's round-robin arbiter
      - Only the order of grants among banks changes, which the interface
        leaves free, and the grants still rotate.
-   * - ``nereid_egu`` 102
+   * - ``nereid_egu`` 104
      - ``recover_count == RECOVER_LAST`` stuck at 1 in the ring node
      - A ring reset is held for at least 4 cycles and the neighbour then
        needs new credits, so no acknowledge of the cut access is still

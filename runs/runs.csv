@@ -22,3 +22,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 017,egu_bank,signoff,74.4,0,8.5,0,0,3495.7,6de9ea0
 017,egu_update,signoff,194.1,0,6.9,0,0,3804.6,6de9ea0
 017,nereid_egu,signoff,137.8,0,4.6,0,0,5130.3,6de9ea0
+021,egu_bank,signoff,153.8,0,16.9,0,0,3730.8,aec3e3c
+021,egu_update,signoff,161.7,0,7.9,0,0,4065.0,aec3e3c
+021,nereid_egu,signoff,223.9,0,15.5,0,0,5255.4,aec3e3c
