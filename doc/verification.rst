@@ -102,7 +102,9 @@ where each probe is also kept qualified by its valid.
 
 The run fails with ``BENCH FAIL`` if a probe is unknown once the core is out of
 reset, which the four-state simulator shows and Verilator does not. The same
-options work in ``+test=workload_three``.
+options work in ``+test=workload_three``. ``+low_water=N`` sets another low-water mark for
+the workload run, for a study of the eviction policy; the intake goal is judged
+at the default of 4.
 
 ``make intake-model`` runs ``make profile`` and then ``scripts/intake_model.py``
 on the trace, once for each bank option below. The model follows every beat

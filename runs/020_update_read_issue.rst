@@ -112,8 +112,10 @@ bench run with a higher low-water mark, which evicts sooner, showed the other
 side of that choice: at 6 it gave 8.126 with 1,031 updates in the window, at 8
 it gave 8.165 with 1,045, the lanes then busy 99.2% and 100%. Evicting early
 turns merges into extra updates, which cost more than the idle cycles they
-fill. Those runs were made on a scratch copy of the bench with the workload's
-``configure(4)`` changed, and are not part of the repository.
+fill. Those runs were first made on a scratch copy of the bench. The workload
+run now takes ``+low_water=N`` for such a study (default 4, at which the goal
+is judged), and ``egu_tb +test=workload +profile +low_water=6`` (and 8) on the
+bench that ``make bench-verilator`` builds gives the same figures.
 
 The goal of 8.0 is 16 cycles above the floor over the whole window. The update
 side would have to work every cycle of the window, and the window would have to

@@ -598,7 +598,10 @@ module egu_tb;
     logic [27:0] order[$];
     int remaining;
     int index;
-    configure(4);
+    int low_water = 4;
+    // Another low-water mark only for a study of the eviction policy; the figure is judged at 4
+    void'($value$plusargs("low_water=%d", low_water));
+    configure(low_water);
     for (int position = 0; position < 2304; position++) begin
       remaining = 2304 - position;
       if (open_keys.size() > 0 && position - open_position[0] >= 32) begin
