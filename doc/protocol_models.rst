@@ -603,8 +603,10 @@ Beat k of the evicted row must arrive at the hub exactly 3 + 2k cycles after
 the grant is in the bank's pin register, every beat must hold the sum of A, and
 the scoreboard checks the sum of B when it is evicted in turn. With either
 fault that takes a word one cycle late, an evicted beat or a merged sum holds
-the other row's data. No directed bench run does this. The case occurs throughout
-``+test=workload`` and ``+test=evict_merge``, where the profile of the
-workload run counts merge reads delayed by an eviction read, the scoreboard
-checks every sum and the gather's assertions check the cycle of every beat, but
-no run is arranged to put a merge read on each of the three positions.
+the other row's data. The bank's unit testbench (``tests/bank/run.sh``) does
+this in a phase of its own: its hub holds A's grant until A is offered and
+then places it 2 to 25 cycles after B's merging rows start, and the run fails
+unless each of the three positions is reached (7, 5 and 143 times with four
+lanes). With the lanes' second step taken from the read data instead of the
+operand register, that phase fails first. The top-level runs ``+test=workload``
+and ``+test=evict_merge`` hold the case too, without placing it.

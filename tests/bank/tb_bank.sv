@@ -167,6 +167,11 @@ module tb_bank;
   logic ev_req_previous = 1'b0;
   int back_to_back_rows = 0;
 
+  // Held grant of the beside phase, placed in a chosen cycle
+  bit beside_armed = 0;
+  longint beside_target = -1;
+  longint beside_grant_cycle = -1000;
+
   // Queue a row of eight beats
   task automatic queue_row(input logic [KEY_BITS-1:0] key, input row_t row);
     for (int beat = 0; beat < BEATS_PER_ROW; beat++) begin
@@ -340,6 +345,18 @@ module tb_bank;
     end
   endtask
 
+  // Grant the offered row, with the grant in the pin register in the next cycle
+  task automatic grant_row();
+    granted_row_t entry;
+    ev_grant = 1'b1;
+    entry.grant_cycle = cycle + 1;
+    entry.slot = -1;
+    entry.beats = 0;
+    entry.follows_previous = (cycle + 1 - last_grant_cycle == GRANT_SPACING);
+    granted.push_back(entry);
+    last_grant_cycle = cycle + 1;
+  endtask
+
   // Hub and update side, driven between clock edges
   longint pop_cycles [$];
   bit first_access_pending = 0;
@@ -473,15 +490,15 @@ module tb_bank;
       end
 
       // Grant against the request, never sooner than 16 cycles after the last grant
-      if (ev_req && cycle + 1 - last_grant_cycle >= GRANT_SPACING && draw(0, 99) < grant_percent) begin
-        granted_row_t entry;
-        ev_grant = 1'b1;
-        entry.grant_cycle = cycle + 1;
-        entry.slot = -1;
-        entry.beats = 0;
-        entry.follows_previous = (cycle + 1 - last_grant_cycle == GRANT_SPACING);
-        granted.push_back(entry);
-        last_grant_cycle = cycle + 1;
+      if (beside_armed) begin
+        if (beside_target >= 0 && ev_req && cycle + 1 >= beside_target
+            && cycle + 1 - last_grant_cycle >= GRANT_SPACING) begin
+          grant_row();
+          beside_grant_cycle = cycle + 1;
+          beside_armed = 0;
+        end
+      end else if (ev_req && cycle + 1 - last_grant_cycle >= GRANT_SPACING && draw(0, 99) < grant_percent) begin
+        grant_row();
       end
 
       // Releases, one a cycle, in due order
@@ -530,6 +547,40 @@ module tb_bank;
         end
         if (dut.u_slots.evicting[slot] && dut.u_slots.pending[slot] != 2'd0) begin
           evictions_while_pending++;
+        end
+      end
+    end
+  end
+
+  // Merge reads against the eviction reads of the held grant. A ready merge read that
+  // meets the first or a later eviction read must be made in the next cycle.
+  int beside_first = 0;
+  int beside_later = 0;
+  int beside_between = 0;
+  bit merge_waiting = 0;
+
+  always @(negedge clk) begin
+    longint age;
+    logic merge_ready;
+    if (rst_n) begin
+      merge_ready = dut.u_sums.current_active & dut.u_sums.current_merge
+                  & ~dut.u_sums.current_count[BEAT_BITS] & dut.u_sums.head_valid & (dut.u_sums.read_hold == 0);
+      if (merge_waiting && !dut.u_sums.issue_merge) begin
+        fail("merge read held by an eviction read not made in the next cycle");
+      end
+      merge_waiting = 0;
+
+      age = cycle - beside_grant_cycle;
+      if (age >= 0 && age < 2 * BEATS_PER_ROW) begin
+        if (merge_ready && dut.u_sums.evict_start) begin
+          beside_first++;
+          merge_waiting = 1;
+        end else if (merge_ready && dut.u_sums.evict_read) begin
+          beside_later++;
+          merge_waiting = 1;
+        end
+        if (dut.u_sums.issue_merge && dut.u_sums.evict_active && dut.u_sums.evict_between) begin
+          beside_between++;
         end
       end
     end
@@ -654,6 +705,71 @@ module tb_bank;
                      back_to_back_rows - rows_before_phase));
     end
     checks++;
+
+    // Beside a merge: key B allocates, which selects key A, and A's grant is held.
+    // The rows that merge into B are then sent, and A is granted a swept number of
+    // cycles later, so that B's merge reads start before, with or after the eviction reads.
+    // A low-water mark of 14 selects the older slot as soon as two slots are MERGING.
+    write_low_water(14);
+    rows_before_phase = rows_evicted;
+    for (int round = 0; round < 24; round++) begin
+      logic [KEY_BITS-1:0] key_a;
+      logic [KEY_BITS-1:0] key_b;
+      int waited;
+      key_a = 28'h8000000 + 28'(round * 1031);
+      key_b = 28'h8800000 + 28'(round * 1031);
+
+      // Let A merge once and the previous B leave
+      record_rows(key_a, random_row());
+      record_rows(key_a, random_row());
+      waited = 0;
+      while ((send_queue.size() > 0 || granted.size() > 0 || rows_evicted < rows_before_phase + 2 * round)
+             && waited < 2000) begin
+        @(negedge clk);
+        waited++;
+      end
+      repeat (40) @(negedge clk);
+
+      // Allocate B and hold A's grant until A is offered
+      beside_target = -1;
+      beside_armed = 1;
+      record_rows(key_b, random_row());
+      waited = 0;
+      while (!ev_req && waited < 2000) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (dut.send_key != key_a) begin
+        fail($sformatf("beside: key %h offered instead of key %h", dut.send_key, key_a));
+      end
+
+      // Send the merging rows of B and place the grant
+      beside_target = cycle + 2 + round;
+      for (int copy = 0; copy < 3; copy++) begin
+        record_rows(key_b, random_row());
+      end
+      waited = 0;
+      while (beside_armed && waited < 2000) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (beside_armed) begin
+        fail($sformatf("beside: no grant for key %h in round %0d", key_a, round));
+        beside_armed = 0;
+      end
+    end
+    queue_marker();
+    drain("beside", 20000);
+    expect_all_accounted("beside");
+    $display("tb_bank: beside: merge reads on the first eviction read %0d, on a later one %0d, between two %0d",
+             beside_first, beside_later, beside_between);
+    if (beside_first == 0 || beside_later == 0 || beside_between == 0) begin
+      if (MERGE_LANES == 4) begin
+        fail("beside: a merge read position was not reached");
+      end
+    end
+    checks++;
+    write_low_water(LOW_WATER_DEFAULT);
     grant_percent = 50;
 
     // Age order: distinct keys leave in the order in which they took their slots
