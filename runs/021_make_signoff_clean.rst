@@ -158,5 +158,5 @@ Not run
 -------
 
 The bench unit testbenches in ``tests/`` are not part of ``make signoff``;
-they were run at commit d6584cc and passed. The protocol models were run with
+they were last run at commits d6584cc (hub, ring node and update partition) and ed61c48 (bank) and passed. The protocol models were run with
 ``make model`` at commit 3cb8c22 (no error, every cover reached).
