@@ -157,6 +157,7 @@ there).
 Not run
 -------
 
-The bench unit testbenches in ``tests/`` are not part of ``make signoff``;
-they were last run at commits d6584cc (hub, ring node and update partition) and ed61c48 (bank) and passed. The protocol models were run with
-``make model`` at commit 3cb8c22 (no error, every cover reached).
+The unit testbenches in ``tests/`` are not part of ``make signoff``; they were
+last run at commits d6584cc (hub, ring node and update partition) and ed61c48
+(bank) and passed. The protocol models were run with ``make model`` at commit
+3cb8c22 (no error, every cover reached).
