@@ -27,7 +27,7 @@ LAYOUT_ABSTRACT_SOURCE ?= 5_final
 .PHONY: $(addprefix abstract-,$(LAYOUT_PARTITIONS)) $(addprefix picture-final-,$(LAYOUT_LEVELS))
 .PRECIOUS: $(foreach stage,1_floorplan 2_place 3_cts 4_route 5_final abstract,$(LAYOUT_BUILD)/%/$(stage).sha256)
 .PRECIOUS: $(foreach stage,1_floorplan 2_place 3_cts 4_route 5_final,$(LAYOUT_BUILD)/%/$(stage).odb) $(LAYOUT_BUILD)/%/5_final.gds
-.PRECIOUS: $(LAYOUT_BUILD)/%/views/abstract.done
+.PRECIOUS: $(LAYOUT_BUILD)/%/views/abstract.done $(LAYOUT_BUILD)/%/handoff.sha256 $(LAYOUT_BUILD)/%/handoff/handoff.done
 
 floorplan: $(addprefix floorplan-,$(LAYOUT_LEVELS))
 place: $(addprefix place-,$(LAYOUT_LEVELS))
@@ -63,7 +63,7 @@ define layout_run
   env $(call layout_env,$(1)) $(3) laypnr -exit flow/$(2).tcl > $(LAYOUT_BUILD)/$(1)/logs/$(2)$(4).log 2>&1; \
   status=$$?; seconds=$$(( $$(date +%s) - start )); \
   echo "$$seconds" > $(LAYOUT_BUILD)/$(1)/reports/$(2)$(4)_seconds.txt; \
-  grep -E '^(layout|scan|bank|update|top):|ERROR|^Error' $(LAYOUT_BUILD)/$(1)/logs/$(2)$(4).log; \
+  grep -E '^(layout|scan|bank|update|top|handoff):|ERROR|^Error' $(LAYOUT_BUILD)/$(1)/logs/$(2)$(4).log; \
   if [ $$status -ne 0 ]; then echo "layout: $(1) $(2) failed, see $(LAYOUT_BUILD)/$(1)/logs/$(2)$(4).log"; exit $$status; fi; \
   echo "layout: $(1) $(2)$(if $(3), $(3)) done in $$seconds s"
 endef
@@ -148,6 +148,20 @@ $(LAYOUT_BUILD)/%/views/abstract.done: $(LAYOUT_BUILD)/%/abstract.sha256
 	$(call layout_run,$*,abstract,CORNER=TT ABSTRACT_SOURCE=$(LAYOUT_ABSTRACT_SOURCE),_TT)
 	$(call layout_run,$*,abstract,CORNER=FF ABSTRACT_SOURCE=$(LAYOUT_ABSTRACT_SOURCE),_FF)
 	$(if $(filter 5_final,$(LAYOUT_ABSTRACT_SOURCE)),@cp -f $(LAYOUT_BUILD)/$*/5_final.gds $(@D)/$*.gds,@rm -f $(@D)/$*.gds)
+	@touch $@
+
+# Hand-off constraints of each mode, resolved on the routed level, with the reference arrivals that its budgets
+# count from; at the top also the pin order and the timing at the partitions' pins
+$(LAYOUT_BUILD)/%/handoff.sha256: $(LAYOUT_BUILD)/%/5_final.odb $(LAYOUT_SDC_DIR)/%_func.sdc $(LAYOUT_SDC_DIR)/%_shift.sdc \
+    flow/handoff.tcl flow/handoff_ports.tcl $(LAYOUT_COMMON) LAYOUT_FORCE
+	$(layout_stamp)
+$(LAYOUT_BUILD)/nereid_egu/handoff.sha256: $(foreach p,$(LAYOUT_PARTITIONS),$(LAYOUT_BUILD)/$(p)/views/abstract.done)
+
+$(LAYOUT_BUILD)/%/handoff/handoff.done: $(LAYOUT_BUILD)/%/handoff.sha256
+	@rm -rf $(@D)
+	@mkdir -p "$$(readlink -m $(@D))"
+	$(call layout_run,$*,handoff,HANDOFF_MODE=func HANDOFF_OUT=$(@D) SDC_DIR=$(LAYOUT_SDC_DIR),_func)
+	$(call layout_run,$*,handoff,HANDOFF_MODE=shift HANDOFF_OUT=$(@D) SDC_DIR=$(LAYOUT_SDC_DIR),_shift)
 	@touch $@
 
 # Picture of the placed level, drawn by OpenROAD's viewer without a screen
