@@ -16,20 +16,54 @@ LEVELS := egu_bank egu_update nereid_egu
 # Every level to its GDS, the partitions' views, and the README's picture
 all: final abstract doc/images/nereid_egu_routed.png
 
-# Hand-off views: the top's GDS, LEF, Liberty at each corner, netlist, SPEF and SDC, and the same of each partition
+# Hand-off views of every level: GDS, LEF, Liberty at each corner, netlist, SPEF and the SDC of each mode;
+# the partitions' port budgets against the top's use, and the top's pin order.
+# The kit has one set of extraction rules, so one SPEF serves every corner.
 HANDOFF_DIR := build/handoff
 HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+HANDOFF_PARTITIONS := egu_bank egu_update
 
-handoff: final abstract $(LAYOUT_BUILD)/nereid_egu/views/abstract.done
+handoff: final abstract $(LAYOUT_BUILD)/nereid_egu/views/abstract.done port-budgets
 	@for level in $(LEVELS); do \
-	  folder=$(HANDOFF_DIR)/$$level; rm -rf $$folder; mkdir -p $$folder; \
+	  folder=$(HANDOFF_DIR)/$$level; mkdir -p $$folder; \
 	  cp build/$$level/5_final.gds $$folder/$$level.gds; \
 	  cp build/$$level/views/$$level.lef $$folder/$$level.lef; \
 	  for corner in $(HANDOFF_CORNERS); do cp build/$$level/views/$${level}_$$corner.lib $$folder/; done; \
 	  cp build/$$level/5_final.v $$folder/$$level.v; \
 	  cp build/$$level/5_final.spef $$folder/$$level.spef; \
-	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $$folder/; \
+	  for mode in $(HANDOFF_MODES); do cp build/$$level/handoff/$${level}_$$mode.sdc $$folder/; done; \
 	  echo "handoff: $$level in $$folder"; ls $$folder; done
+	@cp build/nereid_egu/handoff/nereid_egu_pins.csv $(HANDOFF_DIR)/nereid_egu/
+	@echo "handoff: pin order of nereid_egu in $(HANDOFF_DIR)/nereid_egu/nereid_egu_pins.csv, by bus:"
+	@python3 scripts/pin_groups.py $(HANDOFF_DIR)/nereid_egu/nereid_egu_pins.csv
+
+# Partition port budgets against the top's timing at the partitions' pins, in each mode.
+# Where the top needs more than a budget, the partition's own slack at that port must cover it.
+.PHONY: port-budgets port-budgets-bad
+
+port_budget_run = python3 scripts/port_budgets.py --partition $(1) --sdc build/$(1)/handoff/$(1)_$(2).sdc \
+  --reference build/$(1)/handoff/$(1)_reference_$(2).csv --port-slack build/$(1)/handoff/$(1)_port_slack_$(2).csv \
+  --top-pins build/nereid_egu/handoff/nereid_egu_partition_pins_$(2).csv
+
+port-budgets: $(foreach level,$(LEVELS),build/$(level)/handoff/handoff.done)
+	@failed=""; \
+	for partition in $(HANDOFF_PARTITIONS); do for mode in $(HANDOFF_MODES); do \
+	  mkdir -p $(HANDOFF_DIR)/$$partition; \
+	  $(call port_budget_run,$${partition},$${mode}) --output $(HANDOFF_DIR)/$$partition/$${partition}_budgets_$$mode.csv \
+	    || failed="$$failed $$partition:$$mode"; done; done; \
+	if [ -n "$$failed" ]; then echo "port-budgets: FAIL at$$failed"; exit 1; fi; echo "port-budgets: PASS"
+
+# Budgets cut to a third must fail
+port-budgets-bad: $(foreach level,$(LEVELS),build/$(level)/handoff/handoff.done)
+	@mkdir -p build/port_budgets_bad
+	@if $(call port_budget_run,egu_bank,func) --scale 0.33 --output build/port_budgets_bad/egu_bank_budgets_func.csv \
+	    > build/port_budgets_bad/egu_bank.log; then \
+	  cat build/port_budgets_bad/egu_bank.log; echo "port-budgets-bad: the check passed budgets cut to a third"; exit 1; fi
+	@grep -q '^port budgets: FAIL egu_bank' build/port_budgets_bad/egu_bank.log \
+	  || { cat build/port_budgets_bad/egu_bank.log; echo "port-budgets-bad: no budget failure reported"; exit 1; }
+	@grep '^port budgets: FAIL' build/port_budgets_bad/egu_bank.log
+	@echo "port-budgets-bad: the check failed at budgets cut to a third, as it should"
 
 # Sign-off of every level from its GDS, then the project's own checks; every failure is listed.
 # The partitions are judged side by side, and the top after them, because its drop analysis takes
@@ -38,12 +72,12 @@ SIGNOFF_JOBS := 7
 SIGNOFF_RECORD := --record
 OWN_CHECKS := check-final-egu_bank check-final-egu_update check-final-nereid_egu check-floorplan-bad \
   scan-shift scan-shift-bad reset-check reset-check-bad flat-timing flat-timing-bad \
-  latency latency-netlist latency-netlist-bad
+  latency latency-netlist latency-netlist-bad port-budgets port-budgets-bad
 
 signoff_level = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/$(1) \
   > build/signoff/$(1).log 2>&1
 
-signoff: all handoff
+signoff: all
 	@failed=""; \
 	mkdir -p build/signoff; \
 	echo "signoff: egu_bank and egu_update, logs in build/signoff"; \
