@@ -45,3 +45,37 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -default -halo $PA
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen
+
+# Trim the supply straps and their pins to the die. The grid ends the M9 straps half a rail width past the
+# north and south edges, where they would overlap the neighbouring block and stand outside the abstract.
+set die [$block getDieArea]
+set trimmed 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$die contains [$box getBox]]} {
+        continue
+      }
+      odb::dbSBox_create $swire [$box getTechLayer] [expr {max([$box xMin], [$die xMin])}] \
+        [expr {max([$box yMin], [$die yMin])}] [expr {min([$box xMax], [$die xMax])}] \
+        [expr {min([$box yMax], [$die yMax])}] [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      incr trimmed
+    }
+  }
+  set bterm [$block findBTerm $net_name]
+  foreach bpin [$bterm getBPins] {
+    if {[$die contains [$bpin getBBox]]} {
+      continue
+    }
+    set pin [odb::dbBPin_create $bterm]
+    foreach box [$bpin getBoxes] {
+      odb::dbBox_create $pin [$box getTechLayer] [expr {max([$box xMin], [$die xMin])}] \
+        [expr {max([$box yMin], [$die yMin])}] \
+        [expr {min([$box xMax], [$die xMax])}] [expr {min([$box yMax], [$die yMax])}]
+    }
+    $pin setPlacementStatus [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+  }
+}
+puts "top: $trimmed supply straps trimmed to the die"
