@@ -11,7 +11,7 @@ include tools/checks.mk
 
 LEVELS := egu_bank egu_update nereid_egu
 
-.PHONY: all model ci early check-floorplan-ci handoff signoff
+.PHONY: all model ci early check-floorplan-ci handoff handoff-read handoff-read-bad signoff
 
 # Every level to its GDS, the partitions' views, and the README's picture
 all: final abstract doc/images/nereid_egu_routed.png
@@ -37,6 +37,43 @@ handoff: final abstract $(LAYOUT_BUILD)/nereid_egu/views/abstract.done port-budg
 	@cp build/nereid_egu/handoff/nereid_egu_pins.csv $(HANDOFF_DIR)/nereid_egu/
 	@echo "handoff: pin order of nereid_egu in $(HANDOFF_DIR)/nereid_egu/nereid_egu_pins.csv, by bus:"
 	@python3 scripts/pin_groups.py $(HANDOFF_DIR)/nereid_egu/nereid_egu_pins.csv
+
+# Every hand-off view read back once by the tool that takes it, as the chip team will read it
+HANDOFF_READ_DIR = $(HANDOFF_DIR)/read
+HANDOFF_PLATFORM := /opt/orfs/flow/platforms/asap7
+HANDOFF_PYTHON := $(or $(PYTHON_EXE),python3)
+handoff_read_env := PLATFORM_DIR=$(HANDOFF_PLATFORM) PYTHON=$(HANDOFF_PYTHON)
+
+handoff-read:
+	@env $(handoff_read_env) scripts/handoff_read/run.sh $(HANDOFF_DIR) $(HANDOFF_READ_DIR)
+
+# The bank's abstract with one LEF pin renamed, and its GDS against a wrong outline and a wrong top name, must fail
+HANDOFF_BAD_DIR = $(HANDOFF_READ_DIR)/bad
+handoff-read-bad:
+	@rm -rf $(HANDOFF_BAD_DIR); mkdir -p $(HANDOFF_BAD_DIR)
+	sed -E 's/^(  PIN|  END) in_credit$$/\1 in_credit_renamed/' $(HANDOFF_DIR)/egu_bank/egu_bank.lef > $(HANDOFF_BAD_DIR)/renamed_pin.lef
+	sed -E 's/^(  SIZE [0-9.]+ BY )[0-9.]+ ;/\1100 ;/' $(HANDOFF_DIR)/egu_bank/egu_bank.lef > $(HANDOFF_BAD_DIR)/wrong_size.lef
+	@grep -q '^  PIN in_credit_renamed$$' $(HANDOFF_BAD_DIR)/renamed_pin.lef && grep -q '^  SIZE .* BY 100 ;' $(HANDOFF_BAD_DIR)/wrong_size.lef \
+	  || { echo "handoff-read-bad: the LEF copies were not changed"; exit 1; }
+	@echo "handoff-read-bad: egu_bank abstract SS with in_credit renamed in the LEF"
+	@! env $(handoff_read_env) READ_LEVEL=egu_bank READ_CORNER=SS READ_VIEW_DIR=$(HANDOFF_DIR)/egu_bank \
+	  READ_OUT_DIR=$(HANDOFF_BAD_DIR) READ_LEF=$(HANDOFF_BAD_DIR)/renamed_pin.lef \
+	  openroad -exit -no_init -no_splash scripts/handoff_read/abstract.tcl > $(HANDOFF_BAD_DIR)/abstract.log 2>&1
+	@grep -q '^abstract read: pins in the LEF only: 1 in_credit_renamed$$' $(HANDOFF_BAD_DIR)/abstract.log \
+	  && grep -q '^abstract read: pins in the Liberty only: 1 in_credit$$' $(HANDOFF_BAD_DIR)/abstract.log \
+	  && grep -q '^abstract read: FAIL egu_bank SS: pins differ between LEF and Liberty$$' $(HANDOFF_BAD_DIR)/abstract.log \
+	  || { echo "handoff-read-bad: the renamed pin was not caught"; exit 1; }
+	@echo "handoff-read-bad: egu_bank gds against a LEF outline 100 um high"
+	@! $(HANDOFF_PYTHON) scripts/handoff_read/gds.py --gds $(HANDOFF_DIR)/egu_bank/egu_bank.gds \
+	  --lef $(HANDOFF_BAD_DIR)/wrong_size.lef --top egu_bank > $(HANDOFF_BAD_DIR)/gds_size.log 2>&1
+	@grep -q '^gds read: FAIL egu_bank: bounding box differs from the LEF outline by more than 1 nm$$' $(HANDOFF_BAD_DIR)/gds_size.log \
+	  || { echo "handoff-read-bad: the wrong outline was not caught"; exit 1; }
+	@echo "handoff-read-bad: egu_bank gds expecting top cell egu_update"
+	@! $(HANDOFF_PYTHON) scripts/handoff_read/gds.py --gds $(HANDOFF_DIR)/egu_bank/egu_bank.gds \
+	  --lef $(HANDOFF_DIR)/egu_update/egu_update.lef --top egu_update > $(HANDOFF_BAD_DIR)/gds_name.log 2>&1
+	@grep -q '^gds read: FAIL egu_update: top cell egu_bank instead of egu_update' $(HANDOFF_BAD_DIR)/gds_name.log \
+	  || { echo "handoff-read-bad: the wrong top cell was not caught"; exit 1; }
+	@echo "handoff-read-bad: every planted fault failed its read, as it should"
 
 # Partition port budgets against the top's timing at the partitions' pins, in each mode.
 # Where the top needs more than a budget, the partition's own slack at that port must cover it.
