@@ -44,12 +44,12 @@ HANDOFF_PLATFORM := /opt/orfs/flow/platforms/asap7
 HANDOFF_PYTHON := $(or $(PYTHON_EXE),python3)
 handoff_read_env := PLATFORM_DIR=$(HANDOFF_PLATFORM) PYTHON=$(HANDOFF_PYTHON)
 
-handoff-read:
+handoff-read: handoff
 	@env $(handoff_read_env) scripts/handoff_read/run.sh $(HANDOFF_DIR) $(HANDOFF_READ_DIR)
 
 # The bank's abstract with one LEF pin renamed, and its GDS against a wrong outline and a wrong top name, must fail
 HANDOFF_BAD_DIR = $(HANDOFF_READ_DIR)/bad
-handoff-read-bad:
+handoff-read-bad: handoff
 	@rm -rf $(HANDOFF_BAD_DIR); mkdir -p $(HANDOFF_BAD_DIR)
 	sed -E 's/^(  PIN|  END) in_credit$$/\1 in_credit_renamed/' $(HANDOFF_DIR)/egu_bank/egu_bank.lef > $(HANDOFF_BAD_DIR)/renamed_pin.lef
 	sed -E 's/^(  SIZE [0-9.]+ BY )[0-9.]+ ;/\1100 ;/' $(HANDOFF_DIR)/egu_bank/egu_bank.lef > $(HANDOFF_BAD_DIR)/wrong_size.lef

@@ -221,6 +221,18 @@ meets hold at its own pins, with no help from the wiring outside.
 These budgets and drivers stand in the partitions' sign-off configurations,
 ``signoff/egu_bank.toml`` and ``signoff/egu_update.toml``.
 
+Budgets on the routed top
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make port-budgets`` reads how much of each budget the routed top really takes
+at the slow corner, from the data arrival or required time at every partition
+pin against the partition's clock pin and reference register. It fails where
+the top takes more than the budget and the partition's own slack at that port
+together. In run 022 the top took more than the budget at 13 ports, each
+covered by the partition's slack, so the check passes and flat timing agrees.
+The ports and the three causes, which this derivation did not foresee, are
+listed in *Nereid-EGU integration notes*, section Port budgets.
+
 Exceptions
 ----------
 

@@ -1,11 +1,17 @@
 Nereid-EGU integration notes
 ============================
 
-The die holds eight Nereid-EGU engines, one for each HBM channel group. Each is
-a hard block of its own, placed with its long side north, where all of its wide
-interfaces come out. This page says what you connect, what you receive and what
-you have to arrange around the block. The port list, protocols and registers
-are in *Nereid-EGU interface*, and the budgets in *Nereid-EGU constraints*.
+Nereid-EGU is the embedding gradient-update engine of the training accelerator.
+The die holds eight of them, one for each HBM channel group. Each engine is a
+hard block of 315.576 um by 218.430 um, placed with its long side north, where
+every wide interface comes out. Inside it, four copies of the bank partition
+``egu_bank`` and one update partition ``egu_update`` are hardened blocks of
+their own, joined by the top level's hub, crossbar and register ring node.
+
+This guide is for you as the chip team. It says what to connect, what the block
+expects from its neighbours and its supply, and what you receive. The ports,
+protocols and registers are specified in *Nereid-EGU interface*, and the
+budgets are derived in *Nereid-EGU constraints*.
 
 Connections
 -----------
@@ -18,70 +24,347 @@ Connections
      - Notes
    * - ``clk``, ``rst_n``
      - The engine's core clock (800 MHz) and core reset
-     - ``rst_n`` may be asserted and released at any time; the engine
-       synchronizes it. The pooling engine and the AXI subordinate must be
-       reset with it
+     - The pooling engine and the AXI subordinate must be reset with
+       ``rst_n``
    * - ``grad_*``, ``grad_credit``
      - The pooling engine's gradient link
-     - The sender starts with no credits and receives 16 after every core reset
+     - The sender starts with no credits and receives 16 after every core
+       reset
    * - ``axi_*``
      - A 128-bit AXI4 port of the HBM fabric
-     - No ID signals. Several reads and writes are outstanding, all in order
+     - No ID signals. Several reads and writes are outstanding, each kind in
+       order
    * - ``ring_*``, ``ring_clk``, ``ring_rst_n``
      - The previous and next engine on the register ring
-     - Every node of a ring must share ``ring_rst_n``. ``hops`` in a request
-       counts the engines to pass
+     - Every node of a ring must share ``ring_rst_n``
    * - ``scan_en``, ``scan_in[12:0]``, ``scan_out[12:0]``
-     - The tester
+     - The test controller
      - Thirteen chains, each on one clock. Every chain inverts, because the
        scan flops have only an inverted output
 
-Pins
-----
+Pin order
+---------
 
-Every wide interface is on the north edge, in this order from west to east,
-bits ascending west to east: the ring group at the northwest corner, ``clk``
-and ``rst_n``, the gradient link, then AR, R, AW, W and B. The scan pins are on
-the west edge. Place the fabric's ports in the same order above the block, so
-that no wide bus crosses another.
+Every wide interface is on the north edge on M5, in the order of the fabric
+above the block, bits ascending from west to east. Place the fabric's ports in
+the same order, so that no bus crosses another. The scan pins are on the west
+edge on M4. The table below gives each bus by its first and last pin, measured
+from the block's west edge (north edge) or south edge (west edge). The full
+table, one pin a row, is ``nereid_egu_pins.csv`` in the hand-off folder. It is
+written from the routed database by ``flow/handoff_ports.tcl`` and was read from
+run 022.
 
-Deliverables
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Edge
+     - Pins
+     - First, um
+     - Last, um
+   * - ``ring_in_valid``, ``ring_in_data``, ``ring_in_credit``
+     - north
+     - 48
+     - 1.500
+     - 46.716
+   * - ``ring_out_valid``, ``ring_out_data``, ``ring_out_credit``
+     - north
+     - 48
+     - 47.676
+     - 92.892
+   * - ``ring_clk``, ``ring_rst_n``, ``clk``, ``rst_n``
+     - north
+     - 4
+     - 93.852
+     - 96.732
+   * - ``grad_valid``, ``grad_marker``, ``grad_table``, ``grad_row``,
+       ``grad_beat``, ``grad_data``, ``grad_credit``
+     - north
+     - 162
+     - 109.500
+     - 206.460
+   * - AR: ``axi_arvalid``, ``axi_arready``, ``axi_araddr``, ``axi_arlen``,
+       ``axi_arsize``, ``axi_arburst``
+     - north
+     - 55
+     - 218.892
+     - 232.044
+   * - R: ``axi_rvalid``, ``axi_rready``, ``axi_rdata``, ``axi_rresp``,
+       ``axi_rlast``
+     - north
+     - 133
+     - 232.284
+     - 264.348
+   * - AW: ``axi_awvalid`` to ``axi_awburst``
+     - north
+     - 55
+     - 264.636
+     - 277.740
+   * - W: ``axi_wvalid``, ``axi_wready``, ``axi_wdata``, ``axi_wstrb``,
+       ``axi_wlast``
+     - north
+     - 147
+     - 277.980
+     - 313.500
+   * - B: ``axi_bvalid``, ``axi_bready``, ``axi_bresp``
+     - north
+     - 4
+     - 313.740
+     - 314.460
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - west
+     - 27
+     - 97.404
+     - 108.972
+
+Clocks and resets
+-----------------
+
+``clk`` runs at 800 MHz and ``ring_clk`` at 200 MHz, asynchronous to it. In
+shift mode both run at 100 MHz. The two clocks meet only at the ring node's
+handshake. Each reset is asynchronous and active low, and enters a two-flop
+synchronizer of its own clock, so the clock must run during reset. Hold a reset
+low for at least four cycles of its clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - What it does
+   * - ``rst_n``
+     - Clears every core register, the configuration included, drops every
+       row in flight and disables the engine until ``CONTROL`` is written
+       again. The banks clear their conflict tables, and the hub then returns
+       16 link credits. While the core is in reset, ``axi_rready`` and
+       ``axi_bready`` are low and ring requests for this engine get an error
+       response. Rows that were in flight are lost, so the software must
+       treat the batch as failed.
+   * - ``ring_rst_n``
+     - Returns only the ring node to idle. An access in progress completes in
+       the core or is not started, and no response is sent for it. The core
+       keeps its configuration and goes on with its rows.
+
+Register ring
+-------------
+
+The ring carries the configuration from one engine to the next on
+``ring_clk``. A transfer is 46 bits, with a ``hops`` field that counts the
+engines still to pass, so you address an engine by its place on the ring. Each
+direction is credit based. A node holds two input entries and, after
+``ring_rst_n`` is released, returns one credit for each on ``ring_out_credit``.
+It counts credits on ``ring_in_credit`` from the fourth rising edge of
+``ring_clk`` after the reset ends, and sends its own first credit on the sixth
+edge or later. Whatever closes the ring at the die level must follow the same
+rules. The ring's ports carry a budget of 2.0 ns each way, so a plain wire of up
+to a few hundred micrometres between neighbouring engines needs no register.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS. Its grid ends in an M8 and M9 mesh
+of 2 um straps, which expects 16 um bumps at a pitch of 40 um on each rail. The
+VDD bumps are centred at (14 + 40i, 9 + 40j) um and the VSS bumps at
+(34 + 40i, 29 + 40j) um from the block's south-west corner, and each bump must
+meet every M9 strap of its rail beneath it. The sign-off configuration of the
+top lists the feed points that these bumps give.
+
+The static drop allowed for each rail is 2%, shared as 0.5% in each partition
+and 1.5% at the top, because the drops of the two levels add. The figures below
+are at SS with the workload's activity and the SRAM powers of the
+requirements, from run 021.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Worst drop
+     - Power
+   * - ``egu_bank``
+     - 0.5%
+     - 0.386%
+     - 29.9 mW
+   * - ``egu_update``
+     - 0.5%
+     - 0.247%
+     - 12.5 mW
+   * - ``nereid_egu``, partitions included
+     - 1.5%
+     - 1.01% on VDD, 1.11% on VSS
+     - 138.5 mW
+
+Port budgets
 ------------
+
+Every partition port is registered at the partition's pin, and its budget is
+the time left outside the partition, counted from the mean clock arrival at the
+partition's registers. The budgets are derived in *Nereid-EGU constraints*,
+section Port budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Ports
+     - Functional mode
+     - Shift mode
+   * - ``egu_bank``
+     - ``rst_n``, ``in_*``, ``ev_*``, ``rel_*``, ``cfg_*``, ``stat_*``
+     - 600 ps
+     - 2.0 ns
+   * - ``egu_update``
+     - ``rst_n``, ``ev_*``, ``rel_*``, ``cfg_*``, ``axi_ar*``, ``axi_aw*``,
+       ``axi_w*``
+     - 600 ps
+     - 2.0 ns
+   * - ``egu_update``
+     - ``axi_r*``, ``axi_b*``
+     - 675 ps
+     - 2.0 ns
+   * - both
+     - ``scan_in``, ``scan_out``
+     - 250 ps
+     - 2.0 ns
+
+``make handoff`` compares each budget with the time that the routed top takes
+outside the partition at that port, at the slow corner. The top's figure is the
+data arrival at the partition pin, or the required time there, against the
+partition's own clock pin and the reference register of its budgets. In run
+022 the top took more than the budget at 13 ports, shown below by their worst
+copy. At each of them the partition's own slack covers the difference, which is
+why flat timing across the levels passes. The ports are therefore not free to
+take their full budget in a later change of a partition: a change must keep at
+least the listed excess as slack at that port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Mode
+     - Budget
+     - Top's figure
+     - Partition's slack
+   * - ``u_bank2/ev_valid``
+     - func
+     - 600 ps
+     - 846.2 ps
+     - 405.4 ps
+   * - ``u_bank3/scan_in``, ``scan_out``
+     - func, shift
+     - 250 ps, 2.0 ns
+     - up to 528.4 ps over
+     - 683.8 ps or more
+   * - ``u_bank3/cfg_data[20]``
+     - func
+     - 600 ps
+     - 690.8 ps
+     - no path behind the pin, since a bank reads only bits 4:0
+   * - ``u_update/axi_wvalid``
+     - func
+     - 600 ps
+     - 786.8 ps
+     - 375.4 ps
+   * - ``u_update/axi_bready``, ``axi_rready``
+     - func
+     - 675 ps
+     - 834.5 ps and 776.6 ps
+     - 311.3 ps and 247.5 ps
+   * - ``u_update/axi_bready``, ``axi_rready``
+     - shift
+     - 2.0 ns
+     - 2234.5 ps and 2176.6 ps
+     - 7473.8 ps and 7410.0 ps
+   * - ``u_update/scan_in``, ``scan_out``
+     - func, shift
+     - 250 ps, 2.0 ns
+     - up to 471.0 ps over
+     - 650.9 ps or more
+
+The excess has three causes. The hub's gather and the top's W register slice
+use ``ev_valid`` and ``axi_wvalid`` as the load enable of a whole beat, so the
+valid fans out to 128 registers before it is captured. The scan chains and the
+ready outputs run straight from the partition to the top's pins, so the top's
+own budget of the pin and its wiring both fall outside the partition. And the
+partitions' reference registers are clocked 51 to 76 ps after the top's, where
+the budget derivation allowed 60 ps.
+
+Hand-off views
+--------------
+
+``make handoff`` writes every view into ``build/handoff/LEVEL`` for the top
+``nereid_egu`` and both partitions. Run ``make`` first, or let ``make handoff``
+build what is missing. Each view is rebuilt from the checkout and the installed
+tools, and none is kept in the repository.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Made by
-   * - Top GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC
-     - ``make`` (see the README for the targets and what is built so far)
-   * - Partition abstracts (``egu_bank``, ``egu_update``): LEF and Liberty at
-       each corner
-     - The abstract stage, one corner in each session
-   * - Port budgets of the partitions
-     - *Nereid-EGU constraints*, section on partition budgets
+     - File
+     - Written by
+   * - Layout
+     - ``LEVEL.gds``
+     - The GDS merge of the final stage. The SRAM macros stay empty cells,
+       because the kit has no layout for them, so you merge their layouts
+       when you stream out the die
+   * - Abstract
+     - ``LEVEL.lef``
+     - The abstract stage, from the routed database
+   * - Timing views
+     - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - The abstract stage, one corner in each session, from constraints
+       without a driving cell
+   * - Netlist
+     - ``LEVEL.v``
+     - The final stage. The top's netlist instantiates the partitions as
+       cells
+   * - Parasitics
+     - ``LEVEL.spef``
+     - The final stage's extraction. The kit has one set of extraction
+       rules, so one file serves SS, TT and FF
+   * - Constraints
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - The hand-off stage. Each budget names the register that it counts
+       from on the routed level, so the file needs no script of its own
+   * - Port budgets
+     - ``PARTITION_budgets_func.csv``, ``PARTITION_budgets_shift.csv``
+     - The budget check, one row for each port
+   * - Pin order
+     - ``nereid_egu_pins.csv``
+     - The hand-off stage, from the routed top
 
-Power
------
+The SRAM macros have a typical timing model only. Every path through an SRAM
+is derated by 10% each way at every corner, so the timing views of all three
+levels, at SS, TT and FF alike, and the power and drop figures are estimates
+where SRAMs take part. The netlists, SPEF, LEF, GDS and pin order do not
+depend on those models.
 
-The block has one supply pair. Its top grid ends in an M8 and M9 mesh of 2 um
-straps, which expects 16 um bumps at a pitch of 40 um for each rail. The VDD
-bumps are centred at (14 + 40i, 9 + 40j) um and the VSS bumps at
-(34 + 40i, 29 + 40j) um from the block's south-west corner, and each must meet
-every M9 strap of its rail beneath it. The sign-off configuration of the top
-lists the feed points. The static drop is budgeted as 1.5% at the top level and
-0.5% in each partition, which together stay within the 2% allowed for each
-rail.
+The parasitics in ``LEVEL.spef`` come from the place-and-route tool's own
+extractor, which grounds every coupling capacitance. On the bank its wire
+capacitance reads about 20% above the sign-off extraction's, which couples
+neighbouring nets instead, so timing read with this SPEF is slightly
+pessimistic (run 022).
 
-Known limits
-------------
+Run 022 opened every view once in the tool that reads it: the LEF and
+timing views of each level with a small wrapper in the timing tool, the
+netlist and SPEF together, and the GDS in the layout viewer. It lists what was
+read and what was not.
 
-The intake rate measured on the workload, where exactly half of the rows
-merge, is 8.12 cycles a row, against the requirement of at most 8.0. The update
-side retires one update every 16 cycles, the full rate of its staging macros,
-so at half the rows merging it has no margin, and every cycle in which its
-lanes wait shows in the intake rate (specification, section Throughput, and
-runs 019 and 020). With two thirds of the rows merging the intake rate is 8.19,
-bound by bursts of rows to one bank. A pooling engine that sends faster simply
-holds more credits back, so nothing is lost, but the engine sustains less than
-the full rate.
+Open items
+----------
+
+The block is not signed off, and three items stay open.
+
+- The intake rate on the workload is 8.123 cycles a row against at most 8.0.
+  On that workload exactly half of the rows merge, so the update side, which
+  retires one update every 16 cycles, has no margin, and every cycle in which
+  its lanes wait shows in the intake rate. The staging macros alone allow no
+  less than 7.992 on this workload. With two thirds of the rows merging the
+  rate is 8.190, bound by bursts of rows to one bank. For the system this
+  means that the pooling engine is held back by credits about 1.5% of the
+  time at half merging. Nothing is lost, but the backward pass takes that
+  much longer when it is bound by this block.
+- The update partition's hold slack is the thinnest of the three levels,
+  7.9 ps at FF in run 021.
+- The 13 ports above are over their nominal budgets and rely on the
+  partitions' own slack.
