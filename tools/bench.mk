@@ -45,8 +45,9 @@ bench-sim: $(BENCH_DIR)/poppy/sources.f
 	sh tb/run_bench.sh $(BENCH_DIR)/poppy/logs $(BENCH_PERIOD_NS) \
 	  poppy sim $(POPPY_FLAGS) --cache $(BENCH_DIR)/poppy/cache -f $(BENCH_DIR)/poppy/sources.f --top egu_tb --seed 1
 
-# Workload profile and row trace, then the intake model on that trace in each bank option.
-# The profile monitor probes the RTL's hierarchy, so it is bound into the bench here and not in sign-off.
+# Workload profile, row trace and intake model
+# The profile monitor probes the RTL's hierarchy, and it is therefore bound into the bench here and
+# not in sign-off.
 PROFILE_DIR = build/profile
 PROFILE_LINES = 'window:' 'link beats per cycle:' 'link idle' 'hub waiting for bank 0:' 'hub waiting for bank 3:' \
   'bank 0 while waited for:' 'bank 3 while waited for:' 'all banks while waited for:' 'gather output empty:' \
@@ -97,9 +98,10 @@ latency: $(LATENCY_DIR)/rtl/egu_latency_tb
 	$< +period_ns=$(BENCH_PERIOD_NS) | tee $(LATENCY_DIR)/rtl/latency.log
 	grep -q '^LATENCY PASS' $(LATENCY_DIR)/rtl/latency.log
 
-# Latency on the routed netlists in Poppy: the top, with the hub flattened into it, and the partitions it instantiates.
-# The testbench reads its probes from registers there (LATENCY_NETLIST). The kit ships RVT models only, so LVT
-# and SLVT copies are made by renaming the cells.
+# Latency on the routed netlists in Poppy
+# The top's netlist holds the hub flattened into it and instantiates the partitions. The testbench reads
+# its probes from registers there (LATENCY_NETLIST). Because the kit ships RVT models only, LVT and SLVT
+# copies are made by renaming the cells.
 LATENCY_NETLISTS = build/nereid_egu/5_final.v build/egu_bank/5_final.v build/egu_update/5_final.v
 LATENCY_KIT_MODELS = $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020, \
   /opt/orfs/flow/platforms/asap7/verilog/stdcell/asap7sc7p5t_$(group).v) /opt/orfs/flow/platforms/asap7/verilog/stdcell/empty.v
@@ -115,9 +117,9 @@ $(LATENCY_DIR)/netlist/cells.v: $(LATENCY_KIT_MODELS)
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $(LATENCY_KIT_MODELS) >> $@.new
 	mv -f $@.new $@
 
-# Simulate into a run folder with extra plusargs: folder, plusargs.
+# Simulate into a run folder with extra plusargs (folder, plusargs)
 # A verdict counts only with the simulator's exit status 0 and the four figure lines, because a run that stops
-# early or never resolves a probe prints no verdict at all.
+# early or does not resolve a probe prints no verdict at all.
 define latency_netlist_run
 @for file in $(LATENCY_NETLISTS); do \
   test -s $$file || { echo "latency: $$file is missing"; echo "LATENCY FAIL"; exit 1; }; done
@@ -145,8 +147,8 @@ latency-netlist-bad: $(LATENCY_DIR)/netlist/cells.v $(LATENCY_TB)
 	  || { echo "latency-netlist-bad: the 3-edge link limit was not caught"; exit 1; }
 	@echo "latency-netlist-bad: the check failed at a 3-edge link limit, as it should"
 
-# Four-state reset check: no control output is unknown after reset; the second target
-# holds the resets high from the start and must fail
+# Check in four states that no control output is unknown after reset
+# The second target holds the resets high from the start and must fail.
 RESET_DIR = build/reset
 RESET_SOURCES = $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_CELLS) tests/reset/egu_reset_tb.sv
 

@@ -1,4 +1,4 @@
-# Scan shift simulation and flat timing of the routed levels, with Poppy and laypnr
+# Scan shift and flat timing checks
 
 SHELL := /bin/bash
 
@@ -26,7 +26,7 @@ scan_reports_egu_bank = egu_bank=$(CHECKS_BUILD)/egu_bank/reports/scan_chains.rp
 scan_reports_egu_update = egu_update=$(CHECKS_BUILD)/egu_update/reports/scan_chains.rpt
 scan_reports_nereid_egu = nereid_egu=$(CHECKS_BUILD)/nereid_egu/reports/scan_chains.rpt $(scan_reports_egu_bank) $(scan_reports_egu_update)
 
-# The kit ships RVT models only, so LVT and SLVT copies are made by renaming the cells
+# Copy the RVT models as LVT and SLVT, because the kit ships RVT models only
 $(SCAN_DIR)/cells.v: $(SCAN_KIT_MODELS)
 	@mkdir -p "$$(readlink -m $(@D))"
 	cat $(SCAN_KIT_MODELS) > $@.new
@@ -34,8 +34,8 @@ $(SCAN_DIR)/cells.v: $(SCAN_KIT_MODELS)
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $(SCAN_KIT_MODELS) >> $@.new
 	mv -f $@.new $@
 
-# Trace the chains of one level, shift through them and keep the log: level, run folder, netlists, chain reports.
-# The verdict is the testbench's last line, which a simulator that stops early never writes.
+# Trace and shift the chains of one level (level, run folder, netlists, chain reports)
+# The verdict is the testbench's last line, which a simulator that stops early does not write.
 define scan_run
 @for file in $(3) $(foreach report,$(4),$(lastword $(subst =, ,$(report)))); do \
   test -s $$file || { echo "scan shift: $$file is missing"; echo "SCAN SHIFT FAIL"; exit 1; }; done
@@ -51,7 +51,8 @@ $(addprefix scan-shift-,$(SCAN_LEVELS)): scan-shift-%: $(SCAN_DIR)/cells.v $(SCA
 	$(call scan_run,$*,$(SCAN_DIR)/$*,$(scan_netlists_$*),$(scan_reports_$*))
 	@grep -q '^SCAN SHIFT PASS' $(SCAN_DIR)/$*/shift.log
 
-# Every level in turn; the verdict holds only if every chain of every level passed
+# Check each level in turn
+# The verdict holds only if all chains of all levels passed.
 scan-shift: $(SCAN_DIR)/cells.v
 	@failed=""; for level in $(SCAN_LEVELS); do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-shift-$$level || failed="$$failed $$level"; done; \
@@ -95,7 +96,7 @@ $(FLAT_DIR)/spef/%.spef: $(CHECKS_BUILD)/%/5_final.odb scripts/flat_timing/extra
 	  laypnr -threads $(CHECKS_THREADS) -exit scripts/flat_timing/extract.tcl > $(FLAT_DIR)/spef/$*.log 2>&1 \
 	  || { tail -n 5 $(FLAT_DIR)/spef/$*.log; rm -f $@; exit 1; }
 
-# Run every corner and mode into a folder: folder, extra environment
+# Run each corner and mode into a folder (folder, extra environment)
 define flat_run
 @for run in $(FLAT_RUNS); do \
   corner=$${run%_*}; mode=$${run#*_}; checks="$(flat_checks_SS)"; [ $$corner = FF ] && checks="$(flat_checks_FF)"; \

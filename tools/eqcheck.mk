@@ -12,7 +12,7 @@ EQCHECK_LIBS := $(EQCHECK_NLDM)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
 
 # Prove the bank's netlist ($1) equal to its RTL, in functional mode and without
 # the scan outputs. The checker refuses paths through links and inputs in its
-# own folder, so it runs in the real folder with its inputs one folder below.
+# working folder, so it runs in the real folder with its inputs one folder below.
 define eqcheck_bank
 folder=$$(readlink -m build/egu_bank/eqcheck); \
   echo "eqcheck: $(1) against the RTL in $$folder"; \

@@ -1,4 +1,4 @@
-# Layout rules: floorplan, placement, clock tree, routing, final stage and partition abstracts with laypnr
+# Layout rules
 
 LAYOUT_LEVELS := egu_bank egu_update nereid_egu
 LAYOUT_PARTITIONS := egu_bank egu_update
@@ -19,7 +19,8 @@ LAYOUT_CELL_LEFS := $(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 # The platform has no layout for its fake memories, so their cells stay empty in the GDS
 LAYOUT_GDS_ALLOW_EMPTY := fake.*
 
-# Stage whose database the partitions' views are written from; the top needs the routed views
+# Stage that the partitions' views are written from
+# The top needs the routed views.
 LAYOUT_ABSTRACT_SOURCE ?= 5_final
 
 .PHONY: floorplan place cts route final abstract pictures check-floorplan check-floorplan-bad LAYOUT_FORCE
@@ -47,7 +48,8 @@ $(addprefix abstract-,$(LAYOUT_PARTITIONS)): abstract-%: $(LAYOUT_BUILD)/%/views
 $(addprefix picture-,$(LAYOUT_LEVELS)): picture-%: $(LAYOUT_BUILD)/%/reports/2_place.png
 $(addprefix picture-final-,$(LAYOUT_LEVELS)): picture-final-%: $(LAYOUT_BUILD)/%/reports/5_final.png
 
-# Environment of every stage; the partitions' views stand in for them at the top
+# Environment of every stage
+# At the top the partitions' views stand in for the partitions.
 layout_env = FLOW_DIR=flow PLATFORM_DIR=$(LAYOUT_PLATFORM) NUM_CORES=$(LAYOUT_THREADS) DESIGN_NAME=$(1) \
   RESULTS_DIR=$(LAYOUT_BUILD)/$(1) REPORTS_DIR=$(LAYOUT_BUILD)/$(1)/reports NETLIST=$(LAYOUT_BUILD)/$(1)/synth/synth.v \
   SDC_FILE=$(LAYOUT_SDC_DIR)/$(1)_func.sdc VIEWS_SDC=$(LAYOUT_BUILD)/$(1)/synth/views.sdc $(layout_env_$(1))
@@ -68,7 +70,8 @@ define layout_run
   echo "layout: $(1) $(2)$(if $(3), $(3)) done in $$seconds s"
 endef
 
-# Files whose content a stamp holds; a partition's abstract counts by its views
+# Files whose content a stamp holds
+# A partition's abstract counts by its views.
 layout_hashed = $(foreach file,$(filter-out LAYOUT_FORCE,$(1)),$(if $(filter %/abstract.done,$(file)),$(sort $(wildcard $(dir $(file))*.lef $(dir $(file))*.lib)),$(file)))
 
 # Record the checksum of a stage's inputs, and touch the stamp only when it changes
@@ -123,7 +126,8 @@ $(LAYOUT_BUILD)/%/5_final.sha256: $(LAYOUT_BUILD)/%/4_route.odb $(LAYOUT_SDC_DIR
 $(LAYOUT_BUILD)/%/5_final.odb: $(LAYOUT_BUILD)/%/5_final.sha256
 	$(call layout_run,$*,5_final,$(layout_timed_env))
 
-# Merge the cells' layouts into the final DEF; the top takes the partitions' GDS views
+# Merge the cells' layouts into the final DEF
+# The top takes the partitions' GDS views.
 layout_gds_blocks_nereid_egu = $(foreach p,$(LAYOUT_PARTITIONS),$(LAYOUT_BUILD)/$(p)/views/$(p).gds)
 layout_lefs_nereid_egu = $(foreach p,$(LAYOUT_PARTITIONS),$(LAYOUT_BUILD)/$(p)/views/$(p).lef)
 $(LAYOUT_BUILD)/nereid_egu/5_final.gds: $(foreach p,$(LAYOUT_PARTITIONS),$(LAYOUT_BUILD)/$(p)/views/abstract.done)
@@ -137,7 +141,7 @@ $(LAYOUT_BUILD)/%/5_final.gds: $(LAYOUT_BUILD)/%/5_final.odb flow/merge_gds.py
 	@grep -E '^merge: (.* placeholder|wrote)' $(LAYOUT_BUILD)/$*/logs/merge_gds.log
 	@mv -f $@.new $@
 
-# Partition abstracts: the LEF, Liberty for each corner in a session of its own, and the GDS
+# Partition abstracts (LEF, GDS, and Liberty for each corner in a separate session)
 $(LAYOUT_BUILD)/%/abstract.sha256: $(LAYOUT_BUILD)/%/$(LAYOUT_ABSTRACT_SOURCE).odb $(LAYOUT_BUILD)/%/synth/views.sdc flow/abstract.tcl \
     flow/settings/%.tcl $(LAYOUT_COMMON) flow/rc.tcl $(if $(filter 5_final,$(LAYOUT_ABSTRACT_SOURCE)),$(LAYOUT_BUILD)/%/5_final.gds) LAYOUT_FORCE
 	$(layout_stamp)
@@ -150,8 +154,9 @@ $(LAYOUT_BUILD)/%/views/abstract.done: $(LAYOUT_BUILD)/%/abstract.sha256
 	$(if $(filter 5_final,$(LAYOUT_ABSTRACT_SOURCE)),@cp -f $(LAYOUT_BUILD)/$*/5_final.gds $(@D)/$*.gds,@rm -f $(@D)/$*.gds)
 	@touch $@
 
-# Hand-off constraints of each mode, resolved on the routed level, with the reference arrivals that its budgets
-# count from; at the top also the pin order and the timing at the partitions' pins
+# Hand-off constraints of each mode, resolved on the routed level
+# Each mode also writes the reference arrivals that its budgets count from, and at the top the pin
+# order and the timing at the partitions' pins.
 $(LAYOUT_BUILD)/%/handoff.sha256: $(LAYOUT_BUILD)/%/5_final.odb $(LAYOUT_SDC_DIR)/%_func.sdc $(LAYOUT_SDC_DIR)/%_shift.sdc \
     flow/handoff.tcl flow/handoff_ports.tcl $(LAYOUT_COMMON) LAYOUT_FORCE
 	$(layout_stamp)
