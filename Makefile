@@ -16,9 +16,9 @@ LEVELS := egu_bank egu_update nereid_egu
 # Every level to its GDS, the partitions' views, and the README's picture
 all: final abstract doc/images/nereid_egu_routed.png
 
-# Hand-off views of every level: GDS, LEF, Liberty at each corner, netlist, SPEF and the SDC of each mode;
-# the partitions' port budgets against the top's use, and the top's pin order.
-# The kit has one set of extraction rules, so one SPEF serves every corner.
+# Collect the hand-off views (GDS, LEF, Liberty at each corner, netlist, SPEF, SDC of each mode),
+# the partitions' port budgets and the top's pin order
+# One SPEF serves every corner, because the kit has one set of extraction rules.
 HANDOFF_DIR := build/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
@@ -38,7 +38,7 @@ handoff: final abstract $(LAYOUT_BUILD)/nereid_egu/views/abstract.done port-budg
 	@echo "handoff: pin order of nereid_egu in $(HANDOFF_DIR)/nereid_egu/nereid_egu_pins.csv, by bus:"
 	@python3 scripts/pin_groups.py $(HANDOFF_DIR)/nereid_egu/nereid_egu_pins.csv
 
-# Every hand-off view read back once by the tool that takes it, as the chip team will read it
+# Read each hand-off view back once, as the chip team will
 HANDOFF_READ_DIR = $(HANDOFF_DIR)/read
 HANDOFF_PLATFORM := /opt/orfs/flow/platforms/asap7
 HANDOFF_PYTHON := $(or $(PYTHON_EXE),python3)
@@ -47,7 +47,7 @@ handoff_read_env := PLATFORM_DIR=$(HANDOFF_PLATFORM) PYTHON=$(HANDOFF_PYTHON)
 handoff-read: handoff
 	@env $(handoff_read_env) scripts/handoff_read/run.sh $(HANDOFF_DIR) $(HANDOFF_READ_DIR)
 
-# The bank's abstract with one LEF pin renamed, and its GDS against a wrong outline and a wrong top name, must fail
+# Read a bank LEF with a renamed pin, and its GDS against a wrong outline and top name, which must fail
 HANDOFF_BAD_DIR = $(HANDOFF_READ_DIR)/bad
 handoff-read-bad: handoff
 	@rm -rf $(HANDOFF_BAD_DIR); mkdir -p $(HANDOFF_BAD_DIR)
@@ -75,8 +75,8 @@ handoff-read-bad: handoff
 	  || { echo "handoff-read-bad: the wrong top cell was not caught"; exit 1; }
 	@echo "handoff-read-bad: every planted fault failed its read, as it should"
 
-# Partition port budgets against the top's timing at the partitions' pins, in each mode.
-# Where the top needs more than a budget, the partition's own slack at that port must cover it.
+# Check the partitions' port budgets against the top's timing at their pins, in each mode
+# Where the top needs more than a budget, the partition's slack at that port must cover it.
 .PHONY: port-budgets port-budgets-bad
 
 port_budget_run = python3 scripts/port_budgets.py --partition $(1) --sdc build/$(1)/handoff/$(1)_$(2).sdc \
@@ -102,9 +102,9 @@ port-budgets-bad: $(foreach level,$(LEVELS),build/$(level)/handoff/handoff.done)
 	@grep '^port budgets: FAIL' build/port_budgets_bad/egu_bank.log
 	@echo "port-budgets-bad: the check failed at budgets cut to a third, as it should"
 
-# Sign-off of every level from its GDS, then the project's own checks; every failure is listed.
-# The partitions are judged side by side, and the top after them, because its drop analysis takes
-# their power from their runs.
+# Sign off every level, then run the project's checks and list every failure
+# The partitions are judged side by side and the top after them, because the top's drop analysis
+# takes their power from their runs.
 SIGNOFF_JOBS := 7
 SIGNOFF_RECORD := --record
 OWN_CHECKS := check-final-egu_bank check-final-egu_update check-final-nereid_egu check-floorplan-bad \

@@ -52,7 +52,7 @@ set inputs [get_ports {axi_arready axi_awready axi_wready}]
 set_input_delay {*}$outside -max 600 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 
-# AXI R and B, straight to the top's pins: 600 ps there and 75 ps of top wiring
+# AXI R and B, straight to the top's pins (600 ps there and 75 ps of top wiring)
 set inputs [get_ports {axi_rvalid axi_rdata* axi_rresp* axi_rlast axi_bvalid axi_bresp*}]
 set_input_delay {*}$outside -max 675 $inputs
 set_input_delay {*}$outside -min 0 $inputs

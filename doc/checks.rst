@@ -5,9 +5,9 @@ Nereid-EGU is built as a top level ``nereid_egu`` that places four copies of
 the bank partition ``egu_bank`` (``u_bank0`` to ``u_bank3``) and one update
 partition ``egu_update`` (``u_update``). The sign-off command judges each level
 on its own, and it neither traces scan chains, times the levels together nor
-counts the bank latency on a netlist. Scripts of the project cover that ground.
-They read the routed netlists and parasitics under ``build/<level>/`` and write
-their results under ``build/scan_shift/``, ``build/flat_timing/`` and
+counts the bank latency on a netlist. Scripts in the project cover these
+checks. They read the routed netlists and parasitics under ``build/<level>/``
+and write their results under ``build/scan_shift/``, ``build/flat_timing/`` and
 ``build/latency/``.
 
 .. list-table::
@@ -35,47 +35,47 @@ their results under ``build/scan_shift/``, ``build/flat_timing/`` and
      - The same with a link limit of 3 edges
      - ``LATENCY FAIL`` on that limit
 
-The checks need the final stage of every level (``5_final.v``, the chain
-report ``reports/scan_chains.rpt`` and ``5_final.spef``), so run the layout
-through the final stage first. A check whose inputs are missing fails. The
-make rules are in ``tools/checks.mk`` and, for the latency simulation,
+The checks need the final stage of every level (``5_final.v``, the chain report
+``reports/scan_chains.rpt`` and ``5_final.spef``). Run the layout through the
+final stage first, because a check whose inputs are missing fails. The make
+rules are in ``tools/checks.mk`` and, for the latency simulation,
 ``tools/bench.mk``.
 
 Scan shift simulation
 ---------------------
 
 Every level is simulated on its routed netlist with the PDK's cell models,
-which are read in place. The kit ships RVT models only, so LVT and SLVT copies
-are made at run time by renaming the cells. At the top, the partitions' routed
-netlists replace their abstracts, so all 13 chains run through real cells. The
-SRAMs use the project's own models in ``macros/``.
+which are read in place. Because the kit ships RVT models only, LVT and SLVT
+copies are made at run time by renaming the cells. At the top, the partitions'
+routed netlists replace their abstracts, and all 13 chains run through real
+cells. The SRAMs use the project's models in ``macros/``.
 
 The run for one level has two steps:
 
 1. ``scripts/scan_shift/trace_chains.py`` follows each ``scan_out`` bit back
    through flops, buffers and inverters, into and out of the partitions, until
-   it reaches a ``scan_in`` bit. It counts the flops and the inversions. Each
-   SDFH flop has only a QN output and inverts once, so a chain inverts when its
-   flop count plus its inverter count is odd. The trace fails a chain that
-   ends on a constant or on any other cell, that starts at another port bit, or
-   whose length differs from the flow's chain report. It also fails a level
-   that has a scan flop on no chain.
+   it reaches a ``scan_in`` bit. It counts the flops and the inversions.
+   Because each SDFH flop has only a QN output and inverts once, a chain
+   inverts when its flop count plus its inverter count is odd. The trace fails
+   a chain that ends on a constant or on any other cell, that starts at another
+   port bit, or whose length differs from the flow's chain report. It also
+   fails a level that has a scan flop on no chain.
 2. ``scripts/scan_shift/scan_shift_tb.sv`` holds ``scan_en`` high, clocks
    ``clk`` and ``ring_clk`` at the 10 ns shift period and drives a
    pseudo-random pattern into every chain at once. The pattern is 64 bits
    longer than the longest chain, and the bench shifts for the longest chain
-   plus the pattern. Inputs change and outputs are sampled at the falling
-   edge. Each ``scan_out`` must repeat its own pattern after exactly the
-   traced number of shifts, inverted by the traced parity. The bench also
-   searches every shift count at both polarities and prints where the pattern
-   was found, so that you can see the real length of a broken chain.
+   plus the pattern. Inputs change and outputs are sampled at the falling edge.
+   Each ``scan_out`` must repeat its pattern after the traced number of shifts,
+   inverted by the traced parity. The bench also searches all shift counts at
+   both polarities and prints where the pattern was found, so that you can see
+   the real length of a broken chain.
 
 The simulation runs without the cells' timing (zero delay). It proves the
 chain connections, the clocking through the clock gates with ``scan_en`` high
 and the inversion count, not the shift timing, which flat timing covers in the
 ``shift`` mode.
 
-The verdict is ``SCAN SHIFT PASS`` only if every chain of every level passes
+The verdict is ``SCAN SHIFT PASS`` only if all chains of all levels pass
 both the trace and the simulation. Logs are ``trace.log`` and ``shift.log`` in
 ``build/scan_shift/<level>/``.
 
@@ -84,16 +84,15 @@ Flat timing
 
 ``scripts/flat_timing/flat_timing.tcl`` reads the top's final netlist and each
 partition's, links the flat hierarchy, reads the top's SPEF and then each
-partition's SPEF once for every copy with ``read_spef -path``. Where a level
+partition's SPEF once for each copy with ``read_spef -path``. Where a level
 has no SPEF, it is extracted from ``5_final.odb`` with the PDK's extraction
-rules into ``build/flat_timing/spef/``. The constraints are the top's own SDC
+rules into ``build/flat_timing/spef/``. The constraints are the top's SDC
 for the mode (``constraints/nereid_egu_func.sdc`` or
 ``constraints/nereid_egu_shift.sdc``), read with the clock tree in place. The
 script adds the SRAMs' 10% derate, which the top's SDC does not hold because
 the SRAMs sit inside the partitions.
 
-Each corner and mode runs in a session of its own, as the sign-off command
-times them:
+Each corner and mode runs in a separate session, as in the sign-off command:
 
 .. list-table::
    :header-rows: 1
@@ -108,17 +107,17 @@ times them:
      - ``func``, ``shift``
      - hold
 
-For every check the script reports the worst slack, the total negative slack
+For each check the script reports the worst slack, the total negative slack
 and the number of failing endpoints. It also reports, for each partition copy,
 the worst path that passes through that copy's ports. The verdict is
 ``FLAT TIMING PASS`` only if all four sessions ran and no slack is negative.
 The table is in ``build/flat_timing/summary.rpt``, and the full paths are in
 ``paths.rpt`` of each session's folder.
 
-Note that the timer does not prune the scan flops' conditional timing checks
-by the ``scan_en`` case, so both modes show hold on the D and SI pins alike.
-A few full-adder carry outputs have no load and so no parasitics. The session
-log lists them.
+Note that the timer does not prune the scan flops' conditional timing checks by
+the ``scan_en`` case, and both modes therefore show hold on the D and SI pins
+alike. A few full-adder carry outputs have no load and therefore no parasitics.
+The session log lists them.
 
 Results
 -------
@@ -146,7 +145,7 @@ b033ac3, on the partitions' routed databases of 18:30 UTC and the top's of
 Scan chains
 ~~~~~~~~~~~
 
-Every chain passed at every level (``SCAN SHIFT PASS``), with 35,356 scan flops
+All chains passed at all levels (``SCAN SHIFT PASS``), with 35,356 scan flops
 on 13 chains at the top and none left off a chain. The partitions' chains gave
 the same figures when simulated alone.
 
@@ -202,7 +201,7 @@ the same figures when simulated alone.
      - inverted
      - PASS
 
-Every length equals the flow's chain report, and every chain showed its
+All lengths equal the flow's chain report, and each chain showed its
 pattern at the traced length and parity and at no other.
 
 Flat timing
@@ -284,13 +283,13 @@ its probes from registers, whose names the flow keeps. A step of a bank's
 intake write pointer at an edge stands for the queue write at that edge, a
 step of its read pointer for the pop, and the top's ``credit_return`` flops for
 the hub's credit counter update. The scan flops' QN pin carries the inverse of
-each register. Before it measures, the bench checks that every probe reads 0
+each register. Before it measures, the bench checks that each probe reads 0
 after reset, and it fails on a pointer that moves by anything but one or a
 probe that goes unknown.
 
-Every bank gave 4 edges from the link capture to the intake queue write and 3
+Each bank gave 4 edges from the link capture to the intake queue write and 3
 edges from the pop to the credit counter, for all 8 beats and pops, as on the
-RTL (``LATENCY PASS``). The run counts clock edges without cell delays, so it
+RTL (``LATENCY PASS``). The run counts clock edges without cell delays. It
 shows the pipeline, not its timing, which sign-off and flat timing judge.
 
 Failing cases
@@ -302,7 +301,7 @@ the scan input of the middle flop of chain 1
 (``u_release.g_entry[32].data_q[2]``). The trace stopped there after 1318 flops
 and found 1318 flops on no chain. In the simulation, chain 0 passed and chain
 1 had 1316 of 2700 bits wrong, with the pattern found at no shift count and
-neither polarity, so the run ended with ``SCAN SHIFT FAIL``.
+neither polarity, and the run ended with ``SCAN SHIFT FAIL``.
 
 ``make flat-timing-bad`` repeats the flat run with ``FLAT_CLOCK_PERIOD=800``,
 which sets the ``clk`` period in a run-time copy of each SDC. SS setup then
@@ -310,13 +309,13 @@ failed by 380.9 ps in ``func`` mode (8333 failing endpoints) and by 2367.5 ps in
 ``shift`` mode, and the run ended with ``FLAT TIMING FAIL``.
 
 ``make latency-netlist-bad`` repeats the netlist latency run with a link limit
-of 3 edges (``+link_limit=3``). Every bank still showed 4 edges, so the run
+of 3 edges (``+link_limit=3``). Each bank still showed 4 edges and the run
 ended with ``LATENCY FAIL``, and the target passes only when that limit alone
 caused the failure.
 
 Not covered
 ~~~~~~~~~~~
 
-The SRAMs have a typical timing view only, so every figure that involves an
-SRAM path is an estimate. The shift simulation does not check shift timing
+The SRAMs have a typical timing view only, and all figures that involve an
+SRAM path are estimates. The shift simulation does not check shift timing
 and does not cover capture cycles.

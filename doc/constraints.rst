@@ -57,9 +57,9 @@ modes, and they meet only at the ring node's handshake (see Exceptions).
 
 Setup is judged at SS (0.63 V, 100 C) and hold at SS and FF. Every cell and net
 is derated by 5%, early 0.95 and late 1.05. The SRAM macros have a typical view
-only, so their instances are derated by 10% in each direction and every figure
-on a path through them is an estimate. The partitions' own timing views cover
-all three corners and take the ordinary 5% at the top.
+only. Their instances are therefore derated by 10% in each direction, and all
+figures on a path through them are estimates. The partitions' timing views
+cover all three corners and take the ordinary 5% at the top.
 
 Modes
 -----
@@ -116,7 +116,7 @@ holds for its ready signal.
      - 250 ps
      - 250 ps
 
-Chain 2 is the ring chain, so ``scan_in[2]`` and ``scan_out[2]`` are timed
+Because chain 2 is the ring chain, ``scan_in[2]`` and ``scan_out[2]`` are timed
 against ``ring_clk`` and the other chain ends against ``clk``. In ``func`` the
 scan ports carry no data, and 250 ps is only a bound on their wiring.
 
@@ -216,7 +216,7 @@ buffer. The partition's R and B budgets are the top's 600 ps plus 75 ps.
 Every partition input is driven by a ``BUFx2_ASAP7_75t_R`` and every output
 carries 10 fF, which is about 50 um of wire to the first repeater of the top
 and the repeater's input. The ``-min`` delay of 0 means that the partition
-meets hold at its own pins, with no help from the wiring outside.
+meets hold at its pins, with no help from the wiring outside.
 
 These budgets and drivers stand in the partitions' sign-off configurations,
 ``signoff/egu_bank.toml`` and ``signoff/egu_update.toml``.
@@ -227,9 +227,9 @@ Budgets on the routed top
 ``make port-budgets`` reads how much of each budget the routed top really takes
 at the slow corner, from the data arrival or required time at every partition
 pin against the partition's clock pin and reference register. It fails where
-the top takes more than the budget and the partition's own slack at that port
+the top takes more than the budget and the partition's slack at that port
 together. In run 022 the top took more than the budget at 13 ports, each
-covered by the partition's slack, so the check passes and flat timing agrees.
+covered by the partition's slack. The check passes and flat timing agrees.
 The ports and the three causes, which this derivation did not foresee, are
 listed in *Nereid-EGU integration notes*, section Port budgets.
 

@@ -10,10 +10,10 @@ interfaces were checked against each other during integration. R17 to R23 came
 from a review of the changed bank eviction and hub gather (section Eviction of
 the bank partition and section Gather and marker tokens of the hub) by a
 reviewer who had no part in the change and was given only the requirements and
-the changed specification. Each fix is part of *Nereid-EGU specification*. The bench runs are named by their ``+test``
-argument. The status is that of the bench on the RTL of commit aec3e3c in both
-simulators, the protocol models, and the layout of run 021 (see the runs
-folder).
+the changed specification. Each fix is part of *Nereid-EGU specification*. The
+bench runs are named by their ``+test`` argument. The status is that of the
+bench on the RTL of commit aec3e3c in both simulators, the protocol models, and
+the layout of run 021 (see the runs folder).
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +53,7 @@ folder).
      - 32 sets of 8 ways, which makes a full set rarer than one in a million
        new keys
      - ``+test=full_set``, ``+test=workload``
-     - ``full_set`` passed; workload 8.123, goal missed
+     - ``full_set`` passed, workload 8.123 with the goal missed
    * - R4
      - With one ingress FIFO, three rows in a row to one bank use up its
        credits and the head beat blocks the other banks. Random keys then give
@@ -62,7 +62,7 @@ folder).
      - Shared 16-beat ingress buffer with an order per bank, allocation writes
        without the lanes, 4 merge lanes
      - ``+test=workload``, latency simulation
-     - latency passed; workload 8.123, goal missed
+     - latency passed, workload 8.123 with the goal missed
    * - R5
      - The conflict table keeps its words through a core reset and powers up
        unknown. A stale ``MERGING`` entry adds a gradient into another key's
@@ -74,7 +74,7 @@ folder).
      - ``core_reset`` and the four-state reset check passed
    * - R6
      - A row whose read returns an error is not written and gets no B
-       response, so the marker behind it and all later markers stay
+       response, and the marker behind it and all later markers stay
        incomplete.
      - serious
      - A row retires on its B response or on a failed read, and a marker
@@ -151,7 +151,7 @@ folder).
        cleared values, and its late acknowledge is taken for the next access,
        which then returns wrong read data.
      - serious
-     - A ring reset clears only the request, address and data have no reset,
+     - A ring reset clears only the request (address and data have no reset),
        and the node waits until the acknowledge has been low for longer than
        the longest core access. The core acts only on a rising request seen
        after its own reset.
@@ -160,25 +160,26 @@ folder).
    * - R15
      - Without flow control on the ring, a node sends a transfer to a
        neighbour that is in reset or whose buffer is full, and the transfer is
-       lost, so the access that sent it waits for a response that does not come.
+       lost, and the access that sent it waits for a response that does not
+       come.
      - serious
      - Credits in each direction, two entries per node, first credits sent
        only after the node leaves reset
      - ``+test=ring_reset``
      - passed
    * - R16
-     - Every partition pin is registered, so the update partition sees
+     - Because every partition pin is registered, the update partition sees
        ``axi_arready``, ``axi_awready`` and ``axi_wready`` a cycle late. Holding
        ``valid`` until it sees ready either sends a request twice or withdraws
        one, and neither is AXI.
      - serious
      - The top holds a four-entry request slice on AR, AW and W at its ports.
        The partition pushes a request only while the slice's registered ready is
-       high, and the slice offers that ready only while three entries are free
+       high, and the slice offers that ready only while three entries are
+       free.
      - ``+test=random`` with backpressure on every channel, the AXI
        subordinate's protocol checks
      - passed
-
    * - R17
      - One bank that holds every evicted row (a marker drain of one bank) must
        keep ``ev_req`` low until its last beat has left, so the hub grants it
@@ -199,7 +200,7 @@ folder).
      - minor
      - The specification states the three-lane rate during an eviction. The
        design uses four lanes.
-     - None, four lanes are built
+     - None, because four lanes are built
      - not applicable
    * - R19
      - The gather buffer's size was derived from rows that arrive in 8 cycles,
@@ -212,8 +213,8 @@ folder).
    * - R20
      - "Unanswered" was not defined. Read as "answered once delivered", the hub
        grants the same bank again 3 cycles later on its stale request. If the
-       bank has no second row, a row buffer and a staging credit wait forever
-       for a row that never comes, and the evictions stop.
+       bank has no second row, a row buffer and a staging credit wait for a
+       row that does not come, and the evictions stop.
      - serious
      - The 16-cycle rule of R17 replaces "unanswered" and covers the stale
        request

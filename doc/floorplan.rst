@@ -4,11 +4,11 @@ Nereid-EGU floorplan
 Nereid-EGU is laid out as a top level with four placed copies of the bank
 partition ``egu_bank`` and one of the update partition ``egu_update``. The die
 holds two rows of three tiles with 12 um channels between them and a 12 um strip
-of top logic along the north edge. This page derives the tile sizes, the macro
-places, the pins, the power grid and the scan chains from the synthesized
-netlists, so that you can follow every number back to its source and redo it
-after a new synthesis. The floorplan scripts compute all of it again on each
-run, and ``build/LEVEL/reports/1_floorplan.rpt`` shows the result.
+of top logic along the north edge. The tile sizes, macro places, pins, power
+grid and scan chains are derived here from the synthesized netlists, so that
+you can follow each number back to its source and redo it after a new
+synthesis. The floorplan scripts compute all of it again on each run, and
+``build/LEVEL/reports/1_floorplan.rpt`` shows the result.
 
 Partition size
 --------------
@@ -32,7 +32,7 @@ The core is rounded up to 0.432 um in x, which holds whole sites (0.054 um) and
 whole M5 tracks (0.048 um), and to 2.16 um in y, which holds whole rows
 (0.27 um) and whole M4 tracks (0.048 um). A margin of 2.16 um between core and
 die keeps the supply straps off the edge pins and puts the core's corner on
-both grids, so every macro placed flush with the core has its M4 pins on
+both grids, and a macro placed flush with the core then has its M4 pins on
 tracks.
 
 .. list-table:: Partition sizes from the netlists of the first synthesis (run 001)
@@ -71,32 +71,32 @@ For the bank, (3,110.8 + 38.6 + 1,498.6) / 0.54 = 8,607 um2, a square of
 92.78 um, which rounds to a core of 92.880 x 92.880 um (8,626.7 um2) and a die
 of 97.200 x 97.200 um. The update partition takes the bank's core height of
 92.880 um, and (3,345.1 + 38.5 + 1,404.5) / 0.56 / 92.880 = 92.06 um rounds to
-a core width of 92.448 um. Rounding the bank's core up adds 19 um2, and the taps
-take 5.6 um2 more than their estimate, so the bank reaches 53.95% where 54% was
-aimed at. The plan expected at least 8,400 um2 for a bank core, and the netlist
-needs 8,627 um2.
+a core width of 92.448 um. Rounding the bank's core up adds 19 um2, and the
+taps take 5.6 um2 more than their estimate, so the bank reaches 53.95% where
+54% was aimed at. The design review (R10) expected at least 8,400 um2 for a
+bank core, and the netlist needs 8,627 um2.
 
-These outlines were frozen with the RTL (specification, section Outline), and
-the floorplan scripts now take them from the settings (``DIE_SIZE``) instead of
-deriving them from the netlist. Each floorplan prints the starting utilization
-that the current netlist gives in the frozen outline. At commit aec3e3c the
-bank reads 54.5% (3,160.8 um2 of cells with scan flops, the operand register of
-run 019 included) and the update partition 55.9%, within the floorplan check's
-tolerance of one point of the targets.
+These outlines were frozen with the RTL (*Nereid-EGU specification*, section
+Outline), and the floorplan scripts now take them from the settings
+(``DIE_SIZE``) instead of deriving them from the netlist. Each floorplan prints
+the starting utilization that the current netlist gives in the frozen outline.
+At commit aec3e3c the bank reads 54.5% (3,160.8 um2 of cells with scan flops,
+the operand register of run 019 included) and the update partition 55.9%,
+within the floorplan check's tolerance of one point of the targets.
 
 Bank partition
 --------------
 
 The bank's five macros have 176 um of pin sides. The conflict table has 42 um
 and each partial-sum macro 33.6 um, all on M4 along one long side. The macros
-may not be rotated (design review, R9), so a pin side always runs north to south,
-and one 92.88 um edge of the core cannot hold all of them. The partial-sum
-macros are therefore placed as two mirrored pairs. Each pair has a mirrored (MY)
-macro at the core's west edge, whose pins face east, and an upright (R0) macro
-whose pins face west, across one channel that both pairs share. The merge lanes
-are placed in that channel by their connections, lanes 0 and 1 beside the lower
-pair and lanes 2 and 3 beside the upper one, since lane ``i`` serves macro
-``i``.
+may not be rotated (*Nereid-EGU design review*, R9), and a pin side always runs
+north to south. One 92.88 um edge of the core cannot hold all of them, and the
+partial-sum macros are therefore placed as two mirrored pairs. Each pair has a
+mirrored (MY) macro at the core's west edge, whose pins face east, and an
+upright (R0) macro whose pins face west, across one channel that both pairs
+share. The merge lanes are placed in that channel by their connections, lanes 0
+and 1 beside the lower pair and lanes 2 and 3 beside the upper one, since lane
+``i`` serves macro ``i``.
 
 .. list-table:: Bank macros
    :header-rows: 1
@@ -139,7 +139,7 @@ offset from the M5 tracks (pitch 0.048 um) as the mirrored macros' column. The
 pins are 0.024 um squares at the macro's edge, and with the upright column
 centred on M5 tracks the router left M4 spacing faults and shorts at nearly
 every pin of both upright macros. With the current netlist the move is
-0.032 um, so the upright macros start at 30.704 um.
+0.032 um, and the upright macros start at 30.704 um.
 
 The conflict table stands at the core's east edge below the east pin group. Its
 pins face west into the core, where the lookup pipeline sits between the intake
@@ -184,7 +184,7 @@ hub region across the channel.
 Top level
 ---------
 
-The tiles are the partitions' abstracts, so their sizes are read from the
+Because the tiles are the partitions' abstracts, their sizes are read from the
 partition LEF files. With bank dies of :math:`W_b \times H_b`, an update die of
 :math:`W_u \times H_u` and channels :math:`c` of 12 um:
 
@@ -196,8 +196,8 @@ partition LEF files. With bank dies of :math:`W_b \times H_b`, an update die of
 
 Tile corners are snapped down to the M5 pitch of 0.048 um, so that the
 partitions' pins fall on the top's tracks and no channel grows past 12 um.
-``u_bank3`` is mirrored, so its right edge is moved to half a pitch off the grid
-for the same reason.
+Because ``u_bank3`` is mirrored, its right edge is moved to half a pitch off
+the grid for the same reason.
 
 With the current partitions (bank dies of 97.200 x 97.200 um, an update die of
 96.768 x 97.200 um), the south row starts ``u_bank2`` at 109.200 um and
@@ -205,7 +205,7 @@ With the current partitions (bank dies of 97.200 x 97.200 um, an update die of
 die is 315.576 um wide. The north row starts at 97.200 + 12 = 109.200 um, and the
 die is 109.200 + 97.200 + 12 = 218.400 um high, rounded up to whole rows as
 218.430 um, which leaves a north strip of 12.03 um. The outline is 1.44:1.
-``u_update`` starts at 218.784 um, so the hub region is
+``u_update`` starts at 218.784 um, and the hub region is therefore
 218.784 - 12 - 109.200 = 97.584 um wide, about as wide as a bank.
 
 .. list-table:: Top tiles
@@ -352,12 +352,12 @@ SRAMs
 Before the tree is built, the clock pins of the fakeram and fakeregfile macros
 are taken off ``clk``, because the builder would otherwise give the macros a
 tree of their own and clock them far from the registers. After the tree is
-built, each macro gets its own ``BUFx12f`` beside its clock pins. Its input is
-the net that drives the nearest leaf buffer of the ungated part of the tree, so
-the macro is clocked one buffer below the same branch as the registers around
-it. The two clock pins of a fakeregfile (25 fF each) share one buffer. Run
-003 shows how this was chosen, and run 004 why the upright partial-sum macros
-sit off the M5 tracks.
+built, each macro gets a separate ``BUFx12f`` beside its clock pins. Its input
+is the net that drives the nearest leaf buffer of the ungated part of the tree,
+so the macro is clocked one buffer below the same branch as the registers
+around it. The two clock pins of a fakeregfile (25 fF each) share one buffer.
+Run 003 shows how this was chosen, and run 004 why the upright partial-sum
+macros sit off the M5 tracks.
 
 .. list-table:: SRAM clock arrival against the registers' mean, after routing
    :header-rows: 1
@@ -407,7 +407,7 @@ pin.
 Scan enable
 ~~~~~~~~~~~
 
-``scan_en`` gets a buffer tree of its own, built by ``flow/scan_enable_tree.tcl``
+``scan_en`` gets a separate buffer tree, built by ``flow/scan_enable_tree.tcl``
 before the clock tree. The buffers that repair put on the net during placement
 are taken out. The SE pins of the scan flops and clock gates are split by
 location, at the median of the longer side, into groups of at most 24, each
@@ -467,7 +467,7 @@ together with the top's clock tree.
 The GDS is merged by ``flow/merge_gds.py`` with KLayout from the final DEF and
 the platform's cell layouts, and at the top from the partitions' GDS views.
 The platform has no layout for the fakeram and fakeregfile macros, so their
-cells stay empty under their own names, placed as in the DEF. Any other cell
+cells stay empty under their names, placed as in the DEF. Any other cell
 without a layout stops the merge, as does a DEF master that no LEF defines,
 because the reader would then place it without its size and misplace a
 mirrored block such as ``u_bank3`` (run 013).
@@ -476,11 +476,11 @@ Scan
 ----
 
 After the floorplan every flop is swapped for its scan twin (``DFFHQNx*`` for
-``SDFHx*``) under its own name, and ``scan_en`` is joined to every scan flop's
+``SDFHx*``) under the same name, and ``scan_en`` is joined to every scan flop's
 and clock gate's SE pin. After a first global placement the chains are stitched
 by location: the flops of each clock are sorted along a serpentine of 5.4 um
 bands, and the sequence is cut into as many chains as the clock has. A chain
-never ends on a synchronizer's first stage (``sync_stage1``), nor on a flop
+does not end on a synchronizer's first stage (``sync_stage1``), nor on a flop
 whose output has more than four loads (``SCAN_END_FANOUT``). When such a flop
 falls last, the nearest other flop is moved behind it. The second rule keeps
 ``scan_out`` off the end of a buffer tree: the update partition's chain once
@@ -507,8 +507,8 @@ path to the top's ``scan_out[12]``. The chain's last flop drives its
      - 3 to 12
      - the partitions' chains, two for each, as the RTL connects them
 
-The SDFH flops have only a QN output, so every stage inverts, and a chain is
-still a shift register. Number the flops of a chain of N flops from 1 at
+Because the SDFH flops have only a QN output, each stage inverts, but a chain
+is still a shift register. Number the flops of a chain of N flops from 1 at
 ``scan_in`` to N at ``scan_out``. A bit shifted in appears at the QN output of
 flop k inverted when k is odd, and reaches ``scan_out`` after N clocks, inverted
 when N is odd. A value that flop k captures at its D pin leaves at ``scan_out``

@@ -123,8 +123,8 @@ Clocks and resets
 ``clk`` runs at 800 MHz and ``ring_clk`` at 200 MHz, asynchronous to it. In
 shift mode both run at 100 MHz. The two clocks meet only at the ring node's
 handshake. Each reset is asynchronous and active low, and enters a two-flop
-synchronizer of its own clock, so the clock must run during reset. Hold a reset
-low for at least four cycles of its clock.
+synchronizer of its own clock. The clock must therefore run during reset. Hold
+a reset low for at least four cycles of its clock.
 
 .. list-table::
    :header-rows: 1
@@ -137,7 +137,7 @@ low for at least four cycles of its clock.
        again. The banks clear their conflict tables, and the hub then returns
        16 link credits. While the core is in reset, ``axi_rready`` and
        ``axi_bready`` are low and ring requests for this engine get an error
-       response. Rows that were in flight are lost, so the software must
+       response. Rows that were in flight are lost, and the software must
        treat the batch as failed.
    * - ``ring_rst_n``
      - Returns only the ring node to idle. An access in progress completes in
@@ -153,10 +153,11 @@ engines still to pass, so you address an engine by its place on the ring. Each
 direction is credit based. A node holds two input entries and, after
 ``ring_rst_n`` is released, returns one credit for each on ``ring_out_credit``.
 It counts credits on ``ring_in_credit`` from the fourth rising edge of
-``ring_clk`` after the reset ends, and sends its own first credit on the sixth
+``ring_clk`` after the reset ends, and sends its first credit on the sixth
 edge or later. Whatever closes the ring at the die level must follow the same
-rules. The ring's ports carry a budget of 2.0 ns each way, so a plain wire of up
-to a few hundred micrometres between neighbouring engines needs no register.
+rules. The ring's ports carry a budget of 2.0 ns each way, and a plain wire of
+up to a few hundred micrometres between neighbouring engines therefore needs no
+register.
 
 Power
 -----
@@ -229,12 +230,12 @@ section Port budgets.
 ``make handoff`` compares each budget with the time that the routed top takes
 outside the partition at that port, at the slow corner. The top's figure is the
 data arrival at the partition pin, or the required time there, against the
-partition's own clock pin and the reference register of its budgets. In run
+partition's clock pin and the reference register of its budgets. In run
 022 the top took more than the budget at 13 ports, shown below by their worst
-copy. At each of them the partition's own slack covers the difference, which is
-why flat timing across the levels passes. The ports are therefore not free to
-take their full budget in a later change of a partition: a change must keep at
-least the listed excess as slack at that port.
+copy. At each of them the partition's slack covers the difference, which is why
+flat timing across the levels passes. The ports are therefore not free to take
+their full budget in a later change of a partition, which must keep at least
+the listed excess as slack at that port.
 
 .. list-table::
    :header-rows: 1
@@ -283,10 +284,10 @@ least the listed excess as slack at that port.
 The excess has three causes. The hub's gather and the top's W register slice
 use ``ev_valid`` and ``axi_wvalid`` as the load enable of a whole beat, so the
 valid fans out to 128 registers before it is captured. The scan chains and the
-ready outputs run straight from the partition to the top's pins, so the top's
-own budget of the pin and its wiring both fall outside the partition. And the
-partitions' reference registers are clocked 51 to 76 ps after the top's, where
-the budget derivation allowed 60 ps.
+ready outputs run straight from the partition to the top's pins, and the top's
+budget of the pin and its wiring therefore both fall outside the partition. And
+the partitions' reference registers are clocked 51 to 76 ps after the top's,
+where the budget derivation allowed 60 ps.
 
 Hand-off views
 --------------
@@ -304,9 +305,9 @@ tools, and none is kept in the repository.
      - Written by
    * - Layout
      - ``LEVEL.gds``
-     - The GDS merge of the final stage. The SRAM macros stay empty cells,
-       because the kit has no layout for them, so you merge their layouts
-       when you stream out the die
+     - The GDS merge of the final stage. The SRAM macros stay empty cells
+       because the kit has no layout for them. You merge their layouts when
+       you stream out the die
    * - Abstract
      - ``LEVEL.lef``
      - The abstract stage, from the routed database
@@ -320,12 +321,13 @@ tools, and none is kept in the repository.
        cells
    * - Parasitics
      - ``LEVEL.spef``
-     - The final stage's extraction. The kit has one set of extraction
-       rules, so one file serves SS, TT and FF
+     - The final stage's extraction. One file serves SS, TT and FF, because
+       the kit has one set of extraction rules
    * - Constraints
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - The hand-off stage. Each budget names the register that it counts
-       from on the routed level, so the file needs no script of its own
+       from on the routed level, and the file therefore needs no separate
+       script
    * - Port budgets
      - ``PARTITION_budgets_func.csv``, ``PARTITION_budgets_shift.csv``
      - The budget check, one row for each port
@@ -333,16 +335,16 @@ tools, and none is kept in the repository.
      - ``nereid_egu_pins.csv``
      - The hand-off stage, from the routed top
 
-The SRAM macros have a typical timing model only. Every path through an SRAM
-is derated by 10% each way at every corner, so the timing views of all three
+The SRAM macros have a typical timing model only. Because each path through an
+SRAM is derated by 10% each way at all corners, the timing views of all three
 levels, at SS, TT and FF alike, and the power and drop figures are estimates
 where SRAMs take part. The netlists, SPEF, LEF, GDS and pin order do not
 depend on those models.
 
-The parasitics in ``LEVEL.spef`` come from the place-and-route tool's own
+The parasitics in ``LEVEL.spef`` come from the place-and-route tool's
 extractor, which grounds every coupling capacitance. On the bank its wire
 capacitance reads about 20% above the sign-off extraction's, which couples
-neighbouring nets instead, so timing read with this SPEF is slightly
+neighbouring nets instead, and timing read with this SPEF is therefore slightly
 pessimistic (run 022).
 
 Run 022 opened every view once in the tool that reads it: the LEF and
@@ -355,16 +357,16 @@ Open items
 
 The block is not signed off, and three items stay open.
 
-- The intake rate on the workload is 8.123 cycles a row against at most 8.0.
-  On that workload exactly half of the rows merge, so the update side, which
-  retires one update every 16 cycles, has no margin, and every cycle in which
-  its lanes wait shows in the intake rate. The staging macros alone allow no
-  less than 7.992 on this workload. With two thirds of the rows merging the
-  rate is 8.190, bound by bursts of rows to one bank. For the system this
-  means that the pooling engine is held back by credits about 1.5% of the
-  time at half merging. Nothing is lost, but the backward pass takes that
-  much longer when it is bound by this block.
+- The intake rate on the workload is 8.123 cycles a row against at most 8.0. On
+  that workload exactly half of the rows merge. The update side, which retires
+  one update every 16 cycles, then has no margin, and each cycle in which its
+  lanes wait shows in the intake rate. The staging macros alone allow no less
+  than 7.992 on this workload. With two thirds of the rows merging the rate is
+  8.190, bound by bursts of rows to one bank. For the system this means that
+  the pooling engine is held back by credits about 1.5% of the time at half
+  merging. Nothing is lost, but the backward pass takes that much longer when
+  it is bound by this block.
 - The update partition's hold slack is the thinnest of the three levels,
   7.9 ps at FF in run 021.
 - The 13 ports above are over their nominal budgets and rely on the
-  partitions' own slack.
+  partitions' slack.

@@ -120,7 +120,7 @@ send a transfer while its count is zero. The engine holds 16 link credits.
 A row is eight consecutive transfers with beats 0 to 7 in order, each carrying
 the same table and row index. No other transfer, marker included, may come
 between the beats of a row. Gaps of idle cycles between beats are allowed. A
-marker is a single transfer with ``grad_marker`` high; its other fields are
+marker is a single transfer with ``grad_marker`` high. Its other fields are
 ignored. Markers separate batches.
 
 After ``rst_n`` is released the engine clears its conflict tables (about 300
@@ -133,7 +133,7 @@ Number formats and arithmetic
 
 Gradients, weights and the learning rate are BF16. Partial sums are IEEE 754
 binary32 (FP32). The arithmetic is defined as follows, and the reference model
-in the testbench implements exactly this.
+in the testbench implements it.
 
 - BF16 to FP32 is exact (the BF16 bits become the upper half of the FP32 word).
   A subnormal BF16 value is read as zero of the same sign.
@@ -171,23 +171,23 @@ fails, one write burst, both at ``base[table] + row * 128`` (byte address, 40
 bits, wrapping at 2^40). ``axi_arlen`` and ``axi_awlen`` are 7, ``axi_arsize``
 and ``axi_awsize`` are 4 (16 bytes) and ``axi_arburst`` and ``axi_awburst`` are
 1 (INCR). ``axi_wstrb`` is all ones, and ``axi_wlast`` is high on the eighth
-beat. No ID signals are used, so all reads return in order and all writes
+beat. Because no ID signals are used, all reads return in order and all writes
 complete in order. Several reads and several writes may be outstanding.
 
 ``axi_rready`` falls while the engine's read buffer is full. ``axi_bready`` is
 always high outside reset. A W beat may be presented before its AW has been
 accepted.
 
-A read burst that returns SLVERR or DECERR on any beat is a failed read: the
+A read burst that returns SLVERR or DECERR on any beat is a failed read. The
 row is not written, ``READ_ERRORS`` counts it, and the row is released as if it
 had been written. A write burst answered with SLVERR or DECERR counts in
 ``WRITE_ERRORS``, and the row is released. The weights in memory are then
 whatever the subordinate kept.
 
-Two rows with the same key are never at the AXI side at the same time: the
-owning bank keeps any newer sum for a key until the earlier row's write response
-(or failed read) has come back. The read of the newer row therefore returns the
-weights written by the earlier one.
+Two rows with the same key are not at the AXI side at the same time, because
+the owning bank keeps any newer sum for a key until the earlier row's write
+response (or failed read) has come back. The read of the newer row therefore
+returns the weights written by the earlier one.
 
 Register ring
 -------------
@@ -209,7 +209,7 @@ transfer is 46 bits:
      - Register word address
    * - 42:40
      - ``hops``
-     - Nodes still to pass; 0 addresses this node
+     - Nodes still to pass (0 addresses this node)
    * - 43
      - ``write``
      - 1 for a write, 0 for a read
@@ -218,19 +218,19 @@ transfer is 46 bits:
      - 1 for a response, 0 for a request
    * - 45
      - ``error``
-     - In a response: the access was refused
+     - Set in a response when the access was refused
 
 A transfer takes place in every ``ring_clk`` cycle in which the valid signal is
-high. Each direction is credit based: the receiving node holds two input
+high. Each direction is credit based. The receiving node holds two input
 entries, and after its ``ring_rst_n`` is released it returns one credit for each
 on its ``ring_out_credit`` output, one a cycle. A sender's credit count is zero
 in reset, and it sends only while the count is above zero. Every node of a ring
 is reset together by ``ring_rst_n``.
 
-The reset reaches the node through a synchronizer, so the node counts credits
-on ``ring_in_credit`` only from the fourth rising edge of ``ring_clk`` after
-``ring_rst_n`` rises. It sends its own first credit on the sixth edge or later,
-and a neighbour must do the same.
+Because the reset reaches the node through a synchronizer, the node counts
+credits on ``ring_in_credit`` only from the fourth rising edge of ``ring_clk``
+after ``ring_rst_n`` rises. It sends its first credit on the sixth edge or
+later, and a neighbour must do the same.
 
 A request with ``hops`` zero is executed by this node. Its response, with
 ``response`` set, ``hops`` zero, the same address and ``write`` bit, and read data
@@ -247,7 +247,7 @@ Registers
 ---------
 
 All registers are 32 bits wide and live in the core domain. Unused bits read as
-zero and are ignored on write. Every register is cleared by a core reset.
+zero and are ignored on write. A core reset returns every register to its reset value.
 
 .. list-table::
    :header-rows: 1
@@ -316,7 +316,7 @@ Markers
 A marker completes when every row that crossed the link before it has retired,
 that is, has had its write response or its failed read. ``MARKERS_DONE`` then
 counts it. Rows after the marker may be merged, evicted and even retired before
-the marker completes, but never into a sum that holds a row from before it.
+the marker completes, but not into a sum that holds a row from before it.
 
 Requests that meet
 ------------------
@@ -335,19 +335,21 @@ Requests that meet
    * - A row for a set whose eight ways are all in use
      - The bank's intake waits. If any way holds a mergeable sum, the oldest is evicted at once, so the wait ends when it is released
    * - A release and a lookup of the same set
-     - The lookup sees the state either before or after the release, never a mix; the order is free and the sums are the same
+     - The lookup sees the state either before or after the release, not a mix.
+       The order is free and the sums are the same
    * - A marker and rows before it, merged or held
      - Every such row is evicted and retired before the marker completes
    * - Two rows of the same key back to back
-     - Both are added; eviction of the slot waits for the last one
+     - Both are added, and eviction of the slot waits for the last one
    * - A link transfer while ``rst_n`` is asserted, or before credits are returned
-     - Not allowed: the sender holds no credits then
+     - Not allowed, because the sender holds no credits then
    * - A ring request while the core is in reset
      - Error response, nothing changes
    * - A ring reset while a register access is in progress
-     - The access either takes effect in full or not at all; no response is sent for it
+     - The access either takes effect in full or not at all. No response is
+       sent for it
    * - An AXI error response
-     - Counted, the row released; a failed read writes nothing
+     - Counted, and the row is released. A failed read writes nothing
 
 Resets
 ------

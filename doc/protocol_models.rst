@@ -25,8 +25,8 @@ property, or a cover property that was never reached, and ``make`` stops there.
 ``make -C model clean`` removes the build folder. The models are not part of
 CI.
 
-Last results, with rumur v2025.02.02 on four threads. The run time depends on
-the load of the machine, and the state counts do not.
+The last results were taken with rumur v2025.02.02 on four threads. The run
+time depends on the load of the machine, and the state counts do not.
 
 .. list-table::
    :header-rows: 1
@@ -101,15 +101,15 @@ so a slot can be selected for eviction while rows are pending on it. Retiring a
 row stands for the AXI read, the lanes and the write response together, and the
 update partition may retire its staged rows in any order.
 
-The hub grants a bank only while a row buffer is free, a staging credit is
-held and no marker waits, and the grant spends the credit. The update side
-offers one or two staging rows, chosen at the start like ``LOW_WATER``, because
-with two ways no more than two rows can be outside the bank and two staging
-rows would never run out of credits. Rows arrive at the hub interleaved beat by
-beat only from two different banks, and the model has one bank, so a row stays
+The hub grants a bank only while a row buffer is free, a staging credit is held
+and no marker waits, and the grant spends the credit. The update side offers
+one or two staging rows, chosen at the start like ``LOW_WATER``, because with
+two ways no more than two rows can be outside the bank and two staging rows
+would never run out of credits. Because rows arrive at the hub interleaved beat
+by beat only from two different banks and the model has one bank, a row stays
 one message in the gather buffer. The bank also sends its evicted row in one
-step, although it reads the row over 16 cycles between merge reads, because
-the pipeline model checks that interleaving cycle by cycle.
+step, although it reads the row over 16 cycles between merge reads, because the
+pipeline model checks that interleaving cycle by cycle.
 
 The bank offers its next row as soon as it has taken a grant, so ``ev_req``
 may rise while the granted row is still on its way to the hub. The hub may
@@ -178,7 +178,7 @@ The hub may grant in any cycle in which it sees ``ev_req`` high and its
 previous grant to the bank is at least 4 cycles old (2 cycles a beat, the
 model's counterpart of 16). The grant reaches the bank's pin register two
 cycles later, through the hub's output register. The hub sees ``ev_req`` in the
-cycle in which the bank drives it, one cycle earlier than through its own pin
+cycle in which the bank drives it, one cycle earlier than through its pin
 register. With two beats a row, the next row's request would otherwise reach
 the hub too late for a grant 4 cycles after the previous one. The hub tracks
 two granted rows, the most that the spacing allows.
@@ -259,7 +259,7 @@ where the words happen to agree.
      - 8
    * - Merge lanes
      - 4
-     - 2 to 4
+     - 4, of the 2 to 4 that the parameter allows
    * - Merge read to write-back
      - 3 cycles
      - 8 cycles
@@ -473,7 +473,7 @@ different order.
 Counterexamples and decisions
 -----------------------------
 
-No counterexample against the bank rules or the partition interfaces was
+No counterexample against the rules of the bank or the partition interfaces was
 found, before or after the change of R17. The runs that failed while the models
 were written showed faults of the models themselves, such as a FIFO shift that
 read empty entries.
@@ -528,7 +528,7 @@ and the RTL and the testbench should take the same ones.
   least one cycle after the last merge write.
 - The lookup of the next row starts once its beat 0 is anywhere in the intake
   queue, as the section Lookup states. A lookup that waited for beat 0 to reach
-  the head of the queue would never let the next row of a key read right
+  the head of the queue would not let the next row of a key read right
   behind the current one, and that case would go unchecked.
 - The eviction takes each word from the read data in the cycle after its read
   and holds it in a register until it drives the pins. The specification fixes
@@ -544,22 +544,21 @@ and the RTL and the testbench should take the same ones.
   keeps the marker in order with the rows.
 - A release for an entry that is not in flight is an error in both models. The
   RTL counts it in ``stat_release_errors``, but with a correct update partition
-  it never happens.
+  it does not happen.
 
 The specification's section Eviction selects while the number of slots that
-are free or already evicting is at or under ``LOW_WATER``, where the bank rules
-count free slots only. Both forms passed: the message model with the
+are free or already evicting is at or under ``LOW_WATER``, where the bank
+partition of *Nereid-EGU architecture plan* counts free slots only. Both forms passed: the message model with the
 specification's form explored 2,144,933 states without error, and the pipeline
 model with it found no error but no longer reached its cover for a slot
-selected while the next row of its key is looked up. The models keep the form
-of the bank rules. The RTL uses the specification's form, because with free
+selected while the next row of its key is looked up. The models keep the plan's form. The RTL uses the specification's form, because with free
 slots alone the bank selects one mergeable slot after another while the first
 waits for its grant, and merging stops.
 
 Bench tests
 -----------
 
-No counterexample needs its own test. The review cases that the injected
+No counterexample needs a separate test. The review cases that the injected
 faults reproduced give the following bench tests.
 
 Release against a lookup (R2). Send a row of key K and let the bank evict it,
@@ -604,7 +603,7 @@ the grant is in the bank's pin register, every beat must hold the sum of A, and
 the scoreboard checks the sum of B when it is evicted in turn. With either
 fault that takes a word one cycle late, an evicted beat or a merged sum holds
 the other row's data. The bank's unit testbench (``tests/bank/run.sh``) does
-this in a phase of its own: its hub holds A's grant until A is offered and
+this in a separate phase. Its hub holds A's grant until A is offered and
 then places it 2 to 25 cycles after B's merging rows start, and the run fails
 unless each of the three positions is reached (7, 5 and 143 times with four
 lanes). With the lanes' second step taken from the read data instead of the

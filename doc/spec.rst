@@ -273,7 +273,7 @@ handshake.
      - Synchronized into ``ring_clk``, tells the node to refuse accesses
 
 The request and the acknowledge each cross through ``egu_sync``. The core acts
-only on a rising edge of the synchronized request that it sees after its own
+only on a rising edge of the synchronized request that it sees after its
 reset has ended, so a request that was already high when the core left reset
 is ignored. The node's address, write bit and write data registers are loaded
 before the request rises and are qualified by the handshake, so they cross
@@ -1205,7 +1205,7 @@ Gather buffer, 2 rows
    forwarded. Its beat k arrives in cycle G + 6 + 2k and can be forwarded from
    the next cycle, so the row is forwarded from G + 7 to G + 21 at the earliest.
    With grants every 16 cycles into alternating buffers, each buffer is free
-   again about 6 cycles before its next grant, and two buffers carry one row
+   again about 10 cycles before its next grant, and two buffers carry one row
    every 16 cycles with no gap at the update partition. The second buffer also
    lets a row be granted while the previous one still arrives, one cycle
    later, which refills the pipeline after a pause in the evictions.

@@ -23,7 +23,7 @@ Runs
    * - Run
      - What it exercises
    * - ``+test=workload``
-     - Rows back to back, each key twice within 32 rows; gives
+     - Rows back to back, each key twice within 32 rows, giving
        ``intake_cycles_per_row`` and the activity for power
    * - ``+test=random +seed=2``
      - Random traffic, latencies and back-pressure on every channel
@@ -51,7 +51,7 @@ Runs
      - Cancellation, tiny operands and infinities in the update lanes, then a
        learning rate that needs the product's full width, with long W stalls
    * - ``+test=workload_three +seed=12``
-     - Rows back to back, each key three times within 32 rows; gives
+     - Rows back to back, each key three times within 32 rows, giving
        ``intake_cycles_per_row_three_copies`` over the same window as the
        workload run
 
@@ -65,14 +65,14 @@ Workload profile
 log in ``build/profile/``. ``+trace`` prints a line beginning ``TRACE`` for
 each row sent, with its position, key in hex, bank and the cycle of its first
 beat, and the make target collects them into ``build/profile/workload.trace``.
-The bench writes no file of its own. ``+profile``
-turns on the monitor ``tb/egu_tb_profile.sv``, which reads the hub, the banks
-and the update partition by hierarchical reference and prints the lines below
-for the cycles from the first beat of row 256 to that of row 2304, the window
-of the intake figure. The monitor is bound into the bench that the make include
-builds, and not into the sign-off bench, because a netlist has none of the
-signals that it probes. Its classes are defined in comments in the monitor,
-where each probe is also kept qualified by its valid.
+The bench writes no file itself. ``+profile`` turns on the monitor
+``tb/egu_tb_profile.sv``, which reads the hub, the banks and the update
+partition by hierarchical reference and prints the lines below for the cycles
+from the first beat of row 256 to that of row 2304, the window of the intake
+figure. The monitor is bound into the bench that the make include builds, and
+not into the sign-off bench, because a netlist has none of the signals that it
+probes. Its classes are defined in comments in the monitor, where each probe is
+also kept qualified by its valid.
 
 .. list-table::
    :header-rows: 1
@@ -102,9 +102,9 @@ where each probe is also kept qualified by its valid.
 
 The run fails with ``BENCH FAIL`` if a probe is unknown once the core is out of
 reset, which the four-state simulator shows and Verilator does not. The same
-options work in ``+test=workload_three``. ``+low_water=N`` sets another low-water mark for
-the workload run, for a study of the eviction policy; the intake goal is judged
-at the default of 4.
+options work in ``+test=workload_three``. ``+low_water=N`` sets another
+low-water mark for the workload run, for a study of the eviction policy. The
+intake goal is judged at the default of 4.
 
 ``make intake-model`` runs ``make profile`` and then ``scripts/intake_model.py``
 on the trace, once for each bank option below. The model follows every beat
@@ -125,9 +125,10 @@ model full conflict-table sets, markers, or the spread of AXI latencies.
      - Cost merges nothing
    * - ``stall``
      - Take the read port ahead of merges, which stall for 8 cycles, as the
-       RTL does
+       RTL did before run 019
    * - ``interleave``
-     - Take only the read cycles that merges leave free, so no merge stalls
+     - Take only the read cycles that merges leave free, so no merge stalls.
+       The RTL has worked this way since run 019
 
 Coverage and mutants
 --------------------
@@ -166,7 +167,7 @@ Mutants left alive
 
 Each survivor of the full runs was followed through the RTL. Those below were
 not answered with a test, for the reason given. The numbers are those of run
-021; the draw numbers its mutants afresh when the RTL changes, so the same
+021. Because the draw numbers its mutants afresh when the RTL changes, the same
 mutant had another number in run 017.
 
 .. list-table::
@@ -181,8 +182,8 @@ mutant had another number in run 017.
        the beat count reaches 8, so the term is redundant.
    * - ``egu_bank`` 90
      - ``capture_cycle`` stuck at 0 in its increment
-     - Only the idle value changes: each merge issue resets the counter, and
-       the adder operands load only while the capture is valid.
+     - Only the idle value changes, because each merge issue resets the
+       counter and the adder operands load only while the capture is valid.
    * - ``egu_bank`` 91
      - ``stat_release_errors`` stops counting
      - A release that finds no row in flight cannot be produced through the
@@ -191,7 +192,7 @@ mutant had another number in run 017.
    * - ``egu_bank`` 107
      - ``read_enable`` held at 1 during reset in the partial sums
      - The register files are then read during reset, which changes only
-       their read data. After reset every merge and eviction issues its own
+       their read data. After reset every merge and eviction issues its
        read before it uses the data, so nothing at the ports changes.
    * - ``egu_update`` 3
      - ``cfg_write`` stuck at 0 in the read-pending term
@@ -201,8 +202,9 @@ mutant had another number in run 017.
    * - ``egu_update`` 24
      - The sign compare of the lane's infinity case inverted
      - With an infinite weight and product of opposite signs the add path
-       already gives the weight's infinity. A lane harness found no output
-       difference over 16.8 million inputs.
+       already gives the weight's infinity, so the output does not change.
+       This rests on reasoning. No test in the repository compares the
+       mutant's lane with the original over many inputs.
    * - ``nereid_egu`` 5
      - ``~sender_busy`` stuck at 1 in the marker send
      - During a marker drain every allocated slot is older than the marker,

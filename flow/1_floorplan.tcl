@@ -14,7 +14,8 @@ check_all_pins_placed
 # Replace the flops by scan flops
 source $::env(FLOW_DIR)/scan_replace.tcl
 
-# Add taps and end caps; the halo cuts the rows around each macro
+# Add taps and end caps
+# The halo cuts the rows around each macro.
 tapcell -distance $TAP_DISTANCE -tapcell_master $TAP_CELL_NAME -endcap_master $TAP_CELL_NAME \
   -halo_width_x $MACRO_HALO -halo_width_y $MACRO_HALO
 

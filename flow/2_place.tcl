@@ -30,7 +30,8 @@ global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# Save and report; unconstrained ends and unconnected supplies stop the flow
+# Save and report
+# Unconstrained ends and unconnected supplies stop the flow.
 estimate_parasitics -placement
 report_timing_stage 2_place
 check_constraints_and_supplies $::env(REPORTS_DIR)/2_place_checks.rpt

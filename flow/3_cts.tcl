@@ -15,7 +15,7 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLOCK_LAYER-$MAX_ROUTING_LAYER
 set_dont_use $DONT_USE_CELLS
 
-# Build the scan enable's own buffer tree
+# Build the scan enable tree
 source $::env(FLOW_DIR)/scan_enable_tree.tcl
 detailed_placement
 
@@ -63,7 +63,7 @@ while {[llength $pending] > 0} {
   }
 }
 
-# Give each SRAM a clock buffer of its own beside its clock pins, fed from the net ahead of the nearest
+# Give each SRAM a separate clock buffer beside its clock pins, fed from the net ahead of the nearest
 # leaf buffer. The macro is then clocked one buffer below the branch, as the registers around it are,
 # and that leaf's registers keep their latency.
 set macro_pins {}

@@ -10,5 +10,5 @@ source $::env(FLOW_DIR)/rc.tcl
 set_wire_rc -clock -layer M5
 
 # Free the scan enable, which the SDC holds at 0, so that repair also sees the shift paths for hold.
-# With no input delay on scan_en, its own paths stay untimed.
+# With no input delay on scan_en, its paths stay untimed.
 unset_case_analysis [get_ports scan_en]

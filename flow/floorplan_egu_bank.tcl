@@ -57,6 +57,6 @@ set table_x [snap_down [expr {$core_right - $table_width}] $SITE_STEP_X]
 place_macro -macro_name [$table getName] -location [list $table_x $core_bottom] -orientation R0
 fix_macros
 
-# Put the pins at the northeast corner: inputs on the east half of the north edge, outputs on the north half of the east edge
+# Put the pins at the northeast corner, inputs on the east half of the north edge and outputs on the north half of the east edge
 place_edge_pins [ordered_ports $PINS_NORTH] north [expr {$die_width / 2}] [expr {$die_width - $CORE_MARGIN}] $PIN_LAYER_NORTH
 place_edge_pins [ordered_ports $PINS_EAST] east [expr {$die_height / 2}] [expr {$die_height - $CORE_MARGIN}] $PIN_LAYER_EAST

@@ -26,7 +26,7 @@ if {$offset > 1e-6 && $track - $offset > 1e-6} {
 }
 set die_width [expr {$tile_x(u_bank3) + $tile_width(u_bank3)}]
 
-# Put the north row above the horizontal channel: bank 0 in the west, the update partition in the east, and the hub region between them
+# Put the north row above the horizontal channel, bank 0 in the west, the update partition in the east and the hub region between them
 set north_y [snap_down [expr {$south_height + $CHANNEL}] $track]
 set north_height [expr {max($tile_height(u_bank0), $tile_height(u_update))}]
 set tile_x(u_bank0) 0.0
@@ -71,7 +71,7 @@ foreach {name orient row column} $TILES {
   }
 }
 
-# North pins: the ring group at the northwest corner with clk and rst_n, the gradient link above the hub region, AXI above the update partition
+# Place the north pins (ring group with clk and rst_n at the northwest corner, gradient link above the hub region, AXI above the update partition)
 set bank0_right [expr {$tile_x(u_bank0) + $tile_width(u_bank0)}]
 place_edge_pins [ordered_ports [concat $PINS_RING $PINS_CLOCK]] north 1.0 $bank0_right $PIN_LAYER_NORTH
 place_edge_pins [ordered_ports $PINS_LINK] north $hub_left $hub_right $PIN_LAYER_NORTH

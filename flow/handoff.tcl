@@ -10,7 +10,7 @@ read_db $::env(RESULTS_DIR)/5_final.odb
 read_spef $::env(RESULTS_DIR)/5_final.spef
 
 # Resolve the budgets against the built tree, so that the written SDC names its reference registers
-# and needs no script of its own
+# and needs no separate script
 set ::clock_tree_built 1
 read_sdc $::env(SDC_DIR)/${name}_$mode.sdc
 set_propagated_clock [all_clocks]

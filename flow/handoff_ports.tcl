@@ -15,7 +15,8 @@ foreach clock [all_clocks] {
 close $stream
 puts "handoff: $name reference arrivals in $out/${name}_reference_$mode.csv"
 
-# Record the setup slack at every port, the room that a partition leaves inside its budgets; empty where no path is timed
+# Record the setup slack at every port, the room that a partition leaves inside its budgets
+# The slack stays empty where no path is timed.
 set stream [open $out/${name}_port_slack_$mode.csv w]
 puts $stream "port,direction,slack_ps"
 foreach port [get_ports *] {
@@ -30,7 +31,7 @@ foreach port [get_ports *] {
 close $stream
 if {$name eq "nereid_egu" && $mode eq "func"} {
 
-  # Write the top's pins, each edge in order: north and south west to east, west and east south to north
+  # Write the top's pins, each edge in order (north and south west to east, west and east south to north)
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set rows {}
@@ -74,8 +75,8 @@ if {$name eq "nereid_egu" && $mode eq "func"} {
 }
 if {$name eq "nereid_egu"} {
 
-  # Record the top's timing at each partition pin: data arrival and required time against the clock's arrival
-  # at the partition's own clock pin
+  # Record the top's data arrival and required time at each partition pin, against the clock's arrival
+  # at the partition's clock pin
   set stream [open $out/${name}_partition_pins_$mode.csv w]
   puts $stream "instance,master,pin,direction,clock_pin_arrival_ps,arrival_ps,required_ps"
   foreach inst [get_cells -filter "is_hierarchical == false"] {

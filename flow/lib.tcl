@@ -17,7 +17,7 @@ proc snap_down {value grid} {
   return [expr {floor($value / $grid + 1e-9) * $grid}]
 }
 
-# Floorplan grid: x steps hold whole sites and M5 tracks, y steps whole rows and M4 tracks
+# Floorplan grid, whose x steps hold whole sites and M5 tracks and y steps whole rows and M4 tracks
 set SITE_STEP_X 0.432
 set SITE_STEP_Y 2.16
 

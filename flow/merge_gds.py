@@ -60,7 +60,7 @@ def main():
     merged_top.copy_tree(top)
 
     # Fail on cells without layout, except those that --allow-empty names. The platform has no layout
-    # for its fake memories, so their cells stay empty under their own names, placed as in the DEF,
+    # for its fake memories, so their cells stay empty under their names, placed as in the DEF,
     # for the real layout to be streamed in over them.
     allowed = re.compile(args.allow_empty) if args.allow_empty else None
     empty = []

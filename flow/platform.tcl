@@ -21,7 +21,7 @@ if {[info exists ::env(BLOCK_LEFS)]} {
   }
 }
 
-# Read timing views, of one corner or, when CORNERS lists several, of each corner under its own name
+# Read timing views of one corner or, when CORNERS lists several, of each corner under its name
 set nldm $platform_dir/lib/NLDM
 proc read_corner_libraries {corner scene} {
   set options [expr {$scene eq "" ? {} : [list -corner $scene]}]

@@ -2,6 +2,6 @@
 
 source $platform_dir/setRC.tcl
 
-# The platform gives M8 and M9 no resistance, which stops power analysis; take the extraction rules' values
+# Take the extraction rules' resistance for M8 and M9, because the platform gives them none and power analysis stops
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3

@@ -231,7 +231,7 @@ foreach {clock bits} $SCAN_CHAINS {
   }
 }
 
-# Bring each partition chain to a port pair of its own
+# Bring each partition chain to a separate port pair
 foreach entry $partition_pins {
   lassign $entry inst pin_bit port
   if {$port eq ""} {

@@ -1,9 +1,10 @@
 Run 001: first synthesis of every level
 =======================================
 
-The first synthesis of the full design, at the slow corner with all three Vt
-flavours, every register kept by name and the partitions as black boxes at the
-top. Slack is the synthesis estimate with its wire model and a 5% derate.
+This was the first synthesis of the full design. It ran at the slow corner with
+all three Vt flavours, kept every register by name and took the partitions as
+black boxes at the top. Slack is the synthesis estimate with its wire model and
+a 5% derate.
 
 .. list-table::
    :header-rows: 1
@@ -43,10 +44,10 @@ planned 116,000.
 Merge lanes
 -----------
 
-``MERGE_LANES`` gave 14,217 cells at 2 lanes, 15,284 at 3 and 16,381 at 4.
-Four lanes come nearest the planned 21,000, and the plan's throughput estimate
-needs four, so the parameter stays at 4. The bank is 4,600 cells under its
-estimate with the parameter at its limit. By the specification's rule its
+``MERGE_LANES`` gave 14,217 cells at 2 lanes, 15,284 at 3 and 16,381 at 4. Four
+lanes come nearest the planned 21,000, and the specification's throughput
+estimate needs four, so the parameter stays at 4. The bank is 4,600 cells under
+its estimate with the parameter at its limit. By the specification's rule its
 measured size is recorded as the planned one, and no logic was added.
 
 Where the cells are

@@ -44,7 +44,7 @@ synthesis built the normalization's OR chain as a ripple of two-input gates.
 In the update partition they run into ``u_staging.row_address`` and the lanes'
 ``sum5`` (191 to 228 ps). At the top they end in the ingress buffer's per-bank
 credits and entry flags (184 to 224 ps). Setup in functional mode is the only
-timing judged at this stage: hold, shift mode and the clock tree come later.
+timing judged at this stage. Hold, shift mode and the clock tree come later.
 
 A trial global route, outside the flow, found no overflow at any level. The
 busiest spot is the top's channel at ``u_bank2``'s northeast pin corner (117%

@@ -35,7 +35,7 @@ branch as the registers around them.
    :header-rows: 1
 
    * - Run
-     - Macro clock at SS against the register mean
+     - Macro clock against the register mean
      - Hold buffers
      - Setup slack at SS
      - Hold slack at FF

@@ -14,7 +14,7 @@ at x = 30.67 um, the pin edge of the two upright (R0) partial-sum macros:
 
 The mirrored (MY) macros across the same channel, with the same pins and the
 same supply straps, had none. The macro pins are 0.024 um squares at the edge,
-0.048 um from the macro's own M4 supply pins. The upright column started at
+0.048 um from the macro's M4 supply pins. The upright column started at
 30.672 um, a whole number of M5 pitches (0.048 um), so every pin was centred on
 an M5 track. The router then reached the pins from M5 through a via whose M4
 end reached into the macro and met the supply pins. The mirrored column's pins

@@ -4,7 +4,8 @@ Run 009: bank to GDS on the final netlist
 Synthesis delivered a new bank netlist (5,272 flops, 20,522 cells after
 layout), and the bank was taken to GDS again with the flow as it stands. The
 worst setup path moved into merge lane 2's adder, a chain of 24 OR gates from
-``s3_mantissa`` to ``result``, and still met at SS:
+``s3_mantissa`` to ``result``, and still met at SS, by 71.3 ps in the flow's
+own report and 76.9 ps in sign-off:
 
 .. code-block:: text
 

@@ -1,5 +1,5 @@
-Workload throughput: lookup overlap
-===================================
+Run 010: workload throughput, lookup overlap
+============================================
 
 The workload run (``+test=workload``) measured ``intake_cycles_per_row`` at
 9.156 against the goal of at most 8.0, with 1,150 of its 1,152 key pairs
@@ -36,11 +36,11 @@ monitor bound into the bench of commit 614f86e, the parent of the fix.
 Cause
 -----
 
-The hub, the gather and the update partition met the plan in both runs. The
-update lanes idled almost only while a row that had reached staging less than
-one AXI read round trip earlier waited for its weights. No staging credit,
-write buffer or slow read held anything up. The bank started a lookup only
-after the previous row had popped its last beat, so each row cost about 10
+The hub, the gather and the update partition met their specified rates in
+both runs. The update lanes idled almost only while a row that had reached staging
+less than one AXI read round trip earlier waited for its weights. No staging
+credit, write buffer or slow read held anything up. The bank started a lookup
+only after the previous row had popped its last beat, so each row cost about 10
 lookup cycles plus 8 (new row) or 16 (merging row). When several rows in a row
 went to one bank its queue and then the shared ingress buffer filled, and the
 link ran out of credits.

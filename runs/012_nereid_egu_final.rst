@@ -50,10 +50,10 @@ netlist and extracted parasitics, gave on the same layout:
    FF     func   hold         7.4       0.0        0
    FF     shift  hold         7.4       0.0        0
 
-The worst flat setup path is the bank's own lane adder (run 009), at the
-bank's own figure of 71.3 ps. The worst flat hold path runs from the top's
+The worst flat setup path is the bank's lane adder (run 009), at the bank's
+figure of 71.3 ps. The worst flat hold path runs from the top's
 input ``axi_rvalid`` to ``u_update``'s pin register ``r_valid_q``, against
-6.6 ps for the partition's own worst hold end alone.
+6.6 ps for the partition's worst hold end alone.
 
 The checks left out (bench, equivalence, crossings, power, IR drop, DRC, LVS
 and the rest) were not run here, and the top is not signed off by this run.

@@ -16,7 +16,7 @@ merge script had given the partitions' LEF files by relative paths, which the
 DEF reader takes from the DEF's folder. It found no LEF for ``egu_bank`` and
 ``egu_update``, warned that it made dummy macros of no size, and so placed the
 mirrored bank without the shift by its width. The platform's LEF files have
-absolute paths, so the partitions' own GDS files were right.
+absolute paths, and the partitions' GDS files were therefore right.
 
 The script now makes every LEF path absolute and stops when a master of the
 DEF has no LEF. Only the top's GDS changed. ``u_bank3`` now stands at
@@ -37,5 +37,5 @@ DEF has no LEF. Only the top's GDS changed. ``u_bank3`` now stands at
        14 rules that stock blocks also break, not judged
 
 The DRC run used all cores of the machine, since it was started without
-``-j``. The partitions' decks (runs 009 and 011) passed on their own GDS,
+``-j``. The partitions' decks (runs 009 and 011) passed on their GDS,
 which this fault did not touch.

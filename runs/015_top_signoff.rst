@@ -43,8 +43,8 @@ Two changes followed, each judged with ``--only power,ir``:
      - 4.33%
      - 2.69%
 
-The VSS figure of the first line came from a run in which the partitions'
-own power was not yet recorded, so it is not comparable with the later lines.
+The VSS figure of the first line came from a run in which the partitions' power
+was not yet recorded, and it is therefore not comparable with the later lines.
 The drop still misses the top's 1.5% share and stands in the pending list. The
 remaining resistance lies in the path from the M8 straps down through the M7
 straps, 0.544 um wide every 10.8 um, to the partitions' M6 pins, which carry
@@ -52,5 +52,5 @@ about 47 mA into each bank. More M7 over the partitions, or M7 straps widened
 where no top signal crosses, is the next step.
 
 The M8 and M9 change also moved the top's layout (final setup +146.7 ps and
-hold +8.3 ps by the flow's own report), so the DRC that passed on the earlier
+hold +8.3 ps by the flow's report), so the DRC that passed on the earlier
 GDS (run 013) has not been repeated on this one.

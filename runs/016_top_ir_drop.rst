@@ -105,5 +105,5 @@ with the partitions' power taken from their whole runs of run 014.
      - 0, 0
      - 1 edge with free tracks, 0
 
-With the partitions' own 0.386% and 0.242%, the drop stays within 2% on
+With the partitions' 0.386% and 0.242%, the drop stays within 2% on
 each rail. The DRC of the new grid was not part of this run.

@@ -3,14 +3,14 @@ Run 017: make signoff at every level
 
 ``make signoff`` was run twice on 2026-12-20. It builds every level to GDS and
 the hand-off views, runs the sign-off command on each level with ``--record``,
-and then every own check and its failing case.
+and then each of the project's checks and its failing case.
 
 First run, commit b033ac3
 -------------------------
 
-Both partitions reached SIGNOFF PASS and every own check passed. The top failed
-one item, because the DRC pending row still stood although the deck found
-nothing beyond the classes that stock blocks break:
+Both partitions reached SIGNOFF PASS and each of the project's checks passed.
+The top failed one item, because the DRC pending row still stood although the
+deck found nothing beyond the classes that stock blocks break:
 
 .. code-block:: text
 
@@ -79,11 +79,11 @@ Second run, commit 6de9ea0
      - 15,417
      - 98,424 over all levels
 
-The own checks all passed: the floorplan and SLVT rules on the three routed
-levels, scan shift through the 13 chains, the four-state reset check, flat
-timing (setup +69.1 ps, hold +6.0 ps at FF) and the netlist latency run, each
-with its failing case. The partitions' layouts are those of run 014 and the
-top's that of run 016, so their figures repeat those runs.
+The project's checks all passed: the floorplan and SLVT rules on the three
+routed levels, scan shift through the 13 chains, the four-state reset check,
+flat timing (setup +69.1 ps, hold +6.0 ps at FF) and the netlist latency run,
+each with its failing case. The partitions' layouts are those of run 014 and
+the top's that of run 016, so their figures repeat those runs.
 
 The top is not signed off, since the workload's intake rate of 8.274 cycles a
 row misses its goal of at most 8.0 (run 010). The top's hold slack of 4.6 ps is

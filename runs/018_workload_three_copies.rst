@@ -1,13 +1,13 @@
-Workload with three copies of each key
-======================================
+Run 018: workload with three copies of each key
+===============================================
 
 The second throughput run, ``+test=workload_three +seed=12``, sends 2,304 rows
 back to back as the workload run does, but with every key three times, its
 later copies within 32 rows of the first. It measures the same window, the
 first beats of rows 256 to 2304, and prints
 ``intake_cycles_per_row_three_copies``. Two thirds of its rows merge, so the
-update side has a wide margin and the run shows what the banks take on their
-own. Both runs pass, with every write burst checked by the scoreboard.
+update side has a wide margin and the run shows what the banks take alone. Both
+runs pass, with every write burst checked by the scoreboard.
 
 The profile monitor and the intake model were run on both, each with
 ``+profile`` and ``+trace`` and the model's three bank options.
@@ -47,12 +47,13 @@ The profile monitor and the intake model were run on both, each with
 Cause
 -----
 
-The goal of 8.0 is missed with the update lanes idle a third of the time, so
-the banks bind on their own. The four banks together could merge two rows every
-8 cycles, but the keys hash to banks at random, and a short run of rows to one
-bank fills its 16-beat queue and then the shared ingress buffer. That bank then
-merges at two cycles a beat while the link waits. With most rows merging, the
-bank is merging in 74% of the cycles in which the hub waits for it.
+The goal of 8.0 is missed with the update lanes idle a third of the time, and
+the banks therefore bind alone. The four banks together could merge two rows
+every 8 cycles, but the keys hash to banks at random, and a short run of rows
+to one bank fills its 16-beat queue and then the shared ingress buffer. That
+bank then merges at two cycles a beat while the link waits. With most rows
+merging, the bank is merging in 74% of the cycles in which the hub waits for
+it.
 
 The model's stall option gives the bench's figure on both traces and the same
 merged rows, and on the workload trace its first-beat cycles stay within 19

@@ -1,5 +1,5 @@
-Bank throughput: eviction reads between merge reads
-===================================================
+Run 019: bank throughput, eviction reads between merge reads
+============================================================
 
 Run 010 left the workload at 8.274 cycles a row. Its profile showed the banks
 stalling bursts of rows, and one cause stood out in the intake model: an
@@ -39,7 +39,7 @@ Fix
   again 16 cycles later, so one bank alone still sends a row every 16 cycles.
 
 The changed sections of the specification were given, with the requirements, to
-a reviewer who had no part in the change. Its seven findings are R17 to R23 in
+a reviewer who had no part in the change. The seven findings are R17 to R23 in
 *Nereid-EGU design review*. Four were ambiguities of the text that one reading
 breaks (a second grant on a stale request, a grant rule stated on arrivals, a
 marker that waits too early, and the end of a data phase), and the text now
@@ -47,11 +47,11 @@ states the rules on grant times and cycles. The other three were a slow single
 bank (21 cycles a row, now 16), the three-lane rate and two stale derivations.
 
 The lookup and the new row's first write were read as well. A new row's first
-write already directly follows the last merge write; what it waits for is the
+write already directly follows the last merge write. What it waits for is the
 lanes' drain of about six cycles, because the register files have one write
 port. The lookup binds only where two allocating rows follow each other in one
-bank, and it was only looking up in 3% of the cycles in which the hub waited
-for a bank. Neither was changed.
+bank, and after the change it was only looking up in 3% of the cycles in which
+the hub waited for a bank. Neither was changed.
 
 Result
 ------
@@ -84,7 +84,7 @@ Result
    * - Update lanes busy
      - 0.969
      - 0.986
-   * - Model on the workload trace, today's bank option
+   * - Model on the workload trace, the RTL's bank option
      - 8.275 (stall)
      - 8.115 (interleave)
 
@@ -102,8 +102,8 @@ What binds next
 ---------------
 
 In the workload run the update lanes are now 98.6% busy and the remaining gap
-lies at the update side (run 020). In the three-copy run the banks bind on
-their own: bursts of rows to one bank fill its queue and the shared ingress
+lies at the update side (run 020). In the three-copy run the banks bind alone.
+Bursts of rows to one bank fill its queue and the shared ingress
 buffer while it merges at two cycles a beat, which four lanes cannot shorten.
 
 Not run

@@ -1,7 +1,7 @@
-Update side: why the lanes idle
-===============================
+Run 020: update side, why the lanes idle
+========================================
 
-After run 019 the banks no longer held the workload back on their own, and the
+After run 019 the banks alone no longer held the workload back, and the
 figure stood at 8.133 cycles a row against a floor of 7.992 that the staging
 macros set (*Nereid-EGU specification*, section Throughput). This attempt reads
 why the update lanes still idle and removes the cause that lies in the update
@@ -25,7 +25,7 @@ profile monitor classes each idle cycle by the first cause that holds.
      - 0%
    * - Read issue, write buffer full
      - 0%
-   * - Other (the lanes' own start of a row)
+   * - Other (the lanes' start of a row)
      - 8.6%
 
 No staging credit, grant or write response held anything up. The lanes waited
@@ -104,18 +104,18 @@ the floor of 7.992 is then:
 
 The lanes idle when no evicted row has been staged far enough ahead. The banks
 evict only when a bank runs low on free slots, so the supply of evicted rows
-follows the arrival of new keys. After a stretch in which the link waits for
-a bank (the link was idle for 251 cycles, in two thirds of them with the hub
+follows the arrival of new keys. After a stretch in which the link waits for a
+bank (the link was idle for 251 cycles, in two thirds of them with the hub
 waiting for a bank's credits) fewer new keys have come, and the staging runs
-nearly dry. A
-bench run with a higher low-water mark, which evicts sooner, showed the other
-side of that choice: at 6 it gave 8.126 with 1,031 updates in the window, at 8
-it gave 8.165 with 1,045, the lanes then busy 99.2% and 100%. Evicting early
-turns merges into extra updates, which cost more than the idle cycles they
-fill. Those runs were first made on a scratch copy of the bench. The workload
-run now takes ``+low_water=N`` for such a study (default 4, at which the goal
-is judged), and ``egu_tb +test=workload +profile +low_water=6`` (and 8) on the
-bench that ``make bench-verilator`` builds gives the same figures.
+nearly dry. A bench run with a higher low-water mark, which evicts sooner,
+showed the other side of that choice. At 6 it gave 8.126 with 1,031 updates in
+the window, at 8 it gave 8.165 with 1,045, the lanes then busy 99.2% and 100%.
+Evicting early turns merges into extra updates, which cost more than the idle
+cycles they fill. Those runs were first made on a scratch copy of the bench.
+The workload run now takes ``+low_water=N`` for such a study (default 4, at
+which the goal is judged), and ``egu_tb +test=workload +profile +low_water=6``
+(and 8) on the bench that ``make bench-verilator`` builds gives the same
+figures.
 
 The goal of 8.0 is 16 cycles above the floor over the whole window. The update
 side would have to work every cycle of the window, and the window would have to

@@ -5,8 +5,8 @@ Run 021: make signoff from a clean checkout
 ``build/`` linked to an empty folder. It synthesized and laid out every level
 in its frozen outline, wrote the hand-off views, ran the sign-off command on
 the two partitions side by side and then on the top, each with ``--record``,
-and then every check of the project's own with its failing case. The whole run
-took 75 minutes. Its recorded figures are in ``runs/signoff.csv``.
+and then each of the project's checks with its failing case. The whole run took
+75 minutes. Its recorded figures are in ``runs/signoff.csv``.
 
 .. code-block:: text
 
@@ -23,11 +23,11 @@ The top is open on the intake goal alone, after the attempts of runs 010, 019
 and 020, with its figure and cause in ``signoff/pending``. The die-area goals
 that hold the frozen outlines pass at every level. The lock check reads
 "not applicable" in this run because a clone elsewhere has no copy of the
-locked limits beside it; in the working checkout ``signoff lock`` reads
+locked limits beside it. In the working checkout ``signoff lock`` reads
 LOCK PASS.
 
 A first clean run of commit c6ebd9c failed hold at FF in the update partition
-(-3.05 ps on ten ``ev_data`` input registers, where the flow's own final report
+(-3.05 ps on ten ``ev_data`` input registers, where the flow's final report
 read +3.5 ps). It was stopped, the hold repair margin was raised from 10 to
 20 ps at every level (commit aec3e3c), and this run was started again from an
 empty folder. The higher margin adds hold buffers: on the same netlist the
@@ -88,7 +88,7 @@ Figures
      - 0.1%
      - 0.0%
 
-The project's own checks all passed and each failing case failed:
+The project's checks all passed and each failing case failed:
 
 .. list-table::
    :header-rows: 1
@@ -96,21 +96,21 @@ The project's own checks all passed and each failing case failed:
    * - Check
      - Result
    * - ``check-final-LEVEL``
-     - Every rule passes at each level; SLVT 10, 23 and 2 cells
+     - Every rule passes at each level, with 10, 23 and 2 SLVT cells
    * - ``check-floorplan-bad``
      - Fails on every rule its case breaks
    * - ``scan-shift``, ``scan-shift-bad``
-     - 13 chains, 35,880 flops, longest 3,761, no bit wrong; the broken
+     - 13 chains, 35,880 flops, longest 3,761, no bit wrong. The broken
        chain fails
    * - ``reset-check``, ``reset-check-bad``
-     - No unknown control output after reset; the bad case has 448 unknown
+     - No unknown control output after reset. The bad case has 448 unknown
        samples
    * - ``flat-timing``, ``flat-timing-bad``
-     - Setup +145.6 ps at SS, hold +16.2 ps at FF in both modes; a 0.8 ns
+     - Setup +145.6 ps at SS, hold +16.2 ps at FF in both modes. A 0.8 ns
        clock fails
    * - ``latency``, ``latency-netlist``, ``latency-netlist-bad``
-     - 4 and 3 edges at every bank, on the RTL and on the routed netlists;
-       a 3-edge limit fails
+     - 4 and 3 edges at every bank, on the RTL and on the routed netlists.
+       A 3-edge limit fails
 
 Hold paths at FF
 ----------------
@@ -157,7 +157,7 @@ there).
 Not run
 -------
 
-The unit testbenches in ``tests/`` are not part of ``make signoff``; they were
+The unit testbenches in ``tests/`` are not part of ``make signoff``. They were
 last run at commits d6584cc (hub, ring node and update partition) and ed61c48
 (bank) and passed. The protocol models were run with ``make model`` at commit
 3cb8c22 (no error, every cover reached).

@@ -39,9 +39,9 @@ The top's paths showed three causes that the budget derivation missed. The
 hub's gather and the W register slice use ``ev_valid`` and ``axi_wvalid`` as
 the load enable of 128 registers, so the top's path from the pin runs through
 eight buffers before it is captured. The scan ends and the AXI ready outputs
-run straight to the top's pins, so the top's own pin budget lies outside the
-partition as well. And the partitions' reference registers are clocked 51 to
-76 ps after the top's, where the derivation allowed 60 ps.
+run straight to the top's pins, and the top's pin budget therefore lies outside
+the partition as well. And the partitions' reference registers are clocked 51
+to 76 ps after the top's, where the derivation allowed 60 ps.
 
 A first fix raised those budgets to the top's figures plus about 50 to 100 ps
 and rebuilt every level. The bank's final setup slack in the flow fell from
@@ -50,7 +50,7 @@ and rebuilt every level. The bank's final setup slack in the flow fell from
 at positive slack and so uses whatever the partitions' views leave it. The
 budgets were put back as they were signed off in run 021.
 
-The check now asks whether the partition's own slack at a port covers what the
+The check now asks whether the partition's slack at a port covers what the
 top takes beyond the budget, which is the condition for the two levels to meet
 together. It passes on all 13 ports, and flat timing agrees:
 
@@ -100,7 +100,7 @@ The grid ended each of the 103 M9 straps half a rail width past the north and
 south edges, and the supply pins of the abstract with them, so the block would
 overlap its neighbours on the die. The top's grid script now trims the straps
 and pins to the die (commit 544fc49). The top's final slacks were unchanged,
-+219.7 ps and +16.3 ps in the flow's own report. The top's DRC and drop
++219.7 ps and +16.3 ps in the flow's report. The top's DRC and drop
 analysis with the trimmed grid were not run here, and are left to the release
 run.
 
@@ -137,9 +137,9 @@ Views read
      - the SRAM
      - the three SRAMs
 
-The netlist reads give 2 to 6 ps less setup slack than sign-off in run 021. The SPEF comes
-from the place-and-route tool's own extractor, which grounds every coupling
-capacitance. On 2,000 bank nets its total capacitance is 21% above the
+The netlist reads give 2 to 6 ps less setup slack than sign-off in run 021. The
+SPEF comes from the place-and-route tool's extractor, which grounds every
+coupling capacitance. On 2,000 bank nets its total capacitance is 21% above the
 sign-off extraction's and its resistance 2% below. The timing views were read
 only with zero port delays, so their slacks say only that every arc is timed.
 

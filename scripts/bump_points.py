@@ -10,7 +10,7 @@ STRAP_PITCH = 6.0
 STRAP_WIDTH = 2.0
 STRAP_CENTRE = {"VSS": 6.0, "VDD": 9.0}
 
-# Assumed bump array: 16 um pads, 40 um apart on each rail, the rails' pads offset diagonally
+# Assumed bump array of 16 um pads, 40 um apart on each rail, with the rails' pads offset diagonally
 BUMP_PITCH = 40.0
 PAD_SIZE = 16.0
 PAD_ORIGIN = {"VDD": (14.0, 9.0), "VSS": (34.0, 29.0)}

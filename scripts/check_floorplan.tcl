@@ -9,7 +9,7 @@ if {[info exists ::env(CHECK_SETTINGS)]} {
 }
 source $settings
 
-# Targets of the floorplan and scan plan
+# Floorplan and scan targets
 set target_utilization [dict create egu_bank 0.54 egu_update 0.56]
 set utilization_tolerance 0.01
 set signal_layers [dict create egu_bank {M2 M6} egu_update {M2 M6} nereid_egu {M2 M7}]
@@ -63,7 +63,7 @@ proc box_microns {box} {
   return [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
 }
 
-# Signal pin side of a macro master: west, east, or empty when its pins are not on one long side on M4
+# Signal pin side of a macro master (west or east), empty when its pins are not on one long side on M4
 proc macro_pin_side {master} {
   set width [$master getWidth]
   set sides {}
@@ -200,7 +200,7 @@ if {$level ne "nereid_egu"} {
     "macros without signal pins on one long side on M4: $bad_pins"
 }
 
-# Keep-outs: no standard cell within the halo of a macro
+# Keep-outs, with no standard cell within the halo of a macro
 set wanted_halo [dict get $least_macro_halo $level]
 result keepout [expr {$MACRO_HALO >= $wanted_halo}] "halo setting $MACRO_HALO um, at least $wanted_halo um"
 set intruders {}
@@ -274,7 +274,7 @@ if {$level eq "egu_update"} {
   result macro_arrangement [expr {[lsort $sides] eq {east west}}] "staging macros as a mirrored pair: $sides"
 }
 
-# Pins: edges, corner groups and order
+# Pin edges, corner groups and order
 proc pin_place {port} {
   set bterm [[ord::get_db_block] findBTerm $port]
   set box [[lindex [$bterm getBPins] 0] getBBox]
@@ -421,7 +421,7 @@ if {$level eq "nereid_egu"} {
     "routing blockages on $partition_blocked_layers over every partition; missing [lrange $missing 0 4]"
 }
 
-# Scan: follow each chain from its input port through the scan flops to its output port
+# Follow each scan chain from its input port through the scan flops to its output port
 proc clock_root {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
@@ -450,7 +450,7 @@ proc clock_root {iterm} {
   return ""
 }
 
-# Scan loads of a net, seen through buffers and inverters: scan inputs of flops and partitions, and scan output ports
+# Scan loads of a net through buffers and inverters (scan inputs of flops and partitions, and scan output ports)
 proc scan_loads {net} {
   set loads {}
   if {$net eq "NULL"} {

@@ -30,7 +30,7 @@ RETIRE_TO_RELEASE = 6
 
 OPTIONS = {
     "ideal": "ideal bank, eviction reads cost merges nothing",
-    "stall": "eviction reads stall merges for 8 cycles, as the bank does today",
+    "stall": "eviction reads stall merges for 8 cycles, as the bank did before run 019",
     "interleave": "eviction reads take the read cycles that merges leave free",
 }
 
@@ -198,7 +198,7 @@ class Bank:
         if t <= eviction["pending"]:
             return
 
-        # Today the reads start once no merge beat holds the read data, and then run back to back
+        # In the stall option the reads start once no merge beat holds the read data, and then run back to back
         if self.option == "stall":
             if eviction["go"] is None:
                 if previous_issue == t - 1:

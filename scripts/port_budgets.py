@@ -99,7 +99,8 @@ def main():
     if not instances:
         fail(f"the top's pin timing holds no instance of {args.partition}")
 
-    # Write every port. Where the top needs more than the budget, the partition's own slack at the port must cover it.
+    # Write every port
+    # Where the top needs more than the budget, the partition's slack at the port must cover it.
     over = []
     short = []
     untimed = []

@@ -17,7 +17,7 @@ sdc = ["constraints/egu_bank_func.sdc"]
 name = "shift"
 sdc = ["constraints/egu_bank_shift.sdc"]
 
-# Memories, with the project's own models
+# Memories, with the project's models
 [[macro]]
 name = "fakeram7_256x34"
 model = ["macros/fakeram7_256x34.sv"]
@@ -31,7 +31,7 @@ model = ["macros/fakeregfile_128x64.sv"]
 name = "fakeram_256x64"
 model = ["macros/fakeram_256x64.sv"]
 
-# Port budgets, derived in the constraints guide
+# Port budgets, derived in Nereid-EGU constraints, section Port budgets
 [[timing.port]]
 name = ["rst_n", "in_*", "ev_*", "rel_*", "cfg_*", "stat_*"]
 modes = ["func"]

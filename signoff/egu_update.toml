@@ -17,7 +17,7 @@ sdc = ["constraints/egu_update_func.sdc"]
 name = "shift"
 sdc = ["constraints/egu_update_shift.sdc"]
 
-# Staging memories, with the project's own model
+# Staging memories, with the project's model
 [[macro]]
 name = "fakeram_256x64"
 model = ["macros/fakeram_256x64.sv"]
@@ -31,7 +31,7 @@ model = ["macros/fakeram7_256x34.sv"]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
 
-# Port budgets, derived in the constraints guide
+# Port budgets, derived in Nereid-EGU constraints, section Port budgets
 [[timing.port]]
 name = ["rst_n", "ev_*", "rel_*", "cfg_*", "axi_ar*", "axi_aw*", "axi_w*"]
 modes = ["func"]

@@ -1,9 +1,7 @@
 #!/bin/sh
 # Testbench runs
-#
-# Usage: run_bench.sh LOG_DIR PERIOD_NS COMMAND...
-# BENCH_RUNS holds one run a word, its plusargs separated by commas (test=random,seed=2).
 
+# Take the log folder, the clock period and the simulator command
 log_dir=$1
 period_ns=$2
 shift 2
@@ -13,6 +11,7 @@ failed=0
 total_start=$(date +%s.%N)
 summary=""
 
+# Run each word of BENCH_RUNS, its plusargs separated by commas (test=random,seed=2)
 for run in $BENCH_RUNS; do
   plusargs=$(echo "+$run" | sed 's/,/ +/g')
   log="$log_dir/$(echo "$run" | tr '=,' '-_').log"

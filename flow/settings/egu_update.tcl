@@ -64,7 +64,7 @@ set SETUP_MARGIN 20
 set HOLD_MARGIN 20
 set ROUTE_SETUP_MARGIN 10
 
-# Global routing: capacity kept back on each layer, and the slack in ps that detailed routing waits for
+# Global routing capacity kept back on each layer, and the slack in ps that detailed routing waits for
 set ROUTING_ADJUSTMENTS {M2-M6 0.25}
 set GLOBAL_ROUTE_SETUP_LIMIT -25
 set GLOBAL_ROUTE_HOLD_LIMIT -5

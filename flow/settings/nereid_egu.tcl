@@ -9,7 +9,7 @@ set TAP_CELL_NAME TAPCELL_ASAP7_75t_R
 set TAP_DISTANCE 25
 set MACRO_HALO $PARTITION_HALO
 
-# Tiles: instance, orientation, row and column
+# Tiles (instance, orientation, row and column)
 set TILES {
   u_bank0  R0 north west
   u_update R0 north east
@@ -42,7 +42,7 @@ set SCAN_CHAINS {clk {0 1} ring_clk {2}}
 set SCAN_BAND 5.4
 set SCAN_END_FANOUT 4
 
-# Routing: M7 alone crosses the partitions
+# Routing, with M7 alone over the partitions
 set MIN_ROUTING_LAYER M2
 set MAX_ROUTING_LAYER M7
 set PARTITION_BLOCKED_LAYERS {M2 M3 M4 M5 M6}
@@ -75,7 +75,7 @@ set SETUP_MARGIN 20
 set HOLD_MARGIN 20
 set ROUTE_SETUP_MARGIN 10
 
-# Global routing: capacity kept back on each layer, and the slack in ps that detailed routing waits for
+# Global routing capacity kept back on each layer, and the slack in ps that detailed routing waits for
 set ROUTING_ADJUSTMENTS {M2-M7 0.25}
 set GLOBAL_ROUTE_SETUP_LIMIT -25
 set GLOBAL_ROUTE_HOLD_LIMIT -5

@@ -30,7 +30,7 @@ foreach netlist $::env(FLAT_PARTITION_NETLISTS) {
 link_design -hier $::env(FLAT_TOP)
 puts "flat timing: linked [llength [get_cells -hierarchical *]] instances"
 
-# Annotate the top's parasitics, then each partition copy's own
+# Annotate the top's parasitics, then those of each partition copy
 read_spef $::env(FLAT_TOP_SPEF)
 foreach {instance spef} $::env(FLAT_PARTITION_SPEFS) {
   read_spef -path $instance $spef

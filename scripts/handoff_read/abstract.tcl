@@ -14,7 +14,7 @@ file mkdir $out_dir
 set failures {}
 puts "abstract read: $level at $corner from $lef"
 
-# Read the technology, the cells and the level's own abstract
+# Read the technology, the cells and the level's abstract
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -79,7 +79,7 @@ foreach vt {RVT LVT SLVT} {
 set liberty $view_dir/${level}_$corner.lib
 read_liberty $liberty
 
-# Report the Liberty's own time unit, since clocks are given in the session's unit taken from the cells
+# Report the Liberty's time unit, since clocks are given in the session's unit taken from the cells
 set stream [open $liberty]
 set text [read $stream]
 close $stream

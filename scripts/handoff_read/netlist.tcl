@@ -6,7 +6,7 @@ set platform_dir $::env(PLATFORM_DIR)
 set failures {}
 puts "netlist read: $level from $view_dir"
 
-# Read the slow corner's cells, the SRAMs' typical views and the partitions' own views
+# Read the slow corner's cells, the SRAMs' typical views and the partitions' views
 set nldm $platform_dir/lib/NLDM
 foreach vt {RVT LVT SLVT} {
   read_liberty $nldm/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz

@@ -11,7 +11,7 @@ summary=$read_dir/summary.txt
 : > "$summary"
 failed=""
 
-# Run one read into its log and keep its verdict and figures: name, log, command
+# Run one read into its log and keep its verdict and figures (name, log, command)
 read_view() {
   local name=$1 log=$2 level=${1%% *}
   shift 2
@@ -41,7 +41,7 @@ for level in egu_bank egu_update nereid_egu; do
       openroad -exit -no_init -no_splash "$scripts/abstract.tcl"
   done
 
-  # Read the netlist with its parasitics, the top with the partitions' own Liberty
+  # Read the netlist with its parasitics, the top with the partitions' Liberty
   partition_libs=""
   if [ $level = nereid_egu ]; then
     partition_libs="$handoff_dir/egu_bank/egu_bank_SS.lib $handoff_dir/egu_update/egu_update_SS.lib"

@@ -57,7 +57,7 @@ module scan_shift_tb;
     int failures;
     failures = TRACE_FAULTS;
 
-    // Fill each chain's pattern from its own 31-bit LFSR
+    // Fill each chain's pattern from a separate 31-bit LFSR
     for (int chain = 0; chain < CHAINS; chain++) begin
       logic [30:0] lfsr;
       lfsr = 31'h1234567 * (chain + 1) + 31'h55;

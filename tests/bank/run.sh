@@ -1,9 +1,11 @@
 #!/bin/sh
-# Build and run the bank unit tests in Verilator; LANES="4 3 2" covers every lane count
+# Bank unit tests in Verilator
 set -e
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD:-/tmp/egu_bank_tests}
+
+# LANES="4 3 2" covers every lane count
 lanes=${LANES:-4}
 mkdir -p "$build"
 
