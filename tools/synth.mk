@@ -4,7 +4,7 @@ SYNTH_LEVELS := egu_bank egu_update nereid_egu
 SYNTH_OPTIONS ?=
 
 .PHONY: synth $(addprefix synth-,$(SYNTH_LEVELS)) FORCE
-.PRECIOUS: build/%/synth/inputs.sha256
+.PRECIOUS: build/%/synth/inputs.sha256 build/%/synth/synth.v build/%/synth/views.sdc
 synth: $(addprefix synth-,$(SYNTH_LEVELS))
 
 $(addprefix synth-,$(SYNTH_LEVELS)): synth-%: build/%/synth/synth.v
