@@ -1,14 +1,15 @@
-Scan shift, flat timing and latency checks
-==========================================
+Nereid-EGU project checks
+=========================
 
 Nereid-EGU is built as a top level ``nereid_egu`` that places four copies of
 the bank partition ``egu_bank`` (``u_bank0`` to ``u_bank3``) and one update
 partition ``egu_update`` (``u_update``). The sign-off command judges each level
 on its own, and it neither traces scan chains, times the levels together nor
-counts the bank latency on a netlist. Scripts in the project cover these
-checks. They read the routed netlists and parasitics under ``build/<level>/``
-and write their results under ``build/scan_shift/``, ``build/flat_timing/`` and
-``build/latency/``.
+counts the bank latency on a netlist. It also does not compare the levels'
+budgets or read the hand-off views as a chip team will. Scripts in the project
+cover these checks. They read the routed netlists and parasitics under
+``build/<level>/`` and write their results under ``build/scan_shift/``,
+``build/flat_timing/`` and ``build/latency/``.
 
 .. list-table::
    :header-rows: 1
@@ -34,6 +35,20 @@ and write their results under ``build/scan_shift/``, ``build/flat_timing/`` and
    * - ``make latency-netlist-bad``
      - The same with a link limit of 3 edges
      - ``LATENCY FAIL`` on that limit
+   * - ``make port-budgets``
+     - Each partition budget against the routed top's use of it, in both
+       modes
+     - ``port-budgets: PASS``
+   * - ``make port-budgets-bad``
+     - The same with every bank budget cut to a third
+     - ``port budgets: FAIL egu_bank``
+   * - ``make handoff-read``
+     - Every hand-off view opened in the tool that reads it
+     - ``handoff-read: PASS``
+   * - ``make handoff-read-bad``
+     - The same reads on a LEF with a renamed pin and a wrong outline, and a
+       GDS against the wrong top cell
+     - each read fails for its planted fault
 
 The checks need the final stage of every level (``5_final.v``, the chain report
 ``reports/scan_chains.rpt`` and ``5_final.spef``). Run the layout through the
@@ -122,32 +137,16 @@ The session log lists them.
 Results
 -------
 
-The figures below come from the ``make signoff`` run of 2026-12-20 at commit
-b033ac3, on the partitions' routed databases of 18:30 UTC and the top's of
-20:25 UTC (run 016), with these netlists:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - ``5_final.v`` (SHA-256, first 12 digits)
-     - ``5_final.spef``
-   * - ``egu_bank``
-     - ``19732580c2b9``
-     - ``90d56d9ce920``
-   * - ``egu_update``
-     - ``3e1fd412c12d``
-     - ``6eb6a21c7b47``
-   * - ``nereid_egu``
-     - ``985fa4b7f71e``
-     - ``f270d9449588``
+The figures below come from the release run, ``make signoff`` from a clean
+checkout of the release commit (run 023).
 
 Scan chains
 ~~~~~~~~~~~
 
-All chains passed at all levels (``SCAN SHIFT PASS``), with 35,356 scan flops
+All chains passed at all levels (``SCAN SHIFT PASS``), with 35,880 scan flops
 on 13 chains at the top and none left off a chain. The partitions' chains gave
-the same figures when simulated alone.
+the same lengths when simulated alone. The output column gives the polarity
+that the trace found from the flops and the other inverters on each chain.
 
 .. list-table::
    :header-rows: 1
@@ -155,54 +154,45 @@ the same figures when simulated alone.
    * - Top ports
      - Chain
      - Flops
-     - Other inverters
      - Output
      - Result
    * - ``scan_in[0]``, ``scan_out[0]``
      - Top core chain 0
      - 3760
-     - 0
      - not inverted
      - PASS
    * - ``scan_in[1]``, ``scan_out[1]``
      - Top core chain 1
-     - 3760
-     - 0
-     - not inverted
+     - 3761
+     - inverted
      - PASS
    * - ``scan_in[2]``, ``scan_out[2]``
      - Ring chain
      - 286
-     - 0
      - not inverted
      - PASS
    * - ``scan_in[3]``, ``[5]``, ``[7]``, ``[9]``
      - ``u_bank0`` to ``u_bank3`` chain 0
-     - 2636
-     - 38
+     - 2700
      - not inverted
      - PASS
    * - ``scan_in[4]``, ``[6]``, ``[8]``, ``[10]``
      - ``u_bank0`` to ``u_bank3`` chain 1
-     - 2636
-     - 14
-     - not inverted
+     - 2701
+     - inverted
      - PASS
    * - ``scan_in[11]``, ``scan_out[11]``
      - ``u_update`` chain 0
-     - 3231
-     - 24
-     - inverted
+     - 3234
+     - not inverted
      - PASS
    * - ``scan_in[12]``, ``scan_out[12]``
      - ``u_update`` chain 1
-     - 3231
-     - 6
+     - 3235
      - inverted
      - PASS
 
-All lengths equal the flow's chain report, and each chain showed its
-pattern at the traced length and parity and at no other.
+Each chain showed its pattern at the traced length and parity and at no other.
 
 Flat timing
 ~~~~~~~~~~~
@@ -218,60 +208,59 @@ The flat run gave ``FLAT TIMING PASS``. Slacks are in ps.
      - Hold
    * - SS
      - ``func``
-     - 69.1
-     - 22.3
+     - 145.6
+     - 49.1
    * - SS
      - ``shift``
-     - 1015.5
-     - 22.3
+     - 1009.3
+     - 49.1
    * - FF
      - ``func``
      - not timed
-     - 6.0
+     - 16.2
    * - FF
      - ``shift``
      - not timed
-     - 6.0
+     - 16.2
 
-The worst paths across the partition boundaries are:
+The worst paths across the partition boundaries in ``func`` mode are:
 
 .. list-table::
    :header-rows: 1
 
    * - Partition
-     - Setup, SS ``func``
+     - Setup, SS
      - Hold, SS
      - Hold, FF
      - Worst hold path at FF
    * - ``u_bank0``
-     - 195.6
-     - 126.6
-     - 52.5
-     - ``u_regs.cfg_data[2]`` to ``cfg_data_q[2]``
+     - 259.3
+     - 136.9
+     - 39.2
+     - ``u_regs.cfg_addr[6]`` to ``cfg_addr_q[6]``
    * - ``u_bank1``
-     - 242.0
-     - 95.9
-     - 40.3
-     - ``scan_in[5]`` to the first flop of chain 0
+     - 324.2
+     - 111.4
+     - 35.6
+     - ``scan_in[6]`` to the first flop of chain 1
    * - ``u_bank2``
-     - 173.6
-     - 146.3
-     - 53.5
-     - ``u_hub.u_ingress.in_key[74]`` to ``in_key_q[18]``
+     - 230.8
+     - 146.4
+     - 56.5
+     - ``u_hub.u_gather.ev_grant[2]`` to ``ev_grant_q``
    * - ``u_bank3``
-     - 95.0
-     - 146.7
-     - 59.0
+     - 263.7
+     - 157.2
+     - 75.5
      - ``u_hub.u_gather.ev_grant[3]`` to ``ev_grant_q``
    * - ``u_update``
-     - 125.3
-     - 51.2
-     - 11.4
-     - ``axi_rvalid`` to ``r_valid_q``
+     - 243.7
+     - 56.1
+     - 16.2
+     - ``axi_rdata[22]`` to ``r_data_q[22]``
 
-The worst flat hold, 6.0 ps at FF, lies inside the top, and the worst path into
-a partition is the one from the ``axi_rvalid`` port into ``u_update``, with its
-input delay of 0 ps.
+The worst flat hold, 16.2 ps at FF, is the path from the ``axi_rdata[22]`` port
+into ``u_update``, with its input delay of 0 ps.
 
 Latency on the netlists
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -312,6 +301,13 @@ failed by 380.9 ps in ``func`` mode (8333 failing endpoints) and by 2367.5 ps in
 of 3 edges (``+link_limit=3``). Each bank still showed 4 edges and the run
 ended with ``LATENCY FAIL``, and the target passes only when that limit alone
 caused the failure.
+
+Port budgets and hand-off views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budget check and the view reads are described with their results in
+*Nereid-EGU integration notes*, sections Port budgets and Hand-off views, and in
+run 022.
 
 Not covered
 ~~~~~~~~~~~

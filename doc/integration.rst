@@ -39,8 +39,9 @@ Connections
      - Every node of a ring must share ``ring_rst_n``
    * - ``scan_en``, ``scan_in[12:0]``, ``scan_out[12:0]``
      - The test controller
-     - Thirteen chains, each on one clock. Every chain inverts, because the
-       scan flops have only an inverted output
+     - Thirteen chains, each on one clock. The scan flops have only an
+       inverted output, so chains 1, 4, 6, 8, 10 and 12 return their data
+       inverted
 
 Pin order
 ---------
@@ -51,8 +52,8 @@ the same order, so that no bus crosses another. The scan pins are on the west
 edge on M4. The table below gives each bus by its first and last pin, measured
 from the block's west edge (north edge) or south edge (west edge). The full
 table, one pin a row, is ``nereid_egu_pins.csv`` in the hand-off folder. It is
-written from the routed database by ``flow/handoff_ports.tcl`` and was read from
-run 022.
+written from the routed database by ``flow/handoff_ports.tcl``, and the figures
+below are from run 023.
 
 .. list-table::
    :header-rows: 1
@@ -155,9 +156,8 @@ direction is credit based. A node holds two input entries and, after
 It counts credits on ``ring_in_credit`` from the fourth rising edge of
 ``ring_clk`` after the reset ends, and sends its first credit on the sixth
 edge or later. Whatever closes the ring at the die level must follow the same
-rules. The ring's ports carry a budget of 2.0 ns each way, and a plain wire of
-up to a few hundred micrometres between neighbouring engines therefore needs no
-register.
+rules. The constraints leave 2.0 ns of the 5 ns ring cycle outside the block
+at each ring port. Time the wiring between two engines with their timing views.
 
 Power
 -----
@@ -172,7 +172,7 @@ top lists the feed points that these bumps give.
 The static drop allowed for each rail is 2%, shared as 0.5% in each partition
 and 1.5% at the top, because the drops of the two levels add. The figures below
 are at SS with the workload's activity and the SRAM powers of the
-requirements, from run 021.
+requirements, from the release run (run 023).
 
 .. list-table::
    :header-rows: 1
@@ -191,7 +191,7 @@ requirements, from run 021.
      - 12.5 mW
    * - ``nereid_egu``, partitions included
      - 1.5%
-     - 1.01% on VDD, 1.11% on VSS
+     - 1.01% on VDD, 1.06% on VSS
      - 138.5 mW
 
 Port budgets
@@ -230,10 +230,10 @@ section Port budgets.
 ``make handoff`` compares each budget with the time that the routed top takes
 outside the partition at that port, at the slow corner. The top's figure is the
 data arrival at the partition pin, or the required time there, against the
-partition's clock pin and the reference register of its budgets. In run
-022 the top took more than the budget at 13 ports, shown below by their worst
-copy. At each of them the partition's slack covers the difference, which is why
-flat timing across the levels passes. The ports are therefore not free to take
+partition's clock pin and the reference register of its budgets. In runs 022
+and 023 the top took more than the budget at 13 ports, shown below by their
+worst copy. At each of them the partition's slack covers the difference, which
+is why flat timing across the levels passes. The ports are therefore not free to take
 their full budget in a later change of a partition, which must keep at least
 the listed excess as slack at that port.
 
@@ -347,10 +347,10 @@ capacitance reads about 20% above the sign-off extraction's, which couples
 neighbouring nets instead, and timing read with this SPEF is therefore slightly
 pessimistic (run 022).
 
-Run 022 opened every view once in the tool that reads it: the LEF and
-timing views of each level with a small wrapper in the timing tool, the
-netlist and SPEF together, and the GDS in the layout viewer. It lists what was
-read and what was not.
+``make handoff-read`` opens every view once in the tool that reads it: the LEF
+and timing views of each level with a small wrapper in the timing tool, the
+netlist and SPEF together, and the GDS in the layout viewer. All 15 reads
+passed in runs 022 and 023, and run 022 lists what was read and what was not.
 
 Open items
 ----------
@@ -367,6 +367,6 @@ The block is not signed off, and three items stay open.
   merging. Nothing is lost, but the backward pass takes that much longer when
   it is bound by this block.
 - The update partition's hold slack is the thinnest of the three levels,
-  7.9 ps at FF in run 021.
+  7.9 ps at FF in run 023.
 - The 13 ports above are over their nominal budgets and rely on the
   partitions' slack.

@@ -26,3 +26,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 021,egu_update,signoff,161.7,0,7.9,0,0,4065.0,aec3e3c
 021,nereid_egu,signoff,223.9,0,15.5,0,0,5255.4,aec3e3c
 022,nereid_egu,final,219.7,0,16.3,0,,,7d37db1
+023,egu_bank,signoff,153.8,0,16.9,0,0,3730.8,14b5c13
+023,egu_update,signoff,161.7,0,7.9,0,0,4065.0,14b5c13
+023,nereid_egu,signoff,223.9,0,15.5,0,0,5255.4,14b5c13

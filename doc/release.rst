@@ -1,0 +1,126 @@
+Nereid-EGU release 1.0
+======================
+
+Release 1.0 is the first hand-off of Nereid-EGU to chip integration. It is
+commit 14b5c13 of the repository, and every figure on this page comes
+from run 023, which built and judged that commit from a clean checkout.
+
+The block is not signed off. Both partitions pass sign-off and the release
+bars. The top passes all checks but the workload's intake rate, which is
+8.123 cycles a row against at most 8.0. The top is therefore open in sign-off
+and fails the release bars on that item alone.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Where
+   * - RTL, one module a file, frozen at commit bd46bf8
+     - ``rtl/``, with the SRAM models in ``macros/``
+   * - Self-checking testbench and reference model, latency and unit benches
+     - ``tb/``, ``tests/``
+   * - Protocol models
+     - ``model/``
+   * - Constraints of each mode for every level
+     - ``constraints/``
+   * - Synthesis, floorplan, power grid, scan, placement, clock tree, routing,
+       final stage, abstracts and hand-off stage
+     - ``tools/``, ``flow/``
+   * - Project checks of scan shift, reset, flat timing, latency, floorplan,
+       port budgets and hand-off views
+     - ``scripts/``, ``tests/``
+   * - Sign-off configurations and locked limits
+     - ``signoff/``
+   * - Specification, interface, constraints, floorplan, integration notes,
+       verification, checks, design review
+     - ``doc/``
+   * - Run table and records
+     - ``runs/``
+
+The hand-off views are not kept in the repository. ``make handoff`` writes them
+into ``build/handoff`` for the top and both partitions, as listed in
+*Nereid-EGU integration notes*, section Hand-off views.
+
+Release run
+-----------
+
+Run 023 cloned commit 14b5c13 into an empty folder, with the locked limits
+beside it, and ran ``make signoff``, ``make handoff``, ``make handoff-read``
+and ``make handoff-read-bad``. It then ran the sign-off command with
+``--release`` on the three levels side by side. The release bars are that
+whole run with nothing open, so a pending item fails them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``make signoff``
+     - Release bars
+   * - ``egu_bank``
+     - SIGNOFF PASS, 28 checks passed
+     - SIGNOFF PASS, 29 checks passed
+   * - ``egu_update``
+     - SIGNOFF PASS, 28 checks passed
+     - SIGNOFF PASS, 29 checks passed
+   * - ``nereid_egu``
+     - SIGNOFF OPEN, 28 checks passed, the intake goal open
+     - SIGNOFF FAIL, 29 checks passed, the intake goal failed
+
+The project's checks all passed, and each of their failing cases failed: the
+floorplan and scan rules on the routed levels, the scan shift simulation
+through all 13 chains, the four-state reset check, flat timing across the
+levels (setup +145.6 ps, hold +16.2 ps at FF), the latency simulation on the
+RTL and the routed netlists (4 and 3 edges at every bank), the port budgets
+against the routed top, and the reads of every hand-off view. The figures of
+each level are in run 023 and ``runs/signoff.csv``, and the README's table
+compares them with the targets. The protocol models (``make model``) and the
+unit testbenches of the bank, the hub and ring node, and the update partition
+also passed in the same checkout.
+
+What is signed off
+------------------
+
+``egu_bank`` and ``egu_update`` are signed off. Their GDS, abstracts, timing
+views, netlists, SPEF, constraints and budget tables can be used as they are.
+
+The top is not signed off, so the block as a whole is not. Apart from the
+intake goal, the top passes every check of sign-off, the checks of the
+project, and the reads of its views.
+
+Open items
+----------
+
+- The intake rate on the workload is 8.123 cycles a row against the goal of
+  at most 8.0. This is the one item that keeps the top open and fails its
+  release bars. On this workload half of the rows merge, and the update side
+  then runs at its full rate with no margin. The staging macros alone allow
+  no less than 7.992. Three attempts took the figure from 9.156 to 8.123
+  (runs 010, 019 and 020), and the rest is idle time of the update lanes
+  after bursts of rows to one bank. It stands in ``signoff/pending``. For the
+  system it means that the intake takes 1.5% longer than the full rate at
+  half merging, and 2.4% longer with two thirds merging (8.190).
+- 13 partition ports are over their budgets on the routed top, each covered
+  by the partition's own slack. A later change of a partition must keep that
+  slack (*Nereid-EGU integration notes*, section Port budgets).
+- The update partition's hold slack, +7.9 ps at FF, is the thinnest of the
+  three levels.
+- Nine mutants survive at the three levels, each explained in *Nereid-EGU
+  verification*, section Mutants left alive.
+
+Not run
+-------
+
+- Silicon. Every figure is from analysis and simulation.
+- ``.ci/run`` was not part of run 023. It passed on its own clean clone of
+  commit 14b5c13, beside the top's release run, in 29 minutes.
+- ``make profile`` and ``make intake-model``. Their figures stand as in runs
+  019 and 020.
+- Timing with the SRAMs' own slow and fast models, which the kit does not
+  have. The SRAM paths are derated by 10% from the typical model, and their
+  figures are estimates.
+- An antenna check, because the kit has no antenna rules.
+- A read of the TT and FF timing views together with the SPEF, and of the
+  shift-mode constraints by a second tool.
