@@ -3,6 +3,17 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
+# Speed grade: 800 builds release 1.0's design into build/, and 1000 the 1.0 GHz grade into build/1000
+GRADE ?= 800
+GRADES := 800 1000
+$(if $(filter $(GRADE),$(GRADES)),,$(error GRADE must be one of $(GRADES)))
+export SPEED_GRADE := $(GRADE)
+BUILD := $(if $(filter 800,$(GRADE)),build,build/$(GRADE))
+GRADE_SUFFIX := $(if $(filter 800,$(GRADE)),,-$(GRADE))
+GRADE_PERIOD_PS := $(shell sed -n 's/^set core_period \([0-9]*\)$$/\1/p' constraints/grade_$(GRADE).tcl)
+GRADE_PERIOD_NS := $(shell awk 'BEGIN { print $(GRADE_PERIOD_PS) / 1000 }')
+GRADE_SIGNOFF := $(if $(GRADE_SUFFIX),-D grade=$(GRADE) -D suffix=$(GRADE_SUFFIX) -D build=$(BUILD))
+
 include tools/synth.mk
 include tools/layout.mk
 include tools/eqcheck.mk
@@ -14,12 +25,12 @@ LEVELS := egu_bank egu_update nereid_egu
 .PHONY: all model ci early check-floorplan-ci handoff handoff-read handoff-read-bad signoff
 
 # Every level to its GDS, the partitions' views, and the README's picture
-all: final abstract doc/images/nereid_egu_routed.png
+all: final abstract doc/images/nereid_egu$(GRADE_SUFFIX)_routed.png
 
 # Collect the hand-off views (GDS, LEF, Liberty at each corner, netlist, SPEF, SDC of each mode),
 # the partitions' port budgets and the top's pin order
 # One SPEF serves every corner, because the kit has one set of extraction rules.
-HANDOFF_DIR := build/handoff
+HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_PARTITIONS := egu_bank egu_update
@@ -27,14 +38,14 @@ HANDOFF_PARTITIONS := egu_bank egu_update
 handoff: final abstract $(LAYOUT_BUILD)/nereid_egu/views/abstract.done port-budgets
 	@for level in $(LEVELS); do \
 	  folder=$(HANDOFF_DIR)/$$level; mkdir -p $$folder; \
-	  cp build/$$level/5_final.gds $$folder/$$level.gds; \
-	  cp build/$$level/views/$$level.lef $$folder/$$level.lef; \
-	  for corner in $(HANDOFF_CORNERS); do cp build/$$level/views/$${level}_$$corner.lib $$folder/; done; \
-	  cp build/$$level/5_final.v $$folder/$$level.v; \
-	  cp build/$$level/5_final.spef $$folder/$$level.spef; \
-	  for mode in $(HANDOFF_MODES); do cp build/$$level/handoff/$${level}_$$mode.sdc $$folder/; done; \
+	  cp $(BUILD)/$$level/5_final.gds $$folder/$$level.gds; \
+	  cp $(BUILD)/$$level/views/$$level.lef $$folder/$$level.lef; \
+	  for corner in $(HANDOFF_CORNERS); do cp $(BUILD)/$$level/views/$${level}_$$corner.lib $$folder/; done; \
+	  cp $(BUILD)/$$level/5_final.v $$folder/$$level.v; \
+	  cp $(BUILD)/$$level/5_final.spef $$folder/$$level.spef; \
+	  for mode in $(HANDOFF_MODES); do cp $(BUILD)/$$level/handoff/$${level}_$$mode.sdc $$folder/; done; \
 	  echo "handoff: $$level in $$folder"; ls $$folder; done
-	@cp build/nereid_egu/handoff/nereid_egu_pins.csv $(HANDOFF_DIR)/nereid_egu/
+	@cp $(BUILD)/nereid_egu/handoff/nereid_egu_pins.csv $(HANDOFF_DIR)/nereid_egu/
 	@echo "handoff: pin order of nereid_egu in $(HANDOFF_DIR)/nereid_egu/nereid_egu_pins.csv, by bus:"
 	@python3 scripts/pin_groups.py $(HANDOFF_DIR)/nereid_egu/nereid_egu_pins.csv
 
@@ -79,11 +90,13 @@ handoff-read-bad: handoff
 # Where the top needs more than a budget, the partition's slack at that port must cover it.
 .PHONY: port-budgets port-budgets-bad
 
-port_budget_run = python3 scripts/port_budgets.py --partition $(1) --sdc build/$(1)/handoff/$(1)_$(2).sdc \
-  --reference build/$(1)/handoff/$(1)_reference_$(2).csv --port-slack build/$(1)/handoff/$(1)_port_slack_$(2).csv \
-  --top-pins build/nereid_egu/handoff/nereid_egu_partition_pins_$(2).csv
+# At the 1.0 GHz grade every port must lie inside its budget, since its budgets were derived from the routed top
+PORT_BUDGET_STRICT := $(if $(GRADE_SUFFIX),--strict)
+port_budget_run = python3 scripts/port_budgets.py --partition $(1) --sdc $(BUILD)/$(1)/handoff/$(1)_$(2).sdc \
+  --reference $(BUILD)/$(1)/handoff/$(1)_reference_$(2).csv --port-slack $(BUILD)/$(1)/handoff/$(1)_port_slack_$(2).csv \
+  --top-pins $(BUILD)/nereid_egu/handoff/nereid_egu_partition_pins_$(2).csv $(PORT_BUDGET_STRICT)
 
-port-budgets: $(foreach level,$(LEVELS),build/$(level)/handoff/handoff.done)
+port-budgets: $(foreach level,$(LEVELS),$(BUILD)/$(level)/handoff/handoff.done)
 	@failed=""; \
 	for partition in $(HANDOFF_PARTITIONS); do for mode in $(HANDOFF_MODES); do \
 	  mkdir -p $(HANDOFF_DIR)/$$partition; \
@@ -92,14 +105,14 @@ port-budgets: $(foreach level,$(LEVELS),build/$(level)/handoff/handoff.done)
 	if [ -n "$$failed" ]; then echo "port-budgets: FAIL at$$failed"; exit 1; fi; echo "port-budgets: PASS"
 
 # Budgets cut to a third must fail
-port-budgets-bad: $(foreach level,$(LEVELS),build/$(level)/handoff/handoff.done)
-	@mkdir -p build/port_budgets_bad
-	@if $(call port_budget_run,egu_bank,func) --scale 0.33 --output build/port_budgets_bad/egu_bank_budgets_func.csv \
-	    > build/port_budgets_bad/egu_bank.log; then \
-	  cat build/port_budgets_bad/egu_bank.log; echo "port-budgets-bad: the check passed budgets cut to a third"; exit 1; fi
-	@grep -q '^port budgets: FAIL egu_bank' build/port_budgets_bad/egu_bank.log \
-	  || { cat build/port_budgets_bad/egu_bank.log; echo "port-budgets-bad: no budget failure reported"; exit 1; }
-	@grep '^port budgets: FAIL' build/port_budgets_bad/egu_bank.log
+port-budgets-bad: $(foreach level,$(LEVELS),$(BUILD)/$(level)/handoff/handoff.done)
+	@mkdir -p $(BUILD)/port_budgets_bad
+	@if $(call port_budget_run,egu_bank,func) --scale 0.33 --output $(BUILD)/port_budgets_bad/egu_bank_budgets_func.csv \
+	    > $(BUILD)/port_budgets_bad/egu_bank.log; then \
+	  cat $(BUILD)/port_budgets_bad/egu_bank.log; echo "port-budgets-bad: the check passed budgets cut to a third"; exit 1; fi
+	@grep -q '^port budgets: FAIL egu_bank' $(BUILD)/port_budgets_bad/egu_bank.log \
+	  || { cat $(BUILD)/port_budgets_bad/egu_bank.log; echo "port-budgets-bad: no budget failure reported"; exit 1; }
+	@grep '^port budgets: FAIL' $(BUILD)/port_budgets_bad/egu_bank.log
 	@echo "port-budgets-bad: the check failed at budgets cut to a third, as it should"
 
 # Sign off every level, then run the project's checks and list every failure
@@ -111,26 +124,26 @@ OWN_CHECKS := check-final-egu_bank check-final-egu_update check-final-nereid_egu
   scan-shift scan-shift-bad reset-check reset-check-bad flat-timing flat-timing-bad \
   latency latency-netlist latency-netlist-bad port-budgets port-budgets-bad
 
-signoff_level = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/$(1) \
-  > build/signoff/$(1).log 2>&1
+signoff_level = signoff run signoff/$(1).toml $(GRADE_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(1) \
+  > $(BUILD)/signoff/$(1).log 2>&1
 
 signoff: all
 	@failed=""; \
-	mkdir -p build/signoff; \
-	echo "signoff: egu_bank and egu_update, logs in build/signoff"; \
+	mkdir -p $(BUILD)/signoff; \
+	echo "signoff: egu_bank and egu_update, logs in $(BUILD)/signoff"; \
 	( $(call signoff_level,egu_bank) ) & bank=$$!; \
 	( $(call signoff_level,egu_update) ) & update=$$!; \
 	wait $$bank; wait $$update; \
-	echo "signoff: nereid_egu, log in build/signoff"; \
+	echo "signoff: nereid_egu, log in $(BUILD)/signoff"; \
 	$(call signoff_level,nereid_egu); \
 	for level in $(LEVELS); do \
-	  grep -E '^(FAIL|OPEN) |^ +fail |^SIGNOFF ' build/signoff/$$level.log; \
-	  grep -q "^SIGNOFF PASS $$level:" build/signoff/$$level.log \
-	    || failed="$$failed signoff:$$level($$(grep -o '^SIGNOFF [A-Z]*' build/signoff/$$level.log | tail -n 1 | cut -d' ' -f2))"; done; \
+	  grep -E '^(FAIL|OPEN) |^ +fail |^SIGNOFF ' $(BUILD)/signoff/$$level.log; \
+	  grep -q "^SIGNOFF PASS $$level$(GRADE_SUFFIX):" $(BUILD)/signoff/$$level.log \
+	    || failed="$$failed signoff:$$level($$(grep -o '^SIGNOFF [A-Z]*' $(BUILD)/signoff/$$level.log | tail -n 1 | cut -d' ' -f2))"; done; \
 	for check in $(OWN_CHECKS); do \
 	  echo "signoff: own check $$check"; \
-	  $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1 || failed="$$failed $$check"; \
-	  tail -n 3 build/signoff/$$check.log; done; \
+	  $(MAKE) --no-print-directory $$check > $(BUILD)/signoff/$$check.log 2>&1 || failed="$$failed $$check"; \
+	  tail -n 3 $(BUILD)/signoff/$$check.log; done; \
 	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi; \
 	echo "signoff: SIGNOFF PASS at every level, and every own check passed"
 
@@ -140,15 +153,15 @@ model:
 
 # Constraints and taps of every level before routing
 early: place-egu_bank synth-egu_update synth-nereid_egu
-	signoff run signoff/egu_bank.toml --early build/egu_bank/2_place.def --out build/signoff/egu_bank.early
-	signoff run signoff/egu_update.toml --early build/egu_update/synth/synth.v --out build/signoff/egu_update.early
-	signoff run signoff/nereid_egu.toml --early build/nereid_egu/synth/synth.v --out build/signoff/nereid_egu.early
+	signoff run signoff/egu_bank.toml $(GRADE_SIGNOFF) --early $(BUILD)/egu_bank/2_place.def --out $(BUILD)/signoff/egu_bank.early
+	signoff run signoff/egu_update.toml $(GRADE_SIGNOFF) --early $(BUILD)/egu_update/synth/synth.v --out $(BUILD)/signoff/egu_update.early
+	signoff run signoff/nereid_egu.toml $(GRADE_SIGNOFF) --early $(BUILD)/nereid_egu/synth/synth.v --out $(BUILD)/signoff/nereid_egu.early
 
 # The checks that run at every landing
 ci:
 	.ci/run
 
 # The README's picture, from the top's layout picture
-doc/images/nereid_egu_routed.png: build/nereid_egu/reports/5_final.png
+doc/images/nereid_egu$(GRADE_SUFFIX)_routed.png: $(BUILD)/nereid_egu/reports/5_final.png
 	mkdir -p $(@D)
 	convert $< -resize 640x $@

@@ -1,5 +1,8 @@
 # Bank partition, scan shift mode
 
+# Speed grade, named by SPEED_GRADE
+source constraints/grade_$::env(SPEED_GRADE).tcl
+
 # Shift clock
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 300 [get_clocks clk]
@@ -26,15 +29,15 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Scan chain ends
-set_input_delay {*}$outside -max 2000 [get_ports scan_in*]
+set_input_delay {*}$outside -max $bank_budget_shift [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 2000 [get_ports scan_out*]
+set_output_delay {*}$outside -max $bank_budget_shift [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # Functional ports, held by the tester during shift
 set inputs [get_ports {rst_n cfg_* in_valid in_marker in_key* in_beat* in_data* ev_grant rel_*}]
-set_input_delay {*}$outside -max 2000 $inputs
+set_input_delay {*}$outside -max $bank_budget_shift $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set outputs [get_ports {in_credit ev_req ev_valid ev_marker ev_key* ev_set* ev_way* ev_data* stat_*}]
-set_output_delay {*}$outside -max 2000 $outputs
+set_output_delay {*}$outside -max $bank_budget_shift $outputs
 set_output_delay {*}$outside -min 0 $outputs

@@ -1,5 +1,8 @@
 # Update partition, scan shift mode
 
+# Speed grade, named by SPEED_GRADE
+source constraints/grade_$::env(SPEED_GRADE).tcl
+
 # Shift clock
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 300 [get_clocks clk]
@@ -26,15 +29,15 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Scan chain ends
-set_input_delay {*}$outside -max 2000 [get_ports scan_in*]
+set_input_delay {*}$outside -max $update_budget_shift [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 2000 [get_ports scan_out*]
+set_output_delay {*}$outside -max $update_budget_shift [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # Functional ports, held by the tester during shift
 set inputs [get_ports {rst_n cfg_valid cfg_write cfg_addr* cfg_data* ev_valid ev_marker ev_bank* ev_set* ev_way* ev_key* ev_beat* ev_data* axi_arready axi_awready axi_wready axi_rvalid axi_rdata* axi_rresp* axi_rlast axi_bvalid axi_bresp*}]
-set_input_delay {*}$outside -max 2000 $inputs
+set_input_delay {*}$outside -max $update_budget_shift $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set outputs [get_ports {cfg_rdata* ev_credit rel_* axi_arvalid axi_araddr* axi_awvalid axi_awaddr* axi_wvalid axi_wdata* axi_wlast axi_rready axi_bready}]
-set_output_delay {*}$outside -max 2000 $outputs
+set_output_delay {*}$outside -max $update_budget_shift $outputs
 set_output_delay {*}$outside -min 0 $outputs

@@ -1,7 +1,10 @@
 # Nereid-EGU top level, functional mode
 
+# Speed grade, named by SPEED_GRADE
+source constraints/grade_$::env(SPEED_GRADE).tcl
+
 # Core clock
-create_clock -name clk -period 1250 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 37.5 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -92,11 +95,11 @@ set_output_delay {*}$ring -min 0 $outputs
 
 # Asynchronous resets
 # rst_n and ring_rst_n reach only the first stage of their two-flop synchronizers and no clock launches them. Bound the wire to one core period.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 
 # Ring and core crossings
 # The ring node's request and the core's acknowledge cross through two-flop synchronizers, and the address, data and read data that they qualify stay stable while the request is up. Bound every path between the clocks to one core period so that the words settle before the synchronized request is seen, and drop hold, which means nothing between asynchronous clocks.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -126,6 +126,7 @@ detailed_placement
 # Read the constraints again behind the tree, at both corners
 source $::env(FLOW_DIR)/constraints.tcl
 estimate_parasitics -placement
+
 report_timing_stage 3_cts_tree
 report_clock_stage $::env(REPORTS_DIR)/3_cts_clock.rpt
 

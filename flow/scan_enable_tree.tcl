@@ -18,9 +18,10 @@ proc buffered_loads {net} {
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[string match BUF* $master] || [string match INV* $master]} {
+      set inverter [regexp {^(CK)?INV} $master]
+      if {[string match BUF* $master] || $inverter} {
         lappend cells $inst
-        lappend pending [[$inst findITerm Y] getNet] [expr {$inverted ^ [string match INV* $master]}]
+        lappend pending [[$inst findITerm Y] getNet] [expr {$inverted ^ $inverter}]
       } elseif {$inverted} {
         error "[$inst getName] takes scan_en inverted, which the tree builder does not expect"
       } else {

@@ -60,6 +60,7 @@ def main():
     parser.add_argument("--top-pins", required=True, help="the top's timing at the partitions' pins")
     parser.add_argument("--output", required=True)
     parser.add_argument("--scale", type=float, default=1.0, help="scale every budget, to show the check failing")
+    parser.add_argument("--strict", action="store_true", help="fail on any port over its budget, covered or not")
     args = parser.parse_args()
     for path in (args.sdc, args.reference, args.port_slack, args.top_pins):
         if not os.path.isfile(path):
@@ -147,6 +148,8 @@ def main():
     print(f"port budgets: {args.partition} table in {args.output}")
     if short:
         fail(f"FAIL {args.partition}: at {len(short)} ports the top needs more than the budget and the partition's slack")
+    if args.strict and over:
+        fail(f"FAIL {args.partition}: at {len(over)} ports the top needs more than the budget")
     print(f"port budgets: PASS {args.partition}, {len(over)} ports over budget, each covered by the partition's slack or unused")
 
 

@@ -1,21 +1,30 @@
 # Bank partition sign-off
-include = "signoff/egu_bank.limits.toml"
-design = "designs/egu_bank.json"
+include = ["signoff/egu_bank.limits.toml", "signoff/egu_bank_grade_$grade.toml"]
+name = "egu_bank$suffix"
+design = "designs/egu_bank$suffix.json"
 patience = 2
 
+# Speed grade, 800 MHz unless run with -D grade=1000 -D suffix=-1000 -D build=build/1000
+[vars]
+grade = "800"
+suffix = ""
+build = "build"
+
 [files]
-synth = "build/egu_bank/synth/synth.v"
-def = "build/egu_bank/5_final.def"
-gds = "build/egu_bank/5_final.gds"
+synth = "$build/egu_bank/synth/synth.v"
+def = "$build/egu_bank/5_final.def"
+gds = "$build/egu_bank/5_final.gds"
 
 # Modes
 [[mode]]
 name = "func"
 sdc = ["constraints/egu_bank_func.sdc"]
+vars = { SPEED_GRADE = "$grade" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/egu_bank_shift.sdc"]
+vars = { SPEED_GRADE = "$grade" }
 
 # Memories, with the project's models
 [[macro]]
@@ -30,31 +39,6 @@ model = ["macros/fakeregfile_128x64.sv"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["macros/fakeram_256x64.sv"]
-
-# Port budgets, derived in Nereid-EGU constraints, section Port budgets
-[[timing.port]]
-name = ["rst_n", "in_*", "ev_*", "rel_*", "cfg_*", "stat_*"]
-modes = ["func"]
-input_ns = [0.0, 0.6]
-output_ns = [0.0, 0.6]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
-name = ["*"]
-modes = ["func"]
-input_ns = [0.0, 0.25]
-output_ns = [0.0, 0.25]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
-name = ["*"]
-modes = ["shift"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 10
 
 # Scan
 [[inserted]]

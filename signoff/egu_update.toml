@@ -1,21 +1,30 @@
 # Update partition sign-off
-include = "signoff/egu_update.limits.toml"
-design = "designs/egu_update.json"
+include = ["signoff/egu_update.limits.toml", "signoff/egu_update_grade_$grade.toml"]
+name = "egu_update$suffix"
+design = "designs/egu_update$suffix.json"
 patience = 2
 
+# Speed grade, 800 MHz unless run with -D grade=1000 -D suffix=-1000 -D build=build/1000
+[vars]
+grade = "800"
+suffix = ""
+build = "build"
+
 [files]
-synth = "build/egu_update/synth/synth.v"
-def = "build/egu_update/5_final.def"
-gds = "build/egu_update/5_final.gds"
+synth = "$build/egu_update/synth/synth.v"
+def = "$build/egu_update/5_final.def"
+gds = "$build/egu_update/5_final.gds"
 
 # Modes
 [[mode]]
 name = "func"
 sdc = ["constraints/egu_update_func.sdc"]
+vars = { SPEED_GRADE = "$grade" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/egu_update_shift.sdc"]
+vars = { SPEED_GRADE = "$grade" }
 
 # Staging memories, with the project's model
 [[macro]]
@@ -30,39 +39,6 @@ model = ["macros/fakeram7_256x34.sv"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
-
-# Port budgets, derived in Nereid-EGU constraints, section Port budgets
-[[timing.port]]
-name = ["rst_n", "ev_*", "rel_*", "cfg_*", "axi_ar*", "axi_aw*", "axi_w*"]
-modes = ["func"]
-input_ns = [0.0, 0.6]
-output_ns = [0.0, 0.6]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
-name = ["axi_r*", "axi_b*"]
-modes = ["func"]
-input_ns = [0.0, 0.675]
-output_ns = [0.0, 0.675]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
-name = ["*"]
-modes = ["func"]
-input_ns = [0.0, 0.25]
-output_ns = [0.0, 0.25]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
-name = ["*"]
-modes = ["shift"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 10
 
 # Scan
 [[inserted]]

@@ -71,3 +71,6 @@ set GLOBAL_ROUTE_HOLD_LIMIT -5
 
 # Fill, in each threshold voltage, since the implant of a gap must match its neighbours
 set FILL_CELLS {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Speed grade
+source $::env(FLOW_DIR)/settings/grade_$::env(SPEED_GRADE).tcl
