@@ -14,8 +14,8 @@ BENCH_RUNS = test=workload \
 	test=workload_three,seed=12
 export BENCH_RUNS
 
-BENCH_PERIOD_NS = 1.25
-BENCH_DIR = build/bench
+BENCH_PERIOD_NS = $(GRADE_PERIOD_NS)
+BENCH_DIR = $(BUILD)/bench
 BENCH_RTL = rtl/egu_pkg.sv $(filter-out rtl/egu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_MACROS = $(sort $(wildcard macros/*.sv))
 BENCH_CELLS = $(sort $(wildcard tb/cells/*.sv))
@@ -48,7 +48,7 @@ bench-sim: $(BENCH_DIR)/poppy/sources.f
 # Workload profile, row trace and intake model
 # The profile monitor probes the RTL's hierarchy, and it is therefore bound into the bench here and
 # not in sign-off.
-PROFILE_DIR = build/profile
+PROFILE_DIR = $(BUILD)/profile
 PROFILE_LINES = 'window:' 'link beats per cycle:' 'link idle' 'hub waiting for bank 0:' 'hub waiting for bank 3:' \
   'bank 0 while waited for:' 'bank 3 while waited for:' 'all banks while waited for:' 'gather output empty:' \
   'update lanes busy:' 'update lanes idle' 'rows in window:' 'AXI write bursts in window:'
@@ -86,7 +86,7 @@ intake-model: profile
 	      || { echo "intake-model: no line MODEL $$line"; exit 1; }; done; done
 
 # Latency on the RTL
-LATENCY_DIR = build/latency
+LATENCY_DIR = $(BUILD)/latency
 LATENCY_TB = tests/latency/egu_latency_tb.sv
 
 $(LATENCY_DIR)/rtl/egu_latency_tb: $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_CELLS) $(LATENCY_TB)
@@ -102,7 +102,7 @@ latency: $(LATENCY_DIR)/rtl/egu_latency_tb
 # The top's netlist holds the hub flattened into it and instantiates the partitions. The testbench reads
 # its probes from registers there (LATENCY_NETLIST). Because the kit ships RVT models only, LVT and SLVT
 # copies are made by renaming the cells.
-LATENCY_NETLISTS = build/nereid_egu/5_final.v build/egu_bank/5_final.v build/egu_update/5_final.v
+LATENCY_NETLISTS = $(BUILD)/nereid_egu/5_final.v $(BUILD)/egu_bank/5_final.v $(BUILD)/egu_update/5_final.v
 LATENCY_KIT_MODELS = $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020, \
   /opt/orfs/flow/platforms/asap7/verilog/stdcell/asap7sc7p5t_$(group).v) /opt/orfs/flow/platforms/asap7/verilog/stdcell/empty.v
 LATENCY_SIM_FLAGS = $(POPPY_FLAGS) --build-threads 4 -nospecify +define+LATENCY_NETLIST
@@ -149,7 +149,7 @@ latency-netlist-bad: $(LATENCY_DIR)/netlist/cells.v $(LATENCY_TB)
 
 # Check in four states that no control output is unknown after reset
 # The second target holds the resets high from the start and must fail.
-RESET_DIR = build/reset
+RESET_DIR = $(BUILD)/reset
 RESET_SOURCES = $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_CELLS) tests/reset/egu_reset_tb.sv
 
 .PHONY: reset-check reset-check-bad

@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 
-CHECKS_BUILD ?= build
+CHECKS_BUILD ?= $(BUILD)
 CHECKS_PLATFORM ?= /opt/orfs/flow/platforms/asap7
 CHECKS_THREADS := 4
 CHECKS_PYTHON ?= python3
@@ -120,11 +120,12 @@ flat-timing: $(FLAT_INPUTS)
 	$(call flat_run,$(FLAT_DIR))
 	@$(call flat_summary,$(FLAT_DIR))
 
-# The same run with the core clock cut to 0.8 ns must fail on setup
+# The same run with the core clock cut to 64% of the grade's period must fail on setup
+FLAT_BAD_PERIOD_PS = $(shell awk 'BEGIN { print $(GRADE_PERIOD_PS) * 16 / 25 }')
 flat-timing-bad: $(FLAT_INPUTS)
-	$(call flat_run,$(FLAT_DIR)_bad,FLAT_CLOCK_PERIOD=800)
+	$(call flat_run,$(FLAT_DIR)_bad,FLAT_CLOCK_PERIOD=$(FLAT_BAD_PERIOD_PS))
 	-@$(call flat_summary,$(FLAT_DIR)_bad)
 	@grep -q '^FLAT TIMING FAIL' $(FLAT_DIR)_bad/summary.rpt \
 	  && grep -q '^flat timing: FAIL SS func setup slack -' $(FLAT_DIR)_bad/summary.rpt \
 	  || { echo "flat-timing-bad: the short clock was not caught"; exit 1; }
-	@echo "flat-timing-bad: the check failed at 0.8 ns, as it should"
+	@echo "flat-timing-bad: the check failed at $(FLAT_BAD_PERIOD_PS) ps, as it should"

@@ -2,12 +2,12 @@
 
 LAYOUT_LEVELS := egu_bank egu_update nereid_egu
 LAYOUT_PARTITIONS := egu_bank egu_update
-LAYOUT_BUILD ?= build
+LAYOUT_BUILD ?= $(BUILD)
 LAYOUT_PLATFORM ?= /opt/orfs/flow/platforms/asap7
 LAYOUT_THREADS := 4
 LAYOUT_SDC_DIR ?= constraints
-LAYOUT_COMMON := flow/lib.tcl flow/platform.tcl flow/report.tcl
-LAYOUT_TIMED := flow/constraints.tcl flow/rc.tcl
+LAYOUT_COMMON := flow/lib.tcl flow/platform.tcl flow/report.tcl flow/settings/grade_$(GRADE).tcl
+LAYOUT_TIMED := flow/constraints.tcl flow/rc.tcl constraints/grade_$(GRADE).tcl
 LAYOUT_CORNERS := SS FF
 LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 LAYOUT_LYT := $(LAYOUT_PLATFORM)/KLayout/asap7.lyt
@@ -65,7 +65,7 @@ define layout_run
   env $(call layout_env,$(1)) $(3) laypnr -exit flow/$(2).tcl > $(LAYOUT_BUILD)/$(1)/logs/$(2)$(4).log 2>&1; \
   status=$$?; seconds=$$(( $$(date +%s) - start )); \
   echo "$$seconds" > $(LAYOUT_BUILD)/$(1)/reports/$(2)$(4)_seconds.txt; \
-  grep -E '^(layout|scan|bank|update|top|handoff):|ERROR|^Error' $(LAYOUT_BUILD)/$(1)/logs/$(2)$(4).log; \
+  grep -E '^(layout|scan|bank|update|top|handoff|clock):|ERROR|^Error' $(LAYOUT_BUILD)/$(1)/logs/$(2)$(4).log; \
   if [ $$status -ne 0 ]; then echo "layout: $(1) $(2) failed, see $(LAYOUT_BUILD)/$(1)/logs/$(2)$(4).log"; exit $$status; fi; \
   echo "layout: $(1) $(2)$(if $(3), $(3)) done in $$seconds s"
 endef
@@ -143,7 +143,7 @@ $(LAYOUT_BUILD)/%/5_final.gds: $(LAYOUT_BUILD)/%/5_final.odb flow/merge_gds.py
 
 # Partition abstracts (LEF, GDS, and Liberty for each corner in a separate session)
 $(LAYOUT_BUILD)/%/abstract.sha256: $(LAYOUT_BUILD)/%/$(LAYOUT_ABSTRACT_SOURCE).odb $(LAYOUT_BUILD)/%/synth/views.sdc flow/abstract.tcl \
-    flow/settings/%.tcl $(LAYOUT_COMMON) flow/rc.tcl $(if $(filter 5_final,$(LAYOUT_ABSTRACT_SOURCE)),$(LAYOUT_BUILD)/%/5_final.gds) LAYOUT_FORCE
+    flow/settings/%.tcl $(LAYOUT_COMMON) flow/rc.tcl constraints/grade_$(GRADE).tcl $(if $(filter 5_final,$(LAYOUT_ABSTRACT_SOURCE)),$(LAYOUT_BUILD)/%/5_final.gds) LAYOUT_FORCE
 	$(layout_stamp)
 
 $(LAYOUT_BUILD)/%/views/abstract.done: $(LAYOUT_BUILD)/%/abstract.sha256
@@ -158,7 +158,7 @@ $(LAYOUT_BUILD)/%/views/abstract.done: $(LAYOUT_BUILD)/%/abstract.sha256
 # Each mode also writes the reference arrivals that its budgets count from, and at the top the pin
 # order and the timing at the partitions' pins.
 $(LAYOUT_BUILD)/%/handoff.sha256: $(LAYOUT_BUILD)/%/5_final.odb $(LAYOUT_SDC_DIR)/%_func.sdc $(LAYOUT_SDC_DIR)/%_shift.sdc \
-    flow/handoff.tcl flow/handoff_ports.tcl $(LAYOUT_COMMON) LAYOUT_FORCE
+    constraints/grade_$(GRADE).tcl flow/handoff.tcl flow/handoff_ports.tcl $(LAYOUT_COMMON) LAYOUT_FORCE
 	$(layout_stamp)
 $(LAYOUT_BUILD)/nereid_egu/handoff.sha256: $(foreach p,$(LAYOUT_PARTITIONS),$(LAYOUT_BUILD)/$(p)/views/abstract.done)
 

@@ -1,12 +1,13 @@
 # Synthesis of one level
 
-# Read the arguments: LEVEL OUT, then rtl=DIR, vt=LIST, stages=DIR, or NAME=VALUE
+# Read the arguments: LEVEL OUT, then rtl=DIR, vt=LIST, stages=DIR, period=PS, or NAME=VALUE
 # for a parameter of the level's top module
 set level [lindex $argv 0]
 set out [lindex $argv 1]
 set rtl rtl
 set vts {RVT LVT SLVT}
 set stages ""
+set period ""
 set parameters {}
 foreach word [lrange $argv 2 end] {
     set name [lindex [split $word =] 0]
@@ -15,6 +16,7 @@ foreach word [lrange $argv 2 end] {
         {^rtl$} { set rtl $value }
         {^vt$} { set vts [split $value ,] }
         {^stages$} { set stages $value }
+        {^period$} { set period $value }
         {^[A-Z][A-Z0-9_]*$} { lappend parameters $name=$value }
         default { error "unknown option $word" }
     }
@@ -85,6 +87,13 @@ read_rtl {*}$options $rtl/egu_pkg.sv $rtl/$level.sv
 
 # Read the functional constraints
 read_sdc -read_dir /opt/signoff constraints/${level}_func.sdc
+
+# Stop unless they gave the grade's clock, since a failed SDC line here is only a warning
+set clock_period [get_property [get_clocks clk] period]
+if {$period ne "" && abs($clock_period - $period) > 0.01} {
+    error "synth: the constraints give clk a period of $clock_period ps, not $period"
+}
+puts "synth: clk period $clock_period ps"
 
 # Keep every instantiated clock gate, the always-enabled ones too
 set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
