@@ -53,7 +53,7 @@ handoff: final abstract $(LAYOUT_BUILD)/nereid_egu/views/abstract.done port-budg
 HANDOFF_READ_DIR = $(HANDOFF_DIR)/read
 HANDOFF_PLATFORM := /opt/orfs/flow/platforms/asap7
 HANDOFF_PYTHON := $(or $(PYTHON_EXE),python3)
-handoff_read_env := PLATFORM_DIR=$(HANDOFF_PLATFORM) PYTHON=$(HANDOFF_PYTHON)
+handoff_read_env := PLATFORM_DIR=$(HANDOFF_PLATFORM) PYTHON=$(HANDOFF_PYTHON) READ_CLOCK_PERIOD_PS=$(GRADE_PERIOD_PS)
 
 handoff-read: handoff
 	@env $(handoff_read_env) scripts/handoff_read/run.sh $(HANDOFF_DIR) $(HANDOFF_READ_DIR)
@@ -115,6 +115,35 @@ port-budgets-bad: $(foreach level,$(LEVELS),$(BUILD)/$(level)/handoff/handoff.do
 	@grep '^port budgets: FAIL' $(BUILD)/port_budgets_bad/egu_bank.log
 	@echo "port-budgets-bad: the check failed at budgets cut to a third, as it should"
 
+# Static IR drop of each level with the specification's macro figures scaled from 800 MHz to the grade's
+# clock, which the sign-off command counts at their 800 MHz values while the cells follow the clock.
+# The figures that it adds are 4 x 1.5 + 1.0 mW in a bank and 2 x 1.8 mW in the update partition, and the
+# top counts every partition's own total.
+.PHONY: ir-estimate ir-estimate-bad
+IR_RATIO := $(shell awk 'BEGIN { print 1250 / $(GRADE_PERIOD_PS) }')
+ir_limit_egu_bank := 0.5
+ir_limit_egu_update := 0.5
+ir_limit_nereid_egu := 1.5
+ir_fixed_egu_bank := 7.0
+ir_fixed_egu_update := 3.6
+ir_fixed_nereid_egu := 31.6
+ir_estimate_run = python3 scripts/ir_estimate.py $(1) --limit $(ir_limit_$(2)) --factor $(IR_RATIO) --fixed-mw $(ir_fixed_$(2))
+
+ir-estimate:
+	@failed=""; \
+	$(foreach level,$(LEVELS),$(call ir_estimate_run,$(BUILD)/signoff/$(level)/report.json,$(level)) || failed="$$failed $(level)"; ) \
+	if [ -n "$$failed" ]; then echo "ir-estimate: FAIL at$$failed"; exit 1; fi; echo "ir-estimate: PASS"
+
+# A bank report with 0.42% on VSS must fail at 1.25 times the clock
+ir-estimate-bad:
+	@! python3 scripts/ir_estimate.py tests/cases/ir_estimate_bad/report.json --limit 0.5 --factor 1.25
+	@echo "ir-estimate-bad: the check failed on a drop that the faster clock takes past the limit, as it should"
+
+# Cells of every level by class, over every instance
+.PHONY: cell-counts
+cell-counts:
+	python3 scripts/cell_counts.py --signoff $(BUILD)/signoff $(foreach level,$(LEVELS),$(BUILD)/$(level)/5_final.def)
+
 # Sign off every level, then run the project's checks and list every failure
 # The partitions are judged side by side and the top after them, because the top's drop analysis
 # takes their power from their runs.
@@ -122,7 +151,8 @@ SIGNOFF_JOBS := 7
 SIGNOFF_RECORD := --record
 OWN_CHECKS := check-final-egu_bank check-final-egu_update check-final-nereid_egu check-floorplan-bad \
   scan-shift scan-shift-bad reset-check reset-check-bad flat-timing flat-timing-bad \
-  latency latency-netlist latency-netlist-bad port-budgets port-budgets-bad
+  latency latency-netlist latency-netlist-bad port-budgets port-budgets-bad \
+  $(if $(GRADE_SUFFIX),ir-estimate ir-estimate-bad)
 
 signoff_level = signoff run signoff/$(1).toml $(GRADE_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(1) \
   > $(BUILD)/signoff/$(1).log 2>&1

@@ -167,7 +167,7 @@ set instance [get_cells u_$level]
 puts "abstract read: linked ${level}_wrapper, [llength [get_ports *]] ports, u_$level of [get_property $instance ref_name]"
 
 # Make the clocks the level has, in the session's unit
-set periods {clk 1250e-12 ring_clk 5000e-12}
+set periods [list clk [expr {$::env(READ_CLOCK_PERIOD_PS) * 1e-12}] ring_clk 5000e-12]
 set clocks {}
 foreach {clock period} $periods {
   if {[get_ports -quiet $clock] ne ""} {
