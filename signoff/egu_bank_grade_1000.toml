@@ -5,9 +5,25 @@
 figure = "period_ns"
 max = 1.0
 
-# Port budgets, derived in Nereid-EGU constraints, section Port budgets
+# Port budgets, derived in Nereid-EGU constraints, section Speed grades
 [[timing.port]]
-name = ["rst_n", "in_*", "ev_*", "rel_*", "cfg_*", "stat_*", "scan_*"]
+name = ["in_*", "ev_grant"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["ev_*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.78]
+output_ns = [0.0, 0.78]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["rst_n", "cfg_*", "rel_*", "stat_*", "scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 0.7]
 output_ns = [0.0, 0.7]
