@@ -63,7 +63,8 @@ if {![read_spef $view_dir/$level.spef]} {
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 puts -nonewline $annotation
 
-# Accept a driver without parasitics only where its net has no load, which the extraction leaves out
+# Accept a driver without parasitics only where it has no net or its net has no load, which the
+# extraction leaves out (an unused full adder's CON output has no net at all)
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   puts "netlist read: FAIL unreadable annotation report"
@@ -75,9 +76,13 @@ foreach line [split $annotation \n] {
   if {![regexp {^ (\S+)$} $line -> name]} {
     continue
   }
-  set pin [get_pins -quiet $name]
+
+  # Take off the braces that the report puts round a name with escaped brackets
+  set pin [get_pins -quiet [string trim $name "{}"]]
   set net [get_nets -quiet -of_objects $pin]
-  if {$pin ne "" && $net ne "" && [llength [get_pins -of_objects $net]] == 1 && [llength [get_ports -quiet -of_objects $net]] == 0} {
+  if {$pin ne "" && $net in {"" NULL}} {
+    incr unloaded
+  } elseif {$pin ne "" && [llength [get_pins -of_objects $net]] == 1 && [llength [get_ports -quiet -of_objects $net]] == 0} {
     incr unloaded
   } else {
     lappend loaded $name
