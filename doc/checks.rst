@@ -9,7 +9,8 @@ counts the bank latency on a netlist. It also does not compare the levels'
 budgets or read the hand-off views as a chip team will. Scripts in the project
 cover these checks. They read the routed netlists and parasitics under
 ``build/<level>/`` and write their results under ``build/scan_shift/``,
-``build/flat_timing/`` and ``build/latency/``.
+``build/flat_timing/`` and ``build/latency/``. With ``GRADE=1000`` they read and
+write the same folders of the 1.0 GHz grade under ``build/1000/``.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +28,8 @@ cover these checks. They read the routed netlists and parasitics under
      - The shift simulation on a bank with one chain cut
      - ``SCAN SHIFT FAIL`` on that chain alone
    * - ``make flat-timing-bad``
-     - Flat timing with ``clk`` cut to 0.8 ns
+     - Flat timing with ``clk`` cut to 64% of the grade's period (800 ps, or
+       640 ps at 1.0 GHz)
      - ``FLAT TIMING FAIL`` on setup
    * - ``make latency-netlist``
      - The bank latency simulation on the routed netlists
@@ -37,11 +39,25 @@ cover these checks. They read the routed netlists and parasitics under
      - ``LATENCY FAIL`` on that limit
    * - ``make port-budgets``
      - Each partition budget against the routed top's use of it, in both
-       modes
+       modes. At 1.0 GHz any port over its budget fails, covered by the
+       partition's slack or not
      - ``port-budgets: PASS``
    * - ``make port-budgets-bad``
      - The same with every bank budget cut to a third
      - ``port budgets: FAIL egu_bank``
+   * - ``make ir-estimate``
+     - Each level's sign-off drop with the specification's macro figures
+       scaled from 800 MHz to the grade's clock, against the level's limit
+     - ``ir-estimate: PASS``
+   * - ``make ir-estimate-bad``
+     - The same on a made-up bank report with 0.42% on VSS at 1.25 times the
+       clock
+     - ``ir estimate: FAIL egu_bank``
+   * - ``make cell-counts``
+     - The placed cells of every level by class, over every instance, against
+       the sign-off figures; fails on a cell it cannot classify (shown on
+       ``tests/cases/cell_counts_bad``)
+     - ``cell counts: PASS``
    * - ``make handoff-read``
      - Every hand-off view opened in the tool that reads it
      - ``handoff-read: PASS``

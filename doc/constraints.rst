@@ -23,7 +23,9 @@ the ASAP7 libraries, while the sign-off limits are in ns.
      - ``egu_update_shift.sdc``
 
 Synthesis and placement read the functional file. Sign-off reads both files of
-a level, one mode at a time, at every corner.
+a level, one mode at a time, at every corner. The files serve both speed grades
+and take the core period and the partitions' budgets from the grade's parameter
+file (see Speed grades).
 
 Clocks and corners
 ------------------
@@ -38,7 +40,7 @@ Clocks and corners
      - Hold uncertainty
    * - ``clk``
      - ``func``
-     - 1250 ps
+     - 1250 ps, or 1000 ps in the 1.0 GHz grade
      - 37.5 ps
      - 8 ps
    * - ``ring_clk``
@@ -52,7 +54,8 @@ Clocks and corners
      - 300 ps
      - 8 ps
 
-Setup uncertainty is 3% of the period. The two clocks are asynchronous in both
+Setup uncertainty is 3% of the 800 MHz period. The specification's limits fix it
+in picoseconds, so the 1.0 GHz grade keeps 37.5 ps, 3.75% of its period. The two clocks are asynchronous in both
 modes, and they meet only at the ring node's handshake (see Exceptions).
 
 Setup is judged at SS (0.63 V, 100 C) and hold at SS and FF. Every cell and net
@@ -66,7 +69,9 @@ Modes
 
 In ``func`` the constraints hold ``scan_en`` at 0 by case analysis. In ``shift``
 they hold it at 1, run both clocks at 10 ns and give every port a budget of
-2.0 ns each way, a fifth of the shift period. The tester holds the functional
+2.0 ns each way, a fifth of the shift period. In the 1.0 GHz grade the
+partitions' ports take 3.0 ns in shift, because the top's longer scan wiring
+there takes up to 2.4 ns. The tester holds the functional
 ports steady during shift, but their paths still reach the macros and the clock
 gates, so they are timed rather than cut.
 
@@ -233,6 +238,95 @@ covered by the partition's slack. The check passes and flat timing agrees.
 The ports and the three causes, which this derivation did not foresee, are
 listed in *Nereid-EGU integration notes*, section Port budgets.
 
+Speed grades
+------------
+
+The block is built at two speed grades from one RTL and one set of constraint
+files. ``constraints/grade_800.tcl`` and ``constraints/grade_1000.tcl`` set the
+core period and every partition budget of their grade, and each functional and
+shift SDC sources the file that ``SPEED_GRADE`` names. Make exports
+``SPEED_GRADE`` from ``GRADE`` (800 by default), and each sign-off mode sets it
+from the configuration's ``grade`` variable. The 800 MHz file gives exactly the
+numbers of release 1.0.
+
+At 1.0 GHz the budgets were derived from the routed top of that grade (run 025)
+and not from a floorplan estimate. A boundary path has 1000 - 37.5 = 962.5 ps.
+Two effects decide the split, neither of which the 800 MHz derivation foresaw:
+
+- The top's clock tree balances a partition's clock pin by the latency in its
+  timing view, and the partition's mean register arrival, from which its
+  budgets count, lies later than the top's mean at SS: 115 ps at ``u_bank0`` in
+  the first pass, and 60 to 90 ps in the routed top of run 025. A path out of a
+  partition loses that time on the top's side, and a path into a partition
+  gains it.
+- The AXI R and B handshakes (``axi_rready``, ``axi_bready``) run straight from
+  the partition's pin register to the top's pins. At FF the partition launches
+  them before the top's mean clock, so the top needs hold buffers there, which
+  cost 70 to 110 ps at SS. ``axi_wvalid`` enables every entry of the top's
+  write-data slice and crosses the north strip.
+
+Inputs to the partitions keep 600 to 700 ps outside, which leaves the
+partition's pin register at least 262 ps. Outputs that the top takes farthest
+get 780 to 830 ps, which leaves the partition 132 to 182 ps from its mean clock
+to the pin. That is a pin register placed against its pin and sized, which the
+partitions' layout meets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Ports
+     - 800 MHz
+     - 1.0 GHz
+   * - ``egu_bank``
+     - ``in_*``, ``in_credit``, ``ev_grant``
+     - 600 ps
+     - 600 ps
+   * - ``egu_bank``
+     - ``rst_n``, ``cfg_*``, ``rel_*``, ``stat_*``, ``scan_in``
+     - 600 ps, ``scan_in`` 250 ps
+     - 700 ps
+   * - ``egu_bank``
+     - ``ev_*`` outputs, ``scan_out``
+     - 600 ps, ``scan_out`` 250 ps
+     - 780 ps
+   * - ``egu_update``
+     - ``ev_*`` inputs
+     - 600 ps
+     - 600 ps
+   * - ``egu_update``
+     - ``rst_n``, ``cfg_*``, ``ev_credit``, ``rel_*``, ``axi_ar*``,
+       ``axi_aw*``, ``axi_wdata``, ``axi_wlast``, AXI ready inputs, ``scan_in``
+     - 600 ps, ``scan_in`` 250 ps
+     - 700 ps
+   * - ``egu_update``
+     - ``axi_r*`` and ``axi_b*`` inputs
+     - 675 ps
+     - 640 ps
+   * - ``egu_update``
+     - ``axi_rready``, ``axi_bready``, ``axi_wvalid``
+     - 675 ps, ``axi_wvalid`` 600 ps
+     - 830 ps
+   * - ``egu_update``
+     - ``scan_out``
+     - 250 ps
+     - 720 ps
+   * - both
+     - every port in ``shift``
+     - 2000 ps
+     - 3000 ps
+
+The top is repaired against these budgets and not only against the
+partitions' views, whose pin paths are faster than the budgets allow: in its
+layout the partitions' cell delays are derated by 1.7 late, about what a budget
+leaves a partition's output over what its view gives, and the hold margin is
+10 ps. Its setup margins are 70 ps after the clock tree and 50 ps after global
+routing, because flat timing counts the top's port budgets from the mean over
+every level's registers, which the partitions' later registers move about 90 ps
+later than the top's own. At this grade ``make port-budgets`` fails on any port over its budget,
+covered or not. In run 025 every port of both modes was inside its budget, the
+closest by 34.4 ps at ``axi_bready``.
+
 Exceptions
 ----------
 
@@ -246,11 +340,11 @@ above it in the SDC. None cuts a path without a bound.
      - Exception
      - Reason
    * - From ``rst_n`` and ``ring_rst_n``
-     - ``set_max_delay 1250 -ignore_clock_latency``
+     - ``set_max_delay`` of one core period, ``-ignore_clock_latency``
      - Asynchronous inputs that reach only the first stage of a two-flop
        synchronizer. No clock launches them, so only the wire is bounded.
    * - ``ring_clk`` to ``clk`` and back
-     - ``set_max_delay 1250 -ignore_clock_latency``
+     - ``set_max_delay`` of one core period, ``-ignore_clock_latency``
      - The handshake words must settle before the other side sees the
        synchronized request or acknowledge, at least one core cycle later.
    * - ``ring_clk`` to ``clk`` and back

@@ -256,3 +256,75 @@ of 116,000 cells and 22 macros, the word and address widths of the three
 macros, the 4-cycle and 3-cycle paths against 1.25 ns at SS with derates, the
 550 ps and 600 ps port budgets, the staging bandwidth, the scan chain counts
 and clocks, and the IR drop split.
+
+Review of the 1.0 GHz grade
+---------------------------
+
+The plan for the second speed grade (the core clock at 1.0 GHz at SS, with the
+RTL, the outlines and every other target unchanged) was read by one reviewer
+with the requirements, the specification's limits, the released project and the
+sign-off command's manual. G1 to G5 are the findings, and each fix is part of
+the build (section Speed grades of *Nereid-EGU constraints*). The status is that
+of the runs named in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 17 5
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - G1
+     - Deriving new budgets for both grades changes the 800 MHz partitions'
+       constraints, so make synthesizes and lays out the released grade again,
+       and a suffix on every configuration's name renames the 800 MHz rows of
+       the run table.
+     - serious
+     - The 800 MHz grade keeps release 1.0's constraints, budgets, names,
+       build folders and records. Only the 1.0 GHz grade has its own budgets, a
+       suffixed name and its own build folder. A change of the RTL rebuilds
+       both grades.
+     - A clean ``make signoff`` of the default grade against release 1.0's
+       figures (the record check)
+     - open
+   * - G2
+     - ``make signoff`` records with ``--record``, so a release run's
+       ``--release`` compares figures written minutes before, and a grade with
+       no committed rows still passes the record check.
+     - serious
+     - The release run does not record, and the committed run table holds both
+       grades and stays unchanged by the run.
+     - The release run's record, with the run table unchanged afterwards
+     - open
+   * - G3
+     - Under ``--release`` a pending item fails, so the top can read neither
+       PASS nor OPEN there, and a pending list copied from the lock beside
+       ``signoff/pending`` stops every run with two lists of open items.
+     - serious
+     - Done reads OPEN in ``make signoff`` and FAIL in ``--release`` on the
+       intake goal alone. The lock is copied without its pending list.
+     - The release run's record, ``signoff lock`` in CI
+     - open
+   * - G4
+     - The sign-off drop counts each macro at the specification's fixed power,
+       which the limits give for 800 MHz and no configuration can raise, while
+       the cells follow the period. The top already read 1.06% of its 1.5%
+       with its straps at their widest.
+     - serious
+     - An own estimate of every level's drop with the macro figures scaled by
+       1.25, before routing and at release, recorded beside the sign-off
+       figure, which the documents mark as counting the macros at 800 MHz
+     - ``make ir-estimate`` (run 024 before routing, and the grade's sign-off
+       runs)
+     - open
+   * - G5
+     - A goal of at most 1.0 ns on ``period_ns`` in the shared configuration
+       binds both grades, so the 800 MHz run fails its goals.
+     - serious
+     - The goal stands in a file that only the 1.0 GHz variant includes, named
+       through the grade variable.
+     - The goals check of each grade in the release run
+     - open

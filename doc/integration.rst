@@ -289,6 +289,68 @@ budget of the pin and its wiring therefore both fall outside the partition. And
 the partitions' reference registers are clocked 51 to 76 ps after the top's,
 where the budget derivation allowed 60 ps.
 
+The 1.0 GHz grade
+-----------------
+
+The same RTL is also built with the core clock at 1.0 GHz at SS, in the same
+outlines, with the same pins, pin order, grid and bumps. Every other target is
+unchanged: the ring at 200 MHz, scan shift at 100 MHz, setup uncertainty
+37.5 ps, hold uncertainty 8 ps, and the top's port budgets (550 ps on the
+gradient link, 600 ps on credits out, 550 and 600 ps on AXI, 2.0 ns on the
+ring). ``make GRADE=1000`` builds it into ``build/1000`` and ``make GRADE=1000
+handoff`` writes its views into ``build/1000/handoff``, with the same files as
+listed under Hand-off views. The grade's sign-off configurations are those of
+the 800 MHz grade run with ``-D grade=1000 -D suffix=-1000 -D build=build/1000``,
+and its levels are named ``egu_bank-1000``, ``egu_update-1000`` and
+``nereid_egu-1000``. Take the views of one grade together: a partition's
+timing view of one grade does not time the other grade's top.
+
+At SS the top's tree brings its own registers to a mean of 339 ps and the
+partitions' clock pins to 131 to 205 ps, and the partitions' own trees bring
+their budgets' reference registers 225 ps (bank) and 279 ps (update partition)
+behind the pin. The partitions' registers therefore run 60 to 90 ps after the
+top's (run 025). The budgets of this grade follow
+from that (*Nereid-EGU constraints*, section Speed grades): paths into a
+partition keep 600 to 700 ps outside, and the outputs that the top takes
+farthest get 780 to 830 ps. At this grade every port is inside its budget on
+the routed top, in both modes, and the budget check fails on any overrun. A
+later change of a partition must keep its pin paths within what the budget
+leaves it, down to 132 ps from its mean clock to ``axi_rready``,
+``axi_bready`` and ``axi_wvalid``.
+
+The static drop of this grade is judged twice. The sign-off command counts
+each SRAM at the specification's power, which is given for 800 MHz and which
+no configuration can raise, while the cells and the macros' own clock energy
+follow the 1.0 GHz clock. ``make GRADE=1000 ir-estimate`` scales the
+specification's figures by 1.25 as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Sign-off drop, macro figures at 800 MHz
+     - Estimate, macro figures at 1.0 GHz
+     - Power at sign-off
+   * - ``egu_bank``
+     - 0.5%
+     - 0.447% on VDD, 0.456% on VSS
+     - 0.469% on VDD, 0.479% on VSS
+     - 35.3 mW
+   * - ``egu_update``
+     - 0.5%
+     - 0.192% on VDD, 0.291% on VSS
+     - 0.204% on VDD, 0.309% on VSS
+     - 14.7 mW
+   * - ``nereid_egu``, partitions included
+     - 1.5%
+     - TOP_DROP_SIGNOFF
+     - TOP_DROP_ESTIMATE
+     - TOP_POWER
+
+The bank has the least room, 0.021% on VSS at the partial-sum macro
+``u_sums.g_macro[2]``. No grid or feed was changed for this grade.
+
 Hand-off views
 --------------
 

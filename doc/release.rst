@@ -1,9 +1,18 @@
-Nereid-EGU release 1.0
-======================
+Nereid-EGU releases
+===================
 
-Release 1.0 is the first hand-off of Nereid-EGU to chip integration. It is
-commit 14b5c13 of the repository, and every figure on this page comes
-from run 023, which built and judged that commit from a clean checkout.
+Nereid-EGU is handed to chip integration in releases. Release 1.0 is the
+800 MHz grade, commit 14b5c13. Release 1.1 adds a 1.0 GHz grade of the same
+RTL beside it and is in progress: the grade is built and judged by ``make
+GRADE=1000 signoff`` (run 025), and its release run from a clean checkout has
+not been made yet.
+
+Release 1.0
+-----------
+
+Release 1.0 is the first hand-off. It is commit 14b5c13 of the repository, and
+every figure in this section comes from run 023, which built and judged that
+commit from a clean checkout.
 
 The block is not signed off. Both partitions pass sign-off and the release
 bars. The top passes all checks but the workload's intake rate, which is
@@ -11,7 +20,7 @@ bars. The top passes all checks but the workload's intake rate, which is
 and fails the release bars on that item alone.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -45,7 +54,7 @@ into ``build/handoff`` for the top and both partitions, as listed in
 *Nereid-EGU integration notes*, section Hand-off views.
 
 Release run
------------
+~~~~~~~~~~~
 
 Run 023 cloned commit 14b5c13 into an empty folder, with the locked limits
 beside it, and ran ``make signoff``, ``make handoff``, ``make handoff-read``
@@ -81,7 +90,7 @@ unit testbenches of the bank, the hub and ring node, and the update partition
 also passed in the same checkout.
 
 What is signed off
-------------------
+~~~~~~~~~~~~~~~~~~
 
 ``egu_bank`` and ``egu_update`` are signed off. Their GDS, abstracts, timing
 views, netlists, SPEF, constraints and budget tables can be used as they are.
@@ -91,7 +100,7 @@ intake goal, the top passes every check of sign-off, the checks of the
 project, and the reads of its views.
 
 Open items
-----------
+~~~~~~~~~~
 
 - The intake rate on the workload is 8.123 cycles a row against the goal of
   at most 8.0. This is the one item that keeps the top open and fails its
@@ -111,7 +120,7 @@ Open items
   verification*, section Mutants left alive.
 
 Not run
--------
+~~~~~~~
 
 - Silicon. Every figure is from analysis and simulation.
 - ``.ci/run`` was not part of run 023. It passed on its own clean clone of
@@ -124,3 +133,29 @@ Not run
 - An antenna check, because the kit has no antenna rules.
 - A read of the TT and FF timing views together with the SPEF, and of the
   shift-mode constraints by a second tool.
+
+Rebuilding release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 stays buildable from its own commit. Clone the repository, check
+out commit 14b5c13, copy the specification's locked limits beside it, link
+``build/`` to an empty folder, and run ``make signoff``, ``make handoff``,
+``make handoff-read`` and ``make handoff-read-bad``, then ``signoff run
+signoff/LEVEL.toml --release`` for each level. Later commits build the same
+design as their 800 MHz grade, which is the default of make. At the commit of
+run 025 the 800 MHz grade's synthesized netlists, routed DEFs and netlists,
+GDS and timing views of all three levels came out byte for byte equal to
+run 023's.
+
+The 1.0 GHz grade
+-----------------
+
+The 1.0 GHz grade runs the core clock at 1.0 ns at SS, 0.63 V, 100 C, in the
+same outlines and from the same RTL (frozen at commit bd46bf8). Every other
+target of the specification is unchanged. Its budgets, its top's clock and
+repair settings and its drop estimate are described in *Nereid-EGU
+constraints*, section Speed grades, and *Nereid-EGU integration notes*,
+section The 1.0 GHz grade. Run 024 is its plan and run 025 its build and
+sign-off.
+
+GRADE_RESULTS

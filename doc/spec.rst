@@ -6,7 +6,8 @@ backward pass and applies them to the embedding weights in HBM. Rows that share
 a table and row index are added into FP32 partial sums, so a key that occurs
 several times in a batch costs one weight update instead of several. The engine
 is built in ASAP7 at 800 MHz as a top level, ``nereid_egu``, with two hardened
-partitions: ``egu_bank``, placed four times, and ``egu_update``.
+partitions: ``egu_bank``, placed four times, and ``egu_update``. A second speed
+grade of the same RTL runs the core clock at 1.0 GHz.
 
 A row enters on the gradient link as eight 128-bit beats. The hub hashes its key
 to one of four banks and passes the beats through its crossbar. The bank looks
@@ -37,28 +38,35 @@ Levels and sizes
      - 1
      - Hub (ingress, hash, crossbar, gather, release routing), configuration
        registers, ring node, clock domain crossings, reset synchronizers
-     - 11,000
+     - 17,431
      - none
    * - ``egu_bank``
      - ``u_bank0`` to ``u_bank3``
      - Intake queue, lookup pipeline, slot table, merge lanes, eviction,
        release handling
-     - 21,000 each
+     - 16,381 each
      - 1 ``fakeram7_256x34``, 4 ``fakeregfile_128x64``
    * - ``egu_update``
      - ``u_update``
      - Staging, AXI4 read and write master, four update lanes, retirement
        and releases
-     - 21,000
+     - 15,422
      - 2 ``fakeram_256x64``
 
-The engine totals 116,000 cells and 22 macros. The merge lanes dominate the
-area of a bank. Their number is the parameter ``MERGE_LANES`` of ``egu_bank``,
-allowed from 2 to 4 and planned at 4. After the first synthesis it is set to the
-value whose bank cell count comes nearest 21,000, provided the throughput goal
-still holds. Two lanes cannot hold it, and a queueing estimate with three lanes
-gave 8.05 to 8.12 cycles a row, so you should expect 4 unless a measured
-workload run shows otherwise.
+The planned sizes are the logic cells of the first synthesis (run 001), about
+98,400 over every instance and 22 macros. The requirements estimated 21,000
+cells for a bank and for the update partition and 11,000 for the top logic,
+about 116,000 placed cells in all. The placed cells also count the clock tree,
+the scan enable tree and the port, repair and hold buffers (taps and fill
+aside), and ``make cell-counts`` lists them by class for each level and over
+every instance.
+
+The merge lanes dominate the area of a bank. Their number is the parameter
+``MERGE_LANES`` of ``egu_bank``, allowed from 2 to 4 and planned at 4. After
+the first synthesis it was set to the value whose bank cell count came nearest
+21,000, provided the throughput goal still held. Two lanes cannot hold it, and a
+queueing estimate with three lanes gave 8.05 to 8.12 cycles a row, so four lanes
+were kept.
 
 All SRAMs, clock gates and synchronizers are instantiated through wrappers:
 ``egu_sram_table``, ``egu_sram_sums``, ``egu_sram_staging``,
@@ -936,7 +944,7 @@ Clocks, modes and resets
      - ``shift``
    * - ``clk``
      - ``clk``
-     - 1.25 ns
+     - 1.25 ns, or 1.0 ns in the 1.0 GHz grade
      - 10 ns
    * - ``ring_clk``
      - ``ring_clk``
