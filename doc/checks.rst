@@ -318,6 +318,19 @@ of 3 edges (``+link_limit=3``). Each bank still showed 4 edges and the run
 ended with ``LATENCY FAIL``, and the target passes only when that limit alone
 caused the failure.
 
+The 1.0 GHz grade
+~~~~~~~~~~~~~~~~~
+
+At the 1.0 GHz grade (run 025) every check passed and each failing case
+failed. Flat timing read setup +36.0 ps and hold +23.9 ps at SS in ``func``
+and hold +7.6 ps at FF, and the scan shift simulation passed on all 13 chains.
+``make GRADE=1000 flat-timing-bad`` cut ``clk`` to 640 ps and failed SS setup
+by 324.0 ps. ``make GRADE=1000 ir-estimate`` passed every level, and its
+failing case failed. The hand-off view reads first failed at this grade on
+unused full-adder outputs that have no net, which the netlist read counted as
+loaded drivers without parasitics. It now counts them as unloaded, and all 15
+reads passed.
+
 Port budgets and hand-off views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -319,7 +319,7 @@ of the runs named in the last column.
        figure, which the documents mark as counting the macros at 800 MHz
      - ``make ir-estimate`` (run 024 before routing, and the grade's sign-off
        runs)
-     - open
+     - passed
    * - G5
      - A goal of at most 1.0 ns on ``period_ns`` in the shared configuration
        binds both grades, so the 800 MHz run fails its goals.
@@ -328,3 +328,9 @@ of the runs named in the last column.
        through the grade variable.
      - The goals check of each grade in the release run
      - open
+
+G4 passed before routing (run 024) and on the grade's sign-off runs (run 025).
+In run 025 the 1.0 GHz goals check, the period goal included, passed at every
+level, and the 800 MHz grade built at the same commit gave netlists, layouts
+and views byte for byte equal to release 1.0's. G1, G2, G3 and G5 are covered
+by the release run of both grades, which has not been made yet.

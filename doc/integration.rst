@@ -344,12 +344,17 @@ specification's figures by 1.25 as well.
      - 14.7 mW
    * - ``nereid_egu``, partitions included
      - 1.5%
-     - TOP_DROP_SIGNOFF
-     - TOP_DROP_ESTIMATE
-     - TOP_POWER
+     - 1.197% on VDD, 1.252% on VSS
+     - 1.255% on VDD, 1.312% on VSS
+     - 164.4 mW
 
-The bank has the least room, 0.021% on VSS at the partial-sum macro
-``u_sums.g_macro[2]``. No grid or feed was changed for this grade.
+The figures are from run 025. The bank has the least room, 0.021% on VSS at
+the partial-sum macro ``u_sums.g_macro[2]``, and the drops of a bank and the
+top add to 1.79% on VSS against 2%. No grid or feed was changed for this grade.
+
+Hold is thinner at this grade at the top, +7.4 ps at FF inside the hub, and
+flat timing across the levels read +7.6 ps at FF, against +15.5 ps and
++16.2 ps at 800 MHz. The update partition's hold rose from +7.9 ps to +12.4 ps.
 
 Hand-off views
 --------------

@@ -158,4 +158,56 @@ constraints*, section Speed grades, and *Nereid-EGU integration notes*,
 section The 1.0 GHz grade. Run 024 is its plan and run 025 its build and
 sign-off.
 
-GRADE_RESULTS
+Run 025 built the grade with ``make GRADE=1000`` at commit 90c1836 and judged
+it with the sign-off command and every project check of ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off (run 025)
+     - Setup at SS
+     - Hold at FF
+   * - ``egu_bank-1000``
+     - SIGNOFF PASS, 28 checks passed
+     - +50.6 ps
+     - +15.7 ps
+   * - ``egu_update-1000``
+     - SIGNOFF PASS, 28 checks passed
+     - +13.3 ps
+     - +12.4 ps
+   * - ``nereid_egu-1000``
+     - SIGNOFF OPEN, 28 checks passed, the intake goal open
+     - +75.7 ps
+     - +7.4 ps
+
+Every project check passed and each failing case failed, among them flat
+timing across the levels (setup +36.0 ps, hold +7.6 ps at FF) and the port
+budgets, which at this grade fail on any overrun and found none. All 15
+hand-off views of the grade were written and read back. The figures are
+recorded in ``runs/signoff.csv`` under the grade's names, beside release 1.0's
+rows, which are unchanged.
+
+The views of this grade are written by ``make GRADE=1000 handoff`` into
+``build/1000/handoff``. Its budgets, power and drop are in *Nereid-EGU
+integration notes*, section The 1.0 GHz grade. The sign-off drop counts the
+SRAMs at the specification's 800 MHz figures. With those figures scaled to
+1.0 GHz the drop is 0.479% in a bank and 1.312% at the top, within 0.5% and
+1.5%.
+
+Open items of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The release run has not been made. It is ``make signoff`` of each grade
+  without recording (``make signoff SIGNOFF_RECORD=`` and ``make GRADE=1000
+  signoff SIGNOFF_RECORD=``) from a clean checkout of the release commit, with
+  ``runs/signoff.csv`` unchanged afterwards, then ``make handoff``, ``make
+  handoff-read`` and ``signoff run ... --release`` on every level of both
+  grades. Until then release 1.1 is not made, and review findings G1, G2, G3
+  and G5 stay open (*Nereid-EGU design review*).
+- The intake rate, 8.122 cycles a row at 1.0 GHz, keeps the top open at both
+  grades, as at release 1.0.
+- The top's hold at FF, +7.4 ps, and flat hold, +7.6 ps, are the thinnest of
+  the grade.
+- The update partition's handshake outputs ``axi_rready``, ``axi_bready`` and
+  ``axi_wvalid`` leave the partition 132 ps from its mean clock to the pin.

@@ -99,3 +99,119 @@ side of those paths, and its hold margin is 10 ps to limit the hold buffers on
      - Handshakes and ``axi_wvalid`` 830 ps
      - Every port of both modes inside its budget, the closest
        ``axi_bready`` by 18.6 ps
+
+With the strict check the shift mode then showed the scan ports and the two
+handshakes taking up to 2.41 ns of the 2.0 ns shift budget, so the partitions'
+shift budgets became 3.0 ns, against a slack of more than 6.4 ns inside them.
+
+Flat timing then failed by 4.5 ps at ``u_w_slice.push_ready``, behind the
+``axi_wready`` input. Flat timing counts the top's port budgets from the mean
+over every level's registers, which the partitions' later registers move about
+90 ps later than the top's own. The top's setup margins went from 40 and 20 ps
+to 70 and 50 ps after the clock tree and after global routing. The top then
+closed at +42.8 ps in its flow, flat setup read +36.0 ps, and every port stayed
+inside its budget, the closest ``axi_bready`` by 34.4 ps. The partitions'
+layouts came out byte for byte as before.
+
+Sign-off
+--------
+
+``make GRADE=1000 signoff`` ran the partitions' sign-off first. Their ``sdc``
+check failed, because the grade's configurations still held the plan's uniform
+700 ps while the constraints gave the budgets above. With the configurations
+matching (commit 1881a6a), ``make GRADE=1000 signoff`` ran again and both
+partitions passed. The top was then laid out again with the wider margins
+(commit 90c1836), which left the partitions' files unchanged, and its sign-off
+and the project's checks were run by hand with the commands of ``make
+signoff``, ``--record`` included. Every figure below is at commit 90c1836.
+
+.. code-block:: text
+
+   SIGNOFF PASS egu_bank-1000: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS egu_update-1000: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   OPEN  goals        2 of 3 items passed, 0 s
+   SIGNOFF OPEN nereid_egu-1000 (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's open goal is the workload's intake rate, 8.122 cycles a row against
+at most 8.0, under its pending row, which names the level and so covers both
+grades. The period goal of at most 1.0 ns passed at every level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``egu_bank``
+     - ``egu_update``
+     - ``nereid_egu``
+   * - Setup at SS, 800 MHz (run 023)
+     - +153.8 ps
+     - +161.7 ps
+     - +223.9 ps
+   * - Setup at SS, 1.0 GHz
+     - +50.6 ps
+     - +13.3 ps
+     - +75.7 ps
+   * - Hold at FF, 800 MHz (run 023)
+     - +16.9 ps
+     - +7.9 ps
+     - +15.5 ps
+   * - Hold at FF, 1.0 GHz
+     - +15.7 ps
+     - +12.4 ps
+     - +7.4 ps
+   * - SLVT of the placed cells
+     - 0.5%
+     - 1.0%
+     - 0.0%
+   * - Logic and placed cells
+     - 16,734 and 23,376
+     - 15,576 and 23,602
+     - 17,809 and 32,711
+   * - Power at SS
+     - 35.3 mW
+     - 14.7 mW
+     - 164.4 mW
+   * - Sign-off drop, VDD and VSS
+     - 0.447%, 0.456%
+     - 0.192%, 0.291%
+     - 1.197%, 1.252%
+   * - Drop with the macro figures at 1.0 GHz
+     - 0.469%, 0.479%
+     - 0.204%, 0.309%
+     - 1.255%, 1.312%
+
+The top's worst hold is inside the hub, from the ingress buffer to its bypass
+register, and its hold margin of 10 ps shows there. The bank's drop estimate
+leaves 0.021% of its 0.5%.
+
+Every project check passed at this grade, and each failing case failed:
+
+.. code-block:: text
+
+   check: all passed                                   (check-final of each level)
+   SCAN SHIFT PASS                                     (13 chains, 35,880 flops)
+   RESET CHECK PASS
+   FLAT TIMING PASS                                    (setup +36.0 ps, hold +7.6 ps at FF)
+   LATENCY PASS                                        (4 and 3 edges at every bank, RTL and netlists)
+   port-budgets: PASS                                  (no port over its budget, both modes)
+   ir-estimate: PASS
+   flat-timing-bad: the check failed at 640 ps, as it should
+   port-budgets-bad: the check failed at budgets cut to a third, as it should
+   ir-estimate-bad: the check failed on a drop that the faster clock takes past the limit, as it should
+
+``make GRADE=1000 handoff`` wrote every view, and ``make GRADE=1000
+handoff-read`` first failed on the netlists of the update partition and the
+top: the read counted unused full-adder outputs, which have no net, as loaded
+drivers without parasitics. With that fixed (commit 2d365c0) all 15 reads
+passed, and ``make GRADE=1000 handoff-read-bad`` failed each planted fault.
+``make GRADE=1000 cell-counts`` gave 149,817 placed cells over every instance
+(100,321 logic cells).
+
+The 800 MHz grade was built again at the same commit with ``make``. Its
+synthesized netlists, routed DEFs and netlists, GDS and timing views of all
+three levels are byte for byte equal to run 023's. Its sign-off was not run
+again in this run.
+
+Not run: the release run of either grade from a clean checkout (``make
+signoff`` without recording, the hand-off and ``--release`` on every level),
+``make profile`` and ``make intake-model``, and the unit testbenches.
