@@ -332,5 +332,7 @@ of the runs named in the last column.
 G4 passed before routing (run 024) and on the grade's sign-off runs (run 025).
 In run 025 the 1.0 GHz goals check, the period goal included, passed at every
 level, and the 800 MHz grade built at the same commit gave netlists, layouts
-and views byte for byte equal to release 1.0's. G1, G2, G3 and G5 are covered
-by the release run of both grades, which has not been made yet.
+and views byte for byte equal to release 1.0's. Its partitions then passed
+sign-off without recording, the record check passing against release 1.0's
+figures, and the run table stayed unchanged. G1, G2, G3 and G5 are covered by
+the release run of both grades, which has not been made yet.

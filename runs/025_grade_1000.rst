@@ -209,8 +209,12 @@ passed, and ``make GRADE=1000 handoff-read-bad`` failed each planted fault.
 
 The 800 MHz grade was built again at the same commit with ``make``. Its
 synthesized netlists, routed DEFs and netlists, GDS and timing views of all
-three levels are byte for byte equal to run 023's. Its sign-off was not run
-again in this run.
+three levels are byte for byte equal to run 023's. ``make signoff
+SIGNOFF_RECORD=`` was then started on it in this checkout, without recording.
+Both partitions gave SIGNOFF PASS with 29 checks, the record check passing 15
+of 15 figures against release 1.0's rows, and ``runs/signoff.csv`` was
+unchanged. The top's run and the project's checks had not ended when this
+record was written, so they are not part of it.
 
 Not run: the release run of either grade from a clean checkout (``make
 signoff`` without recording, the hand-off and ``--release`` on every level),
