@@ -154,7 +154,8 @@ Results
 -------
 
 The figures below come from the release run, ``make signoff`` from a clean
-checkout of the release commit (run 023).
+checkout of the release commit (run 023). Release 1.1's run (run 026) gave
+the same figures at 800 MHz.
 
 Scan chains
 ~~~~~~~~~~~
@@ -321,8 +322,8 @@ caused the failure.
 The 1.0 GHz grade
 ~~~~~~~~~~~~~~~~~
 
-At the 1.0 GHz grade (run 025) every check passed and each failing case
-failed. Flat timing read setup +36.0 ps and hold +23.9 ps at SS in ``func``
+At the 1.0 GHz grade (run 025, and again in release 1.1's run, run 026)
+every check passed and each failing case failed. Flat timing read setup +36.0 ps and hold +23.9 ps at SS in ``func``
 and hold +7.6 ps at FF, and the scan shift simulation passed on all 13 chains.
 ``make GRADE=1000 flat-timing-bad`` cut ``clk`` to 640 ps and failed SS setup
 by 324.0 ps. ``make GRADE=1000 ir-estimate`` passed every level, and its

@@ -289,7 +289,7 @@ of the runs named in the last column.
        both grades.
      - A clean ``make signoff`` of the default grade against release 1.0's
        figures (the record check)
-     - open
+     - passed
    * - G2
      - ``make signoff`` records with ``--record``, so a release run's
        ``--release`` compares figures written minutes before, and a grade with
@@ -298,7 +298,7 @@ of the runs named in the last column.
      - The release run does not record, and the committed run table holds both
        grades and stays unchanged by the run.
      - The release run's record, with the run table unchanged afterwards
-     - open
+     - passed
    * - G3
      - Under ``--release`` a pending item fails, so the top can read neither
        PASS nor OPEN there, and a pending list copied from the lock beside
@@ -307,7 +307,7 @@ of the runs named in the last column.
      - Done reads OPEN in ``make signoff`` and FAIL in ``--release`` on the
        intake goal alone. The lock is copied without its pending list.
      - The release run's record, ``signoff lock`` in CI
-     - open
+     - passed
    * - G4
      - The sign-off drop counts each macro at the specification's fixed power,
        which the limits give for 800 MHz and no configuration can raise, while
@@ -327,12 +327,15 @@ of the runs named in the last column.
      - The goal stands in a file that only the 1.0 GHz variant includes, named
        through the grade variable.
      - The goals check of each grade in the release run
-     - open
+     - passed
 
-G4 passed before routing (run 024) and on the grade's sign-off runs (run 025).
-In run 025 the 1.0 GHz goals check, the period goal included, passed at every
-level, and the 800 MHz grade built at the same commit gave netlists, layouts
-and views byte for byte equal to release 1.0's. Its partitions then passed
-sign-off without recording, the record check passing against release 1.0's
-figures, and the run table stayed unchanged. G1, G2, G3 and G5 are covered by
-the release run of both grades, which has not been made yet.
+G4 passed before routing (run 024), on the grade's sign-off runs (run 025) and
+in release 1.1's run (run 026). G1, G2, G3 and G5 passed in that release run
+from clean checkouts of commit 8dd7aa7. The 800 MHz grade's layouts came out
+byte for byte equal to release 1.0's, and its record check passed at every
+level against release 1.0's rows. No level recorded, and ``runs/signoff.csv``
+was unchanged after every step. Both tops read SIGNOFF OPEN in ``make
+signoff`` and SIGNOFF FAIL in ``--release`` on the intake goal alone, with the
+lock copied without its pending list and the lock check passing. The goals
+check held the 1.0 GHz levels to the period goal and the 800 MHz levels not,
+and passed it at all three 1.0 GHz levels.

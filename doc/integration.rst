@@ -53,7 +53,8 @@ edge on M4. The table below gives each bus by its first and last pin, measured
 from the block's west edge (north edge) or south edge (west edge). The full
 table, one pin a row, is ``nereid_egu_pins.csv`` in the hand-off folder. It is
 written from the routed database by ``flow/handoff_ports.tcl``, and the figures
-below are from run 023.
+below are from run 023, and release 1.1's run (run 026) gave the same at
+both grades.
 
 .. list-table::
    :header-rows: 1
@@ -172,7 +173,8 @@ top lists the feed points that these bumps give.
 The static drop allowed for each rail is 2%, shared as 0.5% in each partition
 and 1.5% at the top, because the drops of the two levels add. The figures below
 are at SS with the workload's activity and the SRAM powers of the
-requirements, from the release run (run 023).
+requirements, from release 1.0's run (run 023), which release 1.1's run
+(run 026) repeated.
 
 .. list-table::
    :header-rows: 1
@@ -348,9 +350,10 @@ specification's figures by 1.25 as well.
      - 1.255% on VDD, 1.312% on VSS
      - 164.4 mW
 
-The figures are from run 025. The bank has the least room, 0.021% on VSS at
-the partial-sum macro ``u_sums.g_macro[2]``, and the drops of a bank and the
-top add to 1.79% on VSS against 2%. No grid or feed was changed for this grade.
+The figures are from run 025, and release 1.1's run (run 026) gave the same.
+The bank has the least room, 0.021% on VSS at the partial-sum macro
+``u_sums.g_macro[2]``, and the drops of a bank and the top add to 1.79% on VSS
+against 2%. No grid or feed was changed for this grade.
 
 Hold is thinner at this grade at the top, +7.4 ps at FF inside the hub, and
 flat timing across the levels read +7.6 ps at FF, against +15.5 ps and
@@ -417,7 +420,8 @@ pessimistic (run 022).
 ``make handoff-read`` opens every view once in the tool that reads it: the LEF
 and timing views of each level with a small wrapper in the timing tool, the
 netlist and SPEF together, and the GDS in the layout viewer. All 15 reads
-passed in runs 022 and 023, and run 022 lists what was read and what was not.
+passed in runs 022 and 023, and at both grades in run 026. Run 022 lists
+what was read and what was not.
 
 Open items
 ----------

@@ -2,10 +2,9 @@ Nereid-EGU releases
 ===================
 
 Nereid-EGU is handed to chip integration in releases. Release 1.0 is the
-800 MHz grade, commit 14b5c13. Release 1.1 adds a 1.0 GHz grade of the same
-RTL beside it and is in progress: the grade is built and judged by ``make
-GRADE=1000 signoff`` (run 025), and its release run from a clean checkout has
-not been made yet.
+800 MHz grade, commit 14b5c13. Release 1.1 is commit 8dd7aa7. It keeps the
+800 MHz grade exactly as release 1.0 built it and adds a 1.0 GHz grade of the
+same RTL beside it.
 
 Release 1.0
 -----------
@@ -145,69 +144,160 @@ signoff/LEVEL.toml --release`` for each level. Later commits build the same
 design as their 800 MHz grade, which is the default of make. At the commit of
 run 025 the 800 MHz grade's synthesized netlists, routed DEFs and netlists,
 GDS and timing views of all three levels came out byte for byte equal to
-run 023's.
+run 023's, and at release 1.1 (run 026) its routed DEFs and netlists did too.
 
-The 1.0 GHz grade
------------------
+Release 1.1
+-----------
 
-The 1.0 GHz grade runs the core clock at 1.0 ns at SS, 0.63 V, 100 C, in the
-same outlines and from the same RTL (frozen at commit bd46bf8). Every other
-target of the specification is unchanged. Its budgets, its top's clock and
+Release 1.1 is commit 8dd7aa7, and every figure in this section comes from
+run 026, which built and judged that commit from clean checkouts at both
+grades.
+
+The 800 MHz grade is the default of make (``GRADE=800``) and builds release
+1.0's design into ``build/``, with its constraints, budgets, layouts, names
+and records. Its netlists, layouts and views are byte for byte equal to
+release 1.0's. The 1.0 GHz grade runs the core clock at 1.0 ns at SS, 0.63 V,
+100 C, in the same outlines and from the same RTL (frozen at commit bd46bf8).
+Every other target of the specification is unchanged. ``make GRADE=1000``
+builds it into ``build/1000``, and its levels are named ``egu_bank-1000``,
+``egu_update-1000`` and ``nereid_egu-1000``. Its budgets, its top's clock and
 repair settings and its drop estimate are described in *Nereid-EGU
 constraints*, section Speed grades, and *Nereid-EGU integration notes*,
-section The 1.0 GHz grade. Run 024 is its plan and run 025 its build and
-sign-off.
+section The 1.0 GHz grade. Run 024 is its plan and run 025 its build.
 
-Run 025 built the grade with ``make GRADE=1000`` at commit 90c1836 and judged
-it with the sign-off command and every project check of ``make signoff``.
+The block is not signed off at either grade. At both, the partitions pass
+sign-off and the release bars, and the top passes all checks but the
+workload's intake rate (8.123 cycles a row at 800 MHz and 8.122 at 1.0 GHz,
+against at most 8.0).
+
+Contents
+~~~~~~~~
+
+Release 1.1 holds the parts listed for release 1.0, with these additions:
+
+- a grade variable in make, with a build folder for each grade
+  (``build/`` and ``build/1000``)
+- the grade's core period and partition budgets in
+  ``constraints/grade_800.tcl`` and ``constraints/grade_1000.tcl``, which the
+  constraints of each mode source
+- the 1.0 GHz goal of at most 1.0 ns on the period, in
+  ``signoff/LEVEL_grade_1000.toml``, which only that grade's runs include
+- the bench's period for each grade in its design description
+- the own checks ``make ir-estimate`` (the drop with the SRAM figures scaled
+  to the grade's clock) and ``make cell-counts`` (cells of every class over
+  every instance)
+
+The views of the 1.0 GHz grade are written by ``make GRADE=1000 handoff`` into
+``build/1000/handoff``, with the same files as those of the 800 MHz grade.
+
+Release run
+~~~~~~~~~~~
+
+Run 026 cloned commit 8dd7aa7 once for each grade into an empty folder, with
+the locked limits beside it, and ran ``make signoff`` without recording
+(``make signoff SIGNOFF_RECORD=`` and ``make GRADE=1000 signoff
+SIGNOFF_RECORD=``), ``make handoff``, ``make handoff-read`` and ``make
+handoff-read-bad``, and then the sign-off command with ``--release`` on each
+level. The record check of every level compared its figures with the
+committed rows of its grade and passed, and ``runs/signoff.csv`` was
+unchanged afterwards.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Sign-off (run 025)
-     - Setup at SS
-     - Hold at FF
+     - ``make signoff``
+     - Release bars
+   * - ``egu_bank``
+     - SIGNOFF PASS, 29 checks passed
+     - SIGNOFF PASS, 29 checks passed
+   * - ``egu_update``
+     - SIGNOFF PASS, 29 checks passed
+     - SIGNOFF PASS, 29 checks passed
+   * - ``nereid_egu``
+     - SIGNOFF OPEN, 29 checks passed, the intake goal open
+     - SIGNOFF FAIL, 29 checks passed, the intake goal failed
    * - ``egu_bank-1000``
-     - SIGNOFF PASS, 28 checks passed
-     - +50.6 ps
-     - +15.7 ps
+     - SIGNOFF PASS, 29 checks passed
+     - SIGNOFF PASS, 29 checks passed
    * - ``egu_update-1000``
-     - SIGNOFF PASS, 28 checks passed
-     - +13.3 ps
-     - +12.4 ps
+     - SIGNOFF PASS, 29 checks passed
+     - SIGNOFF PASS, 29 checks passed
    * - ``nereid_egu-1000``
-     - SIGNOFF OPEN, 28 checks passed, the intake goal open
+     - SIGNOFF OPEN, 29 checks passed, the intake goal open
+     - SIGNOFF FAIL, 29 checks passed, the intake goal failed
+
+The project's checks all passed at both grades, and each of their failing
+cases failed. At 1.0 GHz flat timing read setup +36.0 ps and hold +7.6 ps at
+FF, the port budgets found no port over its budget, and the drop estimate
+with the SRAM figures at 1.0 GHz was 0.479% in a bank, 0.309% in the update
+partition and 1.312% at the top. All 15 hand-off views of each grade were
+read back. The protocol models and the unit testbenches also passed at the
+same commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup at SS, 800 MHz
+     - Setup at SS, 1.0 GHz
+     - Hold at FF, 800 MHz
+     - Hold at FF, 1.0 GHz
+   * - bank
+     - +153.8 ps
+     - +50.6 ps
+     - +16.9 ps
+     - +15.7 ps
+   * - update partition
+     - +161.7 ps
+     - +13.3 ps
+     - +7.9 ps
+     - +12.4 ps
+   * - top
+     - +223.9 ps
      - +75.7 ps
+     - +15.5 ps
      - +7.4 ps
+   * - flat, across the levels
+     - +145.6 ps
+     - +36.0 ps
+     - +16.2 ps
+     - +7.6 ps
 
-Every project check passed and each failing case failed, among them flat
-timing across the levels (setup +36.0 ps, hold +7.6 ps at FF) and the port
-budgets, which at this grade fail on any overrun and found none. All 15
-hand-off views of the grade were written and read back. The figures are
-recorded in ``runs/signoff.csv`` under the grade's names, beside release 1.0's
-rows, which are unchanged.
+What is signed off
+~~~~~~~~~~~~~~~~~~
 
-The views of this grade are written by ``make GRADE=1000 handoff`` into
-``build/1000/handoff``. Its budgets, power and drop are in *Nereid-EGU
-integration notes*, section The 1.0 GHz grade. The sign-off drop counts the
-SRAMs at the specification's 800 MHz figures. With those figures scaled to
-1.0 GHz the drop is 0.479% in a bank and 1.312% at the top, within 0.5% and
-1.5%.
+At both grades ``egu_bank`` and ``egu_update`` are signed off, and their
+views can be used as they are. Take the views of one grade together: a
+partition's timing view of one grade does not time the other grade's top.
+The top is not signed off at either grade, so the block as a whole is not.
 
-Open items of release 1.1
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Open items
+~~~~~~~~~~
 
-- The release run has not been made. It is ``make signoff`` of each grade
-  without recording (``make signoff SIGNOFF_RECORD=`` and ``make GRADE=1000
-  signoff SIGNOFF_RECORD=``) from a clean checkout of the release commit, with
-  ``runs/signoff.csv`` unchanged afterwards, then ``make handoff``, ``make
-  handoff-read`` and ``signoff run ... --release`` on every level of both
-  grades. Until then release 1.1 is not made, and review findings G1, G2, G3
-  and G5 stay open (*Nereid-EGU design review*).
-- The intake rate, 8.122 cycles a row at 1.0 GHz, keeps the top open at both
-  grades, as at release 1.0.
-- The top's hold at FF, +7.4 ps, and flat hold, +7.6 ps, are the thinnest of
-  the grade.
+- The intake rate keeps the top open at both grades, as at release 1.0
+  (8.123 and 8.122 cycles a row against at most 8.0). It stands in
+  ``signoff/pending``.
+- At 800 MHz, 13 partition ports are still over their budgets on the routed
+  top, each covered by the partition's own slack. At 1.0 GHz every port is
+  within its budget.
+- The 1.0 GHz top's hold at FF, +7.4 ps, and flat hold, +7.6 ps, are the
+  thinnest of the grade, and the update partition's +7.9 ps at FF is the
+  thinnest at 800 MHz.
 - The update partition's handshake outputs ``axi_rready``, ``axi_bready`` and
-  ``axi_wvalid`` leave the partition 132 ps from its mean clock to the pin.
+  ``axi_wvalid`` leave the partition 132 ps from its mean clock to the pin at
+  1.0 GHz. A later change of the partition must keep that.
+- The sign-off drop counts the SRAMs at the specification's 800 MHz figures
+  at both grades. At 1.0 GHz the own estimate, with those figures scaled by
+  1.25, stands beside it.
+- Nine mutants survive at the three levels, as at release 1.0.
+
+Not run
+~~~~~~~
+
+- Silicon. Every figure is from analysis and simulation.
+- ``.ci/run`` was not part of run 026.
+- ``make profile``, ``make intake-model`` and ``make cell-counts``. Their
+  figures stand as in runs 019, 020 and 025.
+- Timing with the SRAMs' own slow and fast models, which the kit does not
+  have, and an antenna check, because the kit has no antenna rules.

@@ -32,3 +32,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 025,egu_bank-1000,signoff,50.6,0,15.7,0,0,3799.6,90c1836
 025,egu_update-1000,signoff,13.3,0,12.4,0,0,4094.4,90c1836
 025,nereid_egu-1000,signoff,75.7,0,7.4,0,0,5140.1,90c1836
+026,egu_bank,signoff,153.8,0,16.9,0,0,3730.8,8dd7aa7
+026,egu_update,signoff,161.7,0,7.9,0,0,4065.0,8dd7aa7
+026,nereid_egu,signoff,223.9,0,15.5,0,0,5255.4,8dd7aa7
+026,egu_bank-1000,signoff,50.6,0,15.7,0,0,3799.6,8dd7aa7
+026,egu_update-1000,signoff,13.3,0,12.4,0,0,4094.4,8dd7aa7
+026,nereid_egu-1000,signoff,75.7,0,7.4,0,0,5140.1,8dd7aa7
