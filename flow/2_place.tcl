@@ -18,6 +18,9 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 # Place for timing at the functional clock
 global_placement -timing_driven -density $PLACE_DENSITY
 
+# Add the spare clusters once the logic is placed, so that the floorplan's utilization leaves them out
+source $::env(FLOW_DIR)/spare_cells.tcl
+
 # Put a buffer on every port, so that no port meets logic directly
 buffer_ports -inputs -outputs
 estimate_parasitics -placement

@@ -39,6 +39,13 @@ clock_tree_synthesis -buf_list $CLOCK_BUFFERS -root_buf $CLOCK_ROOT_BUFFER \
   -max_skew $CLOCK_MAX_SKEW -max_slew $CLOCK_MAX_SLEW -sink_clustering_size $CLOCK_CLUSTER_SIZE \
   -apply_ndr none
 
+# Keep the spare flops from repair now that the tree is built
+foreach inst [$block getInsts] {
+  if {[string match $SPARE_PREFIX* [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # Find the leaf buffers of the ungated tree, following buffers from the SRAMs' old clock net
 set leaf_buffers {}
 set pending [lsort -unique [lmap {iterm net} $macro_clock_pins {set net}]]

@@ -108,6 +108,11 @@ proc check_constraints_and_supplies {path} {
       continue
     }
     set name [string trim $line]
+
+    # Leave the spares, whose clocks and inputs are tied, to the spare check
+    if {[string match "$::SPARE_PREFIX*" $name]} {
+      continue
+    }
     if {[string match "*unconstrained endpoints*" $section]} {
       set pins [get_pins -quiet $name]
       if {[llength $pins] == 0} {

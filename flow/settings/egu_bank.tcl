@@ -40,6 +40,29 @@ set MAX_ROUTING_LAYER M6
 # Placement
 set PLACE_DENSITY 0.65
 
+# Spare clusters, so that every point of the standard-cell area lies within the reach in um of a
+# spare of each kind, with the spread of a cluster's cells around its point
+set SPARE_REACH 25
+set SPARE_SPREAD 4
+set SPARE_EDGE 1.0
+set SPARE_GRID 1.08
+set SPARE_PASSES 2
+
+# Kinds of a cluster with their cells and counts, in LVT for reach
+# AO22 with a spare inverter on one pair stands in for a two-input multiplexer, which the library lacks.
+set SPARE_CLUSTER {
+  inv INVx2_ASAP7_75t_L 2
+  buf BUFx4f_ASAP7_75t_L 1
+  nand2 NAND2x2_ASAP7_75t_L 2
+  nor2 NOR2x2_ASAP7_75t_L 2
+  aoi21 AOI21x1_ASAP7_75t_L 1
+  oai21 OAI21x1_ASAP7_75t_L 1
+  xor2 XOR2x1_ASAP7_75t_L 1
+  xnor2 XNOR2x1_ASAP7_75t_L 1
+  ao22 AO22x1_ASAP7_75t_L 1
+  dff DFFHQNx1_ASAP7_75t_L 2
+}
+
 # Clock tree
 set CLOCK_BUFFERS {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set CLOCK_ROOT_BUFFER BUFx16f_ASAP7_75t_L
