@@ -92,7 +92,7 @@ $(LAYOUT_BUILD)/%/1_floorplan.odb: $(LAYOUT_BUILD)/%/1_floorplan.sha256
 	$(call layout_run,$*,1_floorplan)
 
 # Scan stitching and timing-driven placement
-$(LAYOUT_BUILD)/%/2_place.sha256: $(LAYOUT_BUILD)/%/1_floorplan.odb $(LAYOUT_SDC_DIR)/%_func.sdc flow/2_place.tcl flow/scan_stitch.tcl \
+$(LAYOUT_BUILD)/%/2_place.sha256: $(LAYOUT_BUILD)/%/1_floorplan.odb $(LAYOUT_SDC_DIR)/%_func.sdc flow/2_place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl \
     flow/settings/%.tcl $(LAYOUT_COMMON) LAYOUT_FORCE
 	$(layout_stamp)
 $(LAYOUT_BUILD)/nereid_egu/2_place.sha256: $(foreach p,$(LAYOUT_PARTITIONS),$(LAYOUT_BUILD)/$(p)/views/abstract.done)
