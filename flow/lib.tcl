@@ -17,6 +17,9 @@ proc snap_down {value grid} {
   return [expr {floor($value / $grid + 1e-9) * $grid}]
 }
 
+# Name prefix of every spare cell, which the scan steps and the scan rules skip
+set SPARE_PREFIX spare_
+
 # Floorplan grid, whose x steps hold whole sites and M5 tracks and y steps whole rows and M4 tracks
 set SITE_STEP_X 0.432
 set SITE_STEP_Y 2.16

@@ -62,7 +62,6 @@ if {[llength $corners] > 1} {
 set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_SL}
 set MIN_CLOCK_LAYER M4
 
-# Spare cells, with tie cells of their own, named by one prefix
-set SPARE_PREFIX spare_
+# Tie cells of the spare clusters
 set SPARE_TIE_LOW TIELOx1_ASAP7_75t_L
 set SPARE_TIE_HIGH TIEHIx1_ASAP7_75t_L

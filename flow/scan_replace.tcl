@@ -7,6 +7,9 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 # Swap each flop for its scan twin under the same name, so that registers keep their names
 set replaced 0
 foreach inst [$block getInsts] {
+  if {[string match $SPARE_PREFIX* [$inst getName]]} {
+    continue
+  }
   set master_name [[$inst getMaster] getName]
   set twin [scan_twin $master_name]
   if {$twin eq ""} {

@@ -143,7 +143,8 @@ foreach point $points {
   set ties {}
   foreach {kind master_name} [list low $SPARE_TIE_LOW high $SPARE_TIE_HIGH] {
     set tie [odb::dbInst_create $block [$db findMaster $master_name] ${cluster}_tie_$kind]
-    set net [odb::dbNet_create $block ${cluster}_tie_$kind]
+    # Name the net apart from its tie cell, because parasitics name a net's nodes net:N and a cell's pins cell:P
+    set net [odb::dbNet_create $block ${cluster}_tied_$kind]
     foreach iterm [$tie getITerms] {
       if {[$iterm isOutputSignal]} {
         $iterm connect $net

@@ -510,8 +510,12 @@ foreach inst [$block getInsts] {
     lappend scan_flops $inst
   }
 }
+# Spare flops stay out of the chains, and the spare check judges them
 set plain_flops {}
 foreach inst [$block getInsts] {
+  if {[string match $SPARE_PREFIX* [$inst getName]]} {
+    continue
+  }
   if {[regexp {^(DFF|DHL|DLL)} [[$inst getMaster] getName]]} {
     lappend plain_flops [$inst getName]
   }
