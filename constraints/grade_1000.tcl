@@ -4,7 +4,7 @@
 set core_period 1000
 
 # Bank partition budgets, in ps outside the partition
-set bank_budget_config 700
+set bank_budget_config 760
 set bank_budget_intake 600
 set bank_budget_credit 600
 set bank_budget_grant 600

@@ -4,15 +4,15 @@
 set core_period 1250
 
 # Bank partition budgets, in ps outside the partition
-set bank_budget_config 600
+set bank_budget_config 700
 set bank_budget_intake 600
 set bank_budget_credit 600
 set bank_budget_grant 600
-set bank_budget_eviction 600
-set bank_budget_release 600
+set bank_budget_eviction 820
+set bank_budget_release 700
 set bank_budget_status 600
-set bank_budget_scan_in 250
-set bank_budget_scan_out 250
+set bank_budget_scan_in 700
+set bank_budget_scan_out 780
 
 # Update partition budgets, in ps outside the partition
 set update_budget_config 600
@@ -20,14 +20,14 @@ set update_budget_read_data 600
 set update_budget_eviction 600
 set update_budget_credit 600
 set update_budget_release 600
-set update_budget_axi_request 600
-set update_budget_axi_write_valid 600
+set update_budget_axi_request 700
+set update_budget_axi_write_valid 860
 set update_budget_axi_ready_in 600
 set update_budget_axi_response 675
-set update_budget_axi_ready_out 675
-set update_budget_scan_in 250
-set update_budget_scan_out 250
+set update_budget_axi_ready_out 870
+set update_budget_scan_in 700
+set update_budget_scan_out 720
 
 # Partition budgets in scan shift, in ps outside the partition
-set bank_budget_shift 2000
-set update_budget_shift 2000
+set bank_budget_shift 3000
+set update_budget_shift 3000

@@ -23,7 +23,15 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
-name = ["rst_n", "cfg_*", "rel_*", "stat_*", "scan_in*"]
+name = ["rst_n", "cfg_*"]
+modes = ["func"]
+input_ns = [0.0, 0.76]
+output_ns = [0.0, 0.76]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["rel_*", "stat_*", "scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 0.7]
 output_ns = [0.0, 0.7]

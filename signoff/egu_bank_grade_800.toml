@@ -2,10 +2,34 @@
 
 # Port budgets, derived in Nereid-EGU constraints, section Port budgets
 [[timing.port]]
-name = ["rst_n", "in_*", "ev_*", "rel_*", "cfg_*", "stat_*"]
+name = ["in_*", "ev_grant", "stat_*"]
 modes = ["func"]
 input_ns = [0.0, 0.6]
 output_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["ev_*"]
+modes = ["func"]
+input_ns = [0.0, 0.82]
+output_ns = [0.0, 0.82]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.78]
+output_ns = [0.0, 0.78]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["rst_n", "cfg_*", "rel_*", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.7]
+output_ns = [0.0, 0.7]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
@@ -20,7 +44,7 @@ load_ff = 10
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
