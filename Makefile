@@ -87,11 +87,11 @@ handoff-read-bad: handoff
 	@echo "handoff-read-bad: every planted fault failed its read, as it should"
 
 # Check the partitions' port budgets against the top's timing at their pins, in each mode
-# Where the top needs more than a budget, the partition's slack at that port must cover it.
 .PHONY: port-budgets port-budgets-bad
 
-# At the 1.0 GHz grade every port must lie inside its budget, since its budgets were derived from the routed top
-PORT_BUDGET_STRICT := $(if $(GRADE_SUFFIX),--strict)
+# Every port must lie inside its budget with this many ps to spare, at both grades
+PORT_BUDGET_SPARE := 20
+PORT_BUDGET_STRICT := --strict --spare $(PORT_BUDGET_SPARE)
 port_budget_run = python3 scripts/port_budgets.py --partition $(1) --sdc $(BUILD)/$(1)/handoff/$(1)_$(2).sdc \
   --reference $(BUILD)/$(1)/handoff/$(1)_reference_$(2).csv --port-slack $(BUILD)/$(1)/handoff/$(1)_port_slack_$(2).csv \
   --top-pins $(BUILD)/nereid_egu/handoff/nereid_egu_partition_pins_$(2).csv $(PORT_BUDGET_STRICT)
@@ -104,7 +104,7 @@ port-budgets: $(foreach level,$(LEVELS),$(BUILD)/$(level)/handoff/handoff.done)
 	    || failed="$$failed $$partition:$$mode"; done; done; \
 	if [ -n "$$failed" ]; then echo "port-budgets: FAIL at$$failed"; exit 1; fi; echo "port-budgets: PASS"
 
-# Budgets cut to a third must fail
+# Budgets cut to a third must fail, and so must budgets that leave the closest port under its spare
 port-budgets-bad: $(foreach level,$(LEVELS),$(BUILD)/$(level)/handoff/handoff.done)
 	@mkdir -p $(BUILD)/port_budgets_bad
 	@if $(call port_budget_run,egu_bank,func) --scale 0.33 --output $(BUILD)/port_budgets_bad/egu_bank_budgets_func.csv \
@@ -114,6 +114,19 @@ port-budgets-bad: $(foreach level,$(LEVELS),$(BUILD)/$(level)/handoff/handoff.do
 	  || { cat $(BUILD)/port_budgets_bad/egu_bank.log; echo "port-budgets-bad: no budget failure reported"; exit 1; }
 	@grep '^port budgets: FAIL' $(BUILD)/port_budgets_bad/egu_bank.log
 	@echo "port-budgets-bad: the check failed at budgets cut to a third, as it should"
+	@$(call port_budget_run,egu_bank,func) --output $(BUILD)/port_budgets_bad/egu_bank_budgets_closest.csv \
+	  > $(BUILD)/port_budgets_bad/egu_bank_closest.log || { cat $(BUILD)/port_budgets_bad/egu_bank_closest.log; exit 1; }
+	@closest=$$(sed -n 's/^port budgets: PASS .* by \(-\?[0-9.]*\) ps$$/\1/p' $(BUILD)/port_budgets_bad/egu_bank_closest.log); \
+	  test -n "$$closest" || { echo "port-budgets-bad: no closest port in the passing run"; exit 1; }; \
+	  shift=$$(awk "BEGIN { print $$closest - $(PORT_BUDGET_SPARE) / 2 }"); \
+	  echo "port-budgets-bad: every bank budget $$shift ps shorter, leaving the closest port $(PORT_BUDGET_SPARE) / 2 ps"; \
+	  if $(call port_budget_run,egu_bank,func) --shift $$shift --output $(BUILD)/port_budgets_bad/egu_bank_budgets_spare.csv \
+	    > $(BUILD)/port_budgets_bad/egu_bank_spare.log; then \
+	    cat $(BUILD)/port_budgets_bad/egu_bank_spare.log; echo "port-budgets-bad: the check passed a port under its spare"; exit 1; fi
+	@grep -q '^port budgets: FAIL egu_bank: at [0-9]* ports the top leaves less than $(PORT_BUDGET_SPARE).0 ps' $(BUILD)/port_budgets_bad/egu_bank_spare.log \
+	  || { cat $(BUILD)/port_budgets_bad/egu_bank_spare.log; echo "port-budgets-bad: no spare failure reported"; exit 1; }
+	@grep '^port budgets: FAIL' $(BUILD)/port_budgets_bad/egu_bank_spare.log
+	@echo "port-budgets-bad: the check failed on a port inside its budget by less than $(PORT_BUDGET_SPARE) ps, as it should"
 
 # Static IR drop of each level with the specification's macro figures scaled from 800 MHz to the grade's
 # clock, which the sign-off command counts at their 800 MHz values while the cells follow the clock.

@@ -60,7 +60,10 @@ def main():
     parser.add_argument("--top-pins", required=True, help="the top's timing at the partitions' pins")
     parser.add_argument("--output", required=True)
     parser.add_argument("--scale", type=float, default=1.0, help="scale every budget, to show the check failing")
+    parser.add_argument("--shift", type=float, default=0.0, help="take this many ps off every budget, to show the check failing")
     parser.add_argument("--strict", action="store_true", help="fail on any port over its budget, covered or not")
+    parser.add_argument("--spare", type=float, default=0.0,
+                        help="with --strict, the ps that the top must leave of every budget")
     args = parser.parse_args()
     for path in (args.sdc, args.reference, args.port_slack, args.top_pins):
         if not os.path.isfile(path):
@@ -104,6 +107,7 @@ def main():
     # Where the top needs more than the budget, the partition's slack at the port must cover it.
     over = []
     short = []
+    tight = []
     untimed = []
     with open(args.output, "w", newline="") as stream:
         writer = csv.writer(stream)
@@ -111,7 +115,7 @@ def main():
                          "combined_margin_ps", "worst_instance"])
         for port in sorted(budgets):
             clock, budget = budgets[port]
-            budget *= args.scale
+            budget = budget * args.scale - args.shift
             if port not in worst:
                 untimed.append(port)
                 writer.writerow([port, "", clock, f"{budget:.1f}", "", "", "", "", ""])
@@ -125,6 +129,9 @@ def main():
             writer.writerow([port, direction, clock, f"{budget:.1f}", f"{used:.1f}", f"{margin:.1f}",
                              "" if slack is None else f"{slack:.1f}", combined, instance])
 
+            if margin < args.spare:
+                tight.append((margin, port, instance))
+
             # A port with no timed path inside the partition feeds nothing there, so only the top's side counts
             if margin < 0:
                 over.append((margin, port, instance, slack))
@@ -135,7 +142,7 @@ def main():
     groups = {}
     for port, (used, instance, direction) in worst.items():
         group = port.split("[")[0]
-        margin = budgets[port][1] * args.scale - used
+        margin = budgets[port][1] * args.scale - args.shift - used
         if group not in groups or margin < groups[group][0]:
             groups[group] = (margin, used, port, instance)
     for group in sorted(groups):
@@ -150,6 +157,16 @@ def main():
         fail(f"FAIL {args.partition}: at {len(short)} ports the top needs more than the budget and the partition's slack")
     if args.strict and over:
         fail(f"FAIL {args.partition}: at {len(over)} ports the top needs more than the budget")
+    if args.strict:
+        for margin, port, instance in sorted(tight, key=lambda item: item[0]):
+            print(f"port budgets: {instance}/{port} leaves {margin:.1f} ps of its budget, under {args.spare:.1f} ps")
+        if tight:
+            fail(f"FAIL {args.partition}: at {len(tight)} ports the top leaves less than {args.spare:.1f} ps of the budget")
+        closest = min((budgets[port][1] * args.scale - args.shift - used, port, instance)
+                      for port, (used, instance, direction) in worst.items())
+        print(f"port budgets: PASS {args.partition}, every port inside its budget by at least {args.spare:.1f} ps, "
+              f"the closest {closest[2]}/{closest[1]} by {closest[0]:.1f} ps")
+        return
     print(f"port budgets: PASS {args.partition}, {len(over)} ports over budget, each covered by the partition's slack or unused")
 
 
