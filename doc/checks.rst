@@ -39,12 +39,13 @@ write the same folders of the 1.0 GHz grade under ``build/1000/``.
      - ``LATENCY FAIL`` on that limit
    * - ``make port-budgets``
      - Each partition budget against the routed top's use of it, in both
-       modes. At 1.0 GHz any port over its budget fails, covered by the
-       partition's slack or not
+       modes. At both grades any port that the top leaves less than 20 ps of
+       its budget fails
      - ``port-budgets: PASS``
    * - ``make port-budgets-bad``
-     - The same with every bank budget cut to a third
-     - ``port budgets: FAIL egu_bank``
+     - The same with every bank budget cut to a third, and again with every
+       bank budget shortened until the closest port keeps 10 ps
+     - ``port budgets: FAIL egu_bank`` both times, the second on the spare
    * - ``make ir-estimate``
      - Each level's sign-off drop with the specification's macro figures
        scaled from 800 MHz to the grade's clock, against the level's limit

@@ -246,8 +246,10 @@ files. ``constraints/grade_800.tcl`` and ``constraints/grade_1000.tcl`` set the
 core period and every partition budget of their grade, and each functional and
 shift SDC sources the file that ``SPEED_GRADE`` names. Make exports
 ``SPEED_GRADE`` from ``GRADE`` (800 by default), and each sign-off mode sets it
-from the configuration's ``grade`` variable. The 800 MHz file gives exactly the
-numbers of release 1.0.
+from the configuration's ``grade`` variable. Releases 1.0 and 1.1 kept the
+800 MHz budgets of the first derivation above. From release 1.2 on, both grades
+take budgets fitted on their routed tops, as below, and *Nereid-EGU releases*
+says how to build the older ones.
 
 At 1.0 GHz the budgets were derived from the routed top of that grade (run 025)
 and not from a floorplan estimate. A boundary path has 1000 - 37.5 = 962.5 ps.
@@ -265,8 +267,26 @@ Two effects decide the split, neither of which the 800 MHz derivation foresaw:
   cost 70 to 110 ps at SS. ``axi_wvalid`` enables every entry of the top's
   write-data slice and crosses the north strip.
 
-Inputs to the partitions keep 600 to 700 ps outside, which leaves the
-partition's pin register at least 262 ps. Outputs that the top takes farthest
+The same two effects hold at 800 MHz, where in release 1.1 the routed top took
+up to 846.2 ps of a 600 ps budget (``ev_valid``), covered only by the
+partitions' slack. Three kinds of port take the most outside time at both
+grades:
+
+- ``ev_valid`` of a bank and ``axi_wvalid`` of the update partition are the
+  load enables of a whole 128-bit beat in the hub's gather and in the top's W
+  slice, so each drives the enables of more than a hundred registers through a
+  buffer tree on the top's side.
+- The AXI R and B handshakes and the scan ports run straight to the top's pins
+  or to the next partition's chain, with no top register between.
+- Every path out of a partition starts from registers that are clocked after
+  the top's, by the 60 to 115 ps above.
+
+The configuration bus (``cfg_*`` and ``rst_n``) is the one input group close to
+its budget, because it is broadcast from the north strip to all five
+partitions and reaches ``u_bank3`` in the southeast last.
+
+Inputs to the partitions keep 600 to 760 ps outside, which leaves the
+partition's pin register at least 202 ps at 1.0 GHz. Outputs that the top takes farthest
 get 780 to 830 ps, which leaves the partition 132 to 182 ps from its mean clock
 to the pin. That is a pin register placed against its pin and sized, which the
 partitions' layout meets.
@@ -283,21 +303,32 @@ partitions' layout meets.
      - 600 ps
      - 600 ps
    * - ``egu_bank``
-     - ``rst_n``, ``cfg_*``, ``rel_*``, ``stat_*``, ``scan_in``
-     - 600 ps, ``scan_in`` 250 ps
+     - ``rst_n``, ``cfg_*``
+     - 700 ps
+     - 760 ps
+   * - ``egu_bank``
+     - ``rel_*``, ``scan_in``
+     - 700 ps
+     - 700 ps
+   * - ``egu_bank``
+     - ``stat_*``
+     - 600 ps
      - 700 ps
    * - ``egu_bank``
      - ``ev_*`` outputs, ``scan_out``
-     - 600 ps, ``scan_out`` 250 ps
+     - 820 ps, ``scan_out`` 780 ps
      - 780 ps
    * - ``egu_update``
      - ``ev_*`` inputs
      - 600 ps
      - 600 ps
    * - ``egu_update``
-     - ``rst_n``, ``cfg_*``, ``ev_credit``, ``rel_*``, ``axi_ar*``,
-       ``axi_aw*``, ``axi_wdata``, ``axi_wlast``, AXI ready inputs, ``scan_in``
-     - 600 ps, ``scan_in`` 250 ps
+     - ``rst_n``, ``cfg_*``, ``ev_credit``, ``rel_*``, AXI ready inputs
+     - 600 ps
+     - 700 ps
+   * - ``egu_update``
+     - ``axi_ar*``, ``axi_aw*``, ``axi_wdata``, ``axi_wlast``, ``scan_in``
+     - 700 ps
      - 700 ps
    * - ``egu_update``
      - ``axi_r*`` and ``axi_b*`` inputs
@@ -305,27 +336,57 @@ partitions' layout meets.
      - 640 ps
    * - ``egu_update``
      - ``axi_rready``, ``axi_bready``, ``axi_wvalid``
-     - 675 ps, ``axi_wvalid`` 600 ps
+     - 870 ps, ``axi_wvalid`` 860 ps
      - 830 ps
    * - ``egu_update``
      - ``scan_out``
-     - 250 ps
+     - 720 ps
      - 720 ps
    * - both
      - every port in ``shift``
-     - 2000 ps
+     - 3000 ps
      - 3000 ps
 
 The top is repaired against these budgets and not only against the
 partitions' views, whose pin paths are faster than the budgets allow: in its
-layout the partitions' cell delays are derated by 1.7 late, about what a budget
-leaves a partition's output over what its view gives, and the hold margin is
-10 ps. Its setup margins are 70 ps after the clock tree and 50 ps after global
+layout, at both grades, the partitions' cell delays are derated by 1.7 late, about what a budget
+leaves a partition's output over what its view gives, and at 1.0 GHz the hold
+margin is 10 ps. Its setup margins are 70 ps after the clock tree and 50 ps after global
 routing, because flat timing counts the top's port budgets from the mean over
 every level's registers, which the partitions' later registers move about 90 ps
-later than the top's own. At this grade ``make port-budgets`` fails on any port over its budget,
-covered or not. In run 025 every port of both modes was inside its budget, the
-closest by 34.4 ps at ``axi_bready``.
+later than the top's own. Without these, the 800 MHz top repaired only to its
+own large slack on the partitions' views, and raising its budgets alone (run
+022) raised its use with them.
+
+``make port-budgets`` fails at both grades on any port that the routed top
+leaves less than 20 ps of its budget, in either mode. Run 027 fitted the
+budgets in two passes at 800 MHz and one at 1.0 GHz, after the spare cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade, pass
+     - Change
+     - Closest ports
+   * - 800 MHz, 1
+     - Top derate 1.7, setup margins 70 and 50 ps, release 1.1 budgets
+     - ``axi_wvalid`` 798.3 ps, ``axi_bready`` 816.1 ps, ``ev_valid``
+       745.8 ps, ``cfg_addr`` 637.6 ps, all over budget
+   * - 800 MHz, 2
+     - Budgets of the table above
+     - Every port inside by at least 41.1 ps (``axi_bready``, 828.9 of
+       870 ps), ``ev_valid`` 752.4 of 820 ps
+   * - 1.0 GHz, 1
+     - Spare cells in every level, run 025 budgets
+     - ``u_bank3/cfg_data[13]`` 730.8 of 700 ps
+   * - 1.0 GHz, 2
+     - Bank ``cfg_*`` and ``rst_n`` 760 ps
+     - Every port inside by at least 41.6 ps (``axi_rready``)
+
+At 1.0 GHz the update partition's handshake outputs met their 830 ps budget in
+its own layout, and missed at 850 ps in run 025, so 830 ps is its ceiling
+there. Those figures come from the flow's layouts of run 027, before any
+post-route ECO stage, which this project does not have yet.
 
 Exceptions
 ----------

@@ -339,3 +339,91 @@ signoff`` and SIGNOFF FAIL in ``--release`` on the intake goal alone, with the
 lock copied without its pending list and the lock check passing. The goals
 check held the 1.0 GHz levels to the period goal and the 800 MHz levels not,
 and passed it at all three 1.0 GHz levels.
+
+Review of the release 1.2 plan
+------------------------------
+
+The plan for release 1.2 (spare cells in every level, a post-route ECO stage,
+and partition budgets that the routed top keeps at both grades, on the frozen
+RTL) was read with the requirements, the locked limits, the released project,
+its flow scripts and run records, and the sign-off command's notes on ECOs.
+H1 to H5 are the findings. The status is that of run 027, the work so far
+toward the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 17 5
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - H1
+     - Spare flops meet the scan swap, the stitch, the unclocked-register check
+       at placement and the scan rules on the routed level. Spares placed in
+       the floorplan DEF also move the bank from 54.52% to 55.39% at 2% of its
+       cell area, past the utilization check's 55.0%.
+     - serious
+     - One name prefix for every spare, skipped by the scan swap, the
+       unclocked-register check and the scan rules; spares placed after the
+       floorplan stage, about 1% of cell area; the floorplan check's failing
+       case keeps a non-spare flop out of a chain.
+     - Spare check and its failing case; CI's bank placement and floorplan
+       check; ``check-final`` of every level at both grades
+     - open
+   * - H2
+     - A hold margin set to the gap between the flow's and sign-off's figures
+       cannot be met: the flow's extracted figure differs from sign-off's by
+       about 6.5 ps at the 800 MHz update partition, and flat timing reads the
+       flow's own parasitics.
+     - serious
+     - Two figures per level and grade: a sign-off target H of at least 10 ps,
+       and a repair margin R = H + g, with g measured once between the ECO
+       stage's FF figure and sign-off's. Flat timing reads sign-off's
+       parasitics or states its gap.
+     - Sign-off hold at FF of every level at both grades; flat timing in the
+       release run
+     - open
+   * - H3
+     - Raising the 800 MHz budgets to the top's figures repeats run 022: the
+       top's use rose with them (``ev_valid`` 846.2 to 927.9 ps), because the
+       800 MHz top repairs only to its own slack on the partitions' views, and
+       the budget check fails only below zero.
+     - serious
+     - The 800 MHz top gets the 1.0 GHz levers (late derate of the partitions'
+       cells, setup margins that count flat timing's reference); budgets
+       fitted pass by pass on the routed top; the check fails below 20 ps of
+       spare at both grades.
+     - Port-budget check and its failing case at both grades in the release
+       run
+     - passed in run 027's layouts
+   * - H4
+     - At 1.0 GHz the closest port has 34.4 ps to spare (``axi_bready``), and
+       spares, ECO rerouting and hold buffers at the handshakes all land under
+       that budget with nothing to refit it.
+     - serious
+     - The 1.0 GHz budget step runs again after the spares and the ECO stage,
+       with the update partition's ceiling stated; the top's hold repair at
+       the handshakes stops at what gives sign-off at least H.
+     - Port-budget check at 1.0 GHz after the ECO stage; the grade's sign-off
+       runs
+     - open (refitted after the spares only)
+   * - H5
+     - An ECO's detailed route can stop on untouched nets, and neighbouring
+       wires and clock trunks move, which shifts the partitions' clock-pin
+       arrivals; the stage as first written never re-extracts after its own
+       routing.
+     - serious
+     - Neighbouring wires may move; unchanged cells, spares included, stay
+       locked in legalization; the stage re-extracts at SS and FF after
+       routing and takes one more round where hold is short; rerouted nets are
+       listed from a wire comparison of the DEFs.
+     - ECO stage's run record at every level and grade
+     - open
+
+In run 027 the spares' scan and constraint skips are in the flow and the
+floorplan check, and CI's bank placement, floorplan check, equivalence and
+early sign-off pass with them. The project's check of the routed spares and the
+post-route ECO stage are not written yet, so H1, H2, H4 and H5 stay open.

@@ -448,6 +448,124 @@ margin after the tree, and 10 ps of setup margin on the global routes. A hold
 margin leaves room for the few picoseconds that hold inside a partition loses
 in flat timing.
 
+Spare cells
+-----------
+
+Every level carries clusters of spare cells, so that a functional fix after the
+base layers are on masks can be made in metal alone. The mix follows the changes
+that such a fix of this design most likely needs: gating or inverting a control
+term, adding a term to a condition, a register for a missed state, and a buffer
+for a long net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell (LVT)
+     - Per cluster in a partition
+     - Per cluster at the top
+   * - Inverter
+     - ``INVx2``
+     - 2
+     - 2
+   * - Buffer
+     - ``BUFx4f``
+     - 1
+     - 1
+   * - NAND2, NOR2
+     - ``NAND2x2``, ``NOR2x2``
+     - 2 each
+     - 1 each
+   * - AOI21, OAI21
+     - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - 1 each
+   * - XOR2, XNOR2
+     - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - 1 each
+   * - Two-input multiplexer
+     - ``AO22x1`` with a spare inverter
+     - 1
+     - 1
+   * - Flop
+     - ``DFFHQNx1``
+     - 2
+     - 1
+   * - Tie cells
+     - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - 1 each
+
+The library has no two-input multiplexer, so an AO22 with one of the cluster's
+inverters on the select stands in for it. The cells are LVT at x2 drive where
+the library offers it, because a fix must drive a wire back across the
+cluster's reach.
+
+Every point of a level's standard-cell area lies within 25 um (Manhattan) of a
+spare of each kind. The distance comes from the delay that a one-gate fix may
+add at 1.0 GHz. Such a fix breaks a net, runs a wire of length *d* to the
+spare and another back. With the platform's wire estimate (32.3 ohm and
+0.173 fF per um) and x2 drives on both sides (about 2.5 kOhm at SS, from the
+``INVx2`` LVT table), the detour costs about
+(2.5 + 2.5) kOhm x 0.173 fF/um x *d* + 32.3 ohm/um x 0.173 fF/um x *d*\ :sup:`2`,
+and the gate itself about 13 ps. At *d* = 25 um that is 21.6 + 3.5 + 13 =
+38 ps, inside the 40 ps (4% of the 1.0 GHz period) that a fix is allowed to
+take from the path it enters.
+
+The flow adds the clusters in the placement stage, after timing-driven global
+placement and before repair (``flow/spare_cells.tcl``), so the floorplan's
+utilization (54% and 56%) is measured without them. It samples the
+standard-cell area (the core less each macro or partition and its halo) on a
+1.08 um grid and places one cluster point at a time at the sample farthest from
+every point so far, moving each point to the centre of the samples nearest it,
+until every sample lies within 21 um of a point. The other 4 um allow for the
+spread of a cluster's 13 to 16 cells around its point when they are legalized.
+The count follows from the area's shape, and the cluster's content was then
+sized to about 1% of each partition's placed cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Spare area
+     - Placed cells before the spares
+     - Share
+   * - ``egu_bank``
+     - 16
+     - 35.2 um2
+     - 3,259.9 um2
+     - 1.08%
+   * - ``egu_update``
+     - 15
+     - 33.0 um2
+     - 3,445.2 um2
+     - 0.96%
+   * - ``nereid_egu``
+     - 47
+     - 76.1 um2
+     - 4,214.2 um2
+     - 1.80%
+
+The top's standard-cell area is the hub region, the north strip and the 12 um
+channels, about four times its cells' area, and a channel cluster serves only a
+12 um wide strip. Its count is therefore set by the reach, and its share is
+1.8% with the smallest cluster. The figures are from run 027 at 800 MHz; at
+1.0 GHz they differ only in the placed area (3,270.5, 3,449.3 and 4,207.7 um2).
+
+Every spare instance name starts with ``spare_``, and a cluster's tie cells
+drive nets of their own names (``spare_NN_tied_low``). Every spare input is
+tied low through the cluster's ``TIELOx1``, and every output is left
+unconnected. The spare flop is a plain flop with its clock and data tied, so it
+is neither a scan flop nor a clock tree sink. The logic spares and the tie nets
+are ``dont_touch`` from the start, so repair neither sizes nor buffers them.
+The flops become ``dont_touch`` once the clock tree is built, because the tree
+builder stops on a ``dont_touch`` register. The scan swap skips the prefix,
+the constraint check of each stage leaves the spares' unclocked pins out, and
+the floorplan check's scan rule leaves spare flops out of its count of flops
+without scan.
+
 Routing and final stage
 -----------------------
 

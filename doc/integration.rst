@@ -212,84 +212,74 @@ section Port budgets.
      - Functional mode
      - Shift mode
    * - ``egu_bank``
-     - ``rst_n``, ``in_*``, ``ev_*``, ``rel_*``, ``cfg_*``, ``stat_*``
+     - ``in_*``, ``in_credit``, ``ev_grant``, ``stat_*``
      - 600 ps
-     - 2.0 ns
+     - 3.0 ns
+   * - ``egu_bank``
+     - ``rst_n``, ``cfg_*``, ``rel_*``, ``scan_in``
+     - 700 ps
+     - 3.0 ns
+   * - ``egu_bank``
+     - ``ev_*`` outputs, ``scan_out``
+     - 820 ps, ``scan_out`` 780 ps
+     - 3.0 ns
    * - ``egu_update``
-     - ``rst_n``, ``ev_*``, ``rel_*``, ``cfg_*``, ``axi_ar*``, ``axi_aw*``,
-       ``axi_w*``
+     - ``rst_n``, ``ev_*``, ``rel_*``, ``cfg_*``, AXI ready inputs
      - 600 ps
-     - 2.0 ns
+     - 3.0 ns
    * - ``egu_update``
-     - ``axi_r*``, ``axi_b*``
+     - ``axi_ar*``, ``axi_aw*``, ``axi_wdata``, ``axi_wlast``, ``scan_in``
+     - 700 ps
+     - 3.0 ns
+   * - ``egu_update``
+     - ``axi_r*`` and ``axi_b*`` inputs
      - 675 ps
-     - 2.0 ns
-   * - both
-     - ``scan_in``, ``scan_out``
-     - 250 ps
-     - 2.0 ns
+     - 3.0 ns
+   * - ``egu_update``
+     - ``axi_rready``, ``axi_bready``, ``axi_wvalid``
+     - 870 ps, ``axi_wvalid`` 860 ps
+     - 3.0 ns
+   * - ``egu_update``
+     - ``scan_out``
+     - 720 ps
+     - 3.0 ns
 
-``make handoff`` compares each budget with the time that the routed top takes
-outside the partition at that port, at the slow corner. The top's figure is the
-data arrival at the partition pin, or the required time there, against the
-partition's clock pin and the reference register of its budgets. In runs 022
-and 023 the top took more than the budget at 13 ports, shown below by their
-worst copy. At each of them the partition's slack covers the difference, which
-is why flat timing across the levels passes. The ports are therefore not free to take
-their full budget in a later change of a partition, which must keep at least
-the listed excess as slack at that port.
+These are the 800 MHz budgets from release 1.2 on. Releases 1.0 and 1.1 gave
+600 ps, 675 ps at AXI R and B, 250 ps at the scan ports and 2.0 ns in shift,
+which the routed top overran at 13 ports, each covered only by the partition's
+slack. ``make port-budgets`` compares each budget with the time that the routed
+top takes outside the partition at that port, at the slow corner: the data
+arrival at the partition pin, or the required time there, against the
+partition's clock pin and the reference register of its budgets. It fails at
+both grades on any port that the top leaves less than 20 ps of its budget, in
+either mode. In run 027's layouts every port passes, the closest by 41.1 ps
+at ``u_update/axi_bready`` at 800 MHz. A later change of a partition must keep
+its pin paths within what the budget leaves it.
 
-.. list-table::
-   :header-rows: 1
+The budgets follow from three causes (*Nereid-EGU constraints*, section Speed
+grades). The hub's gather and the top's W register slice use ``ev_valid`` and
+``axi_wvalid`` as the load enable of a whole beat, so the valid fans out to
+more than a hundred registers before it is captured. The scan chains and the
+ready outputs run straight from the partition to the top's pins or the next
+chain. And the partitions' reference registers are clocked 60 to 115 ps after
+the top's.
 
-   * - Port
-     - Mode
-     - Budget
-     - Top's figure
-     - Partition's slack
-   * - ``u_bank2/ev_valid``
-     - func
-     - 600 ps
-     - 846.2 ps
-     - 405.4 ps
-   * - ``u_bank3/scan_in``, ``scan_out``
-     - func, shift
-     - 250 ps, 2.0 ns
-     - up to 528.4 ps over
-     - 683.8 ps or more
-   * - ``u_bank3/cfg_data[20]``
-     - func
-     - 600 ps
-     - 690.8 ps
-     - no path behind the pin, since a bank reads only bits 4:0
-   * - ``u_update/axi_wvalid``
-     - func
-     - 600 ps
-     - 786.8 ps
-     - 375.4 ps
-   * - ``u_update/axi_bready``, ``axi_rready``
-     - func
-     - 675 ps
-     - 834.5 ps and 776.6 ps
-     - 311.3 ps and 247.5 ps
-   * - ``u_update/axi_bready``, ``axi_rready``
-     - shift
-     - 2.0 ns
-     - 2234.5 ps and 2176.6 ps
-     - 7473.8 ps and 7410.0 ps
-   * - ``u_update/scan_in``, ``scan_out``
-     - func, shift
-     - 250 ps, 2.0 ns
-     - up to 471.0 ps over
-     - 650.9 ps or more
+Spare cells
+-----------
 
-The excess has three causes. The hub's gather and the top's W register slice
-use ``ev_valid`` and ``axi_wvalid`` as the load enable of a whole beat, so the
-valid fans out to 128 registers before it is captured. The scan chains and the
-ready outputs run straight from the partition to the top's pins, and the top's
-budget of the pin and its wiring therefore both fall outside the partition. And
-the partitions' reference registers are clocked 51 to 76 ps after the top's,
-where the budget derivation allowed 60 ps.
+Every level's base layers hold clusters of spare cells for a metal-only change
+(*Nereid-EGU floorplan*, section Spare cells). A cluster has two inverters, a
+buffer, NAND2 and NOR2 (two each in a partition), AOI21, OAI21, XOR2, XNOR2, an
+AO22 for a multiplexer, and a plain flop (two in a partition), all LVT, with
+their inputs tied low through the cluster's own tie cells and their outputs
+open. Every point of a level's standard-cell area lies within 25 um of a spare
+of each kind, which keeps a one-gate fix under about 40 ps at SS. Every spare's
+name starts with ``spare_``, and a spare flop is clocked by a tie, outside the
+scan chains and the clock tree. To use one, disconnect its inputs from the tie
+net and connect them and its output by wiring. The cells' pins are on M1, the
+partitions route signals on M2 to M6 and the top on M2 to M7, so such a change
+touches M1 to M6 (M7 at the top) and their vias, and no base layer. This project holds no
+functional ECO script, since no functional change has been asked for.
 
 The 1.0 GHz grade
 -----------------

@@ -140,11 +140,14 @@ Release 1.0 stays buildable from its own commit. Clone the repository, check
 out commit 14b5c13, copy the specification's locked limits beside it, link
 ``build/`` to an empty folder, and run ``make signoff``, ``make handoff``,
 ``make handoff-read`` and ``make handoff-read-bad``, then ``signoff run
-signoff/LEVEL.toml --release`` for each level. Later commits build the same
-design as their 800 MHz grade, which is the default of make. At the commit of
-run 025 the 800 MHz grade's synthesized netlists, routed DEFs and netlists,
-GDS and timing views of all three levels came out byte for byte equal to
-run 023's, and at release 1.1 (run 026) its routed DEFs and netlists did too.
+signoff/LEVEL.toml --release`` for each level. Up to release 1.1 the 800 MHz
+grade, the default of make, built the same design: at the commit of run 025
+its synthesized netlists, routed DEFs and netlists, GDS and timing views of all
+three levels came out byte for byte equal to run 023's, and at release 1.1
+(run 026) its routed DEFs and netlists did too. From run 027 on, the 800 MHz
+grade has spare cells, other budgets and other layouts, so release 1.0 and
+release 1.1 are each rebuilt from their own commit (14b5c13 and 8dd7aa7) in
+the same way, with ``GRADE=1000`` added for release 1.1's faster grade.
 
 Release 1.1
 -----------
@@ -301,3 +304,26 @@ Not run
   figures stand as in runs 019, 020 and 025.
 - Timing with the SRAMs' own slow and fast models, which the kit does not
   have, and an antenna check, because the kit has no antenna rules.
+
+Release 1.2, in progress
+------------------------
+
+Release 1.2 is not made yet. The repository's main line holds the work toward
+it, on the RTL frozen at commit bd46bf8, and run 027 records its state:
+
+- Spare cell clusters in every level at both grades (*Nereid-EGU floorplan*,
+  section Spare cells), and their use for a metal-only change
+  (*Nereid-EGU integration notes*, section Spare cells).
+- The 800 MHz top repaired with the levers of the 1.0 GHz grade, budgets fitted
+  on the routed top at both grades, and a port-budget check that fails below
+  20 ps of spare at both grades, with a failing case for that threshold
+  (*Nereid-EGU constraints*, section Speed grades).
+
+Still to do before the release: the project's check of the routed spares and
+its failing case, the post-route ECO stage with its hold target H and repair
+margin R per level and grade, flat timing on the sign-off command's parasitics,
+a recorded sign-off of both grades, and the release run. The list of sign-off
+notes that say a check was done only in part (such as the 1.0 GHz bank's
+equivalence at release 1.1, which left the compare point
+``u_slots.low_water_active`` to 20,000 random cycles) has not been gathered
+yet; no proof of that point is claimed.

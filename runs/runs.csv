@@ -38,3 +38,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 026,egu_bank-1000,signoff,50.6,0,15.7,0,0,3799.6,8dd7aa7
 026,egu_update-1000,signoff,13.3,0,12.4,0,0,4094.4,8dd7aa7
 026,nereid_egu-1000,signoff,75.7,0,7.4,0,0,5140.1,8dd7aa7
+027,egu_bank,final,106.3,0,15.3,0,,,1e62e72
+027,egu_update,final,122.5,0,16.0,0,,,1e62e72
+027,nereid_egu,final,209.2,0,15.5,0,,,1e62e72
+027,egu_bank-1000,final,7.8,0,14.9,0,,,1e62e72
+027,egu_update-1000,final,14.9,0,13.4,0,,,1e62e72
+027,nereid_egu-1000,final,16.2,0,6.8,0,,,1e62e72
