@@ -210,3 +210,26 @@ check-floorplan-bad:
 	  for rule in $$(cat tests/cases/floorplan_bad/expected_failures); do \
 	    grep -q "^FAIL $$rule" $(LAYOUT_BUILD)/check_floorplan_bad.log || { echo "check-floorplan-bad: no failure of $$rule"; exit 1; }; \
 	  done; echo "check-floorplan-bad: the check failed as expected"
+
+# Spare cells of a routed level: mix, ties, open outputs, and reach of each kind
+.PHONY: $(addprefix check-spares-,$(LAYOUT_LEVELS)) check-spares-bad
+spare_clusters = $$(sed -n 's/^spare: \([0-9]*\) clusters.*/\1/p' $(LAYOUT_BUILD)/$(1)/logs/2_place.log)
+
+$(addprefix check-spares-,$(LAYOUT_LEVELS)): check-spares-%: $(LAYOUT_BUILD)/%/5_final.odb
+	@env $(call layout_env,$*) CHECK_DEF=$(LAYOUT_BUILD)/$*/5_final.def CHECK_CLUSTERS=$(call spare_clusters,$*) \
+	  openroad -exit -no_init scripts/check_spares.tcl > $(LAYOUT_BUILD)/$*/logs/check_spares.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|spares|Error)" $(LAYOUT_BUILD)/$*/logs/check_spares.log; exit $$status
+
+# The same check on a bank with one cluster removed and one spare input floating must fail on both
+check-spares-bad: $(LAYOUT_BUILD)/egu_bank/5_final.odb scripts/spare_bad_def.py
+	@python3 scripts/spare_bad_def.py --def $(LAYOUT_BUILD)/egu_bank/5_final.def --cluster 03 \
+	  --floating spare_00_inv_0/A --output $(LAYOUT_BUILD)/egu_bank/spares_bad.def
+	@env $(call layout_env,egu_bank) CHECK_DEF=$(LAYOUT_BUILD)/egu_bank/spares_bad.def \
+	  CHECK_CLUSTERS=$(call spare_clusters,egu_bank) \
+	  openroad -exit -no_init scripts/check_spares.tcl > $(LAYOUT_BUILD)/check_spares_bad.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|spares|Error)" $(LAYOUT_BUILD)/check_spares_bad.log; \
+	  if [ $$status -eq 0 ]; then echo "check-spares-bad: the check passed a bad bank"; exit 1; fi; \
+	  grep -q '^FAIL clusters: ' $(LAYOUT_BUILD)/check_spares_bad.log \
+	    && grep -q '^FAIL inputs_tied: 1 inputs floating spare_00_inv_0/A' $(LAYOUT_BUILD)/check_spares_bad.log \
+	    || { echo "check-spares-bad: the removed cluster or the floating input was not caught"; exit 1; }; \
+	  echo "check-spares-bad: the check failed on the removed cluster and the floating input, as it should"
