@@ -163,6 +163,7 @@ cell-counts:
 SIGNOFF_JOBS := 7
 SIGNOFF_RECORD := --record
 OWN_CHECKS := check-final-egu_bank check-final-egu_update check-final-nereid_egu check-floorplan-bad \
+  check-spares-egu_bank check-spares-egu_update check-spares-nereid_egu check-spares-bad \
   scan-shift scan-shift-bad reset-check reset-check-bad flat-timing flat-timing-bad \
   latency latency-netlist latency-netlist-bad port-budgets port-budgets-bad \
   $(if $(GRADE_SUFFIX),ir-estimate ir-estimate-bad)
