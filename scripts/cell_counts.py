@@ -10,6 +10,7 @@ import sys
 REQUIRED_PLACED = 116000
 LIBRARY_CELL = re.compile(r"^[A-Za-z0-9]+_ASAP7_75t_(R|L|SL)$")
 MACRO_PREFIXES = ("fakeram", "fakeregfile")
+SPARE_PREFIX = "spare_"
 SYNTHESIS_NAME = re.compile(r"^_\d+_$|[.$]")
 
 # Flow cells, by instance name
@@ -32,6 +33,7 @@ PLACED_CLASSES = [
     ("repair", "timing and design repair buffers and inverters"),
     ("hold", "hold repair buffers"),
     ("port", "port buffers"),
+    ("spare", "spare cells and their tie cells"),
 ]
 OTHER_CLASSES = [
     ("tap", "taps and row ends"),
@@ -111,6 +113,8 @@ def classify(instance, master, partitions):
         return "fill"
     if master.startswith("TAPCELL"):
         return "tap"
+    if instance.startswith(SPARE_PREFIX):
+        return "spare"
     if master.startswith(("TIEHI", "TIELO")):
         return "tie"
     if master in partitions:
