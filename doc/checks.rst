@@ -37,6 +37,14 @@ write the same folders of the 1.0 GHz grade under ``build/1000/``.
    * - ``make latency-netlist-bad``
      - The same with a link limit of 3 edges
      - ``LATENCY FAIL`` on that limit
+   * - ``make check-spares-LEVEL``
+     - The routed level's spare clusters: mix, ties, open outputs, no spare
+       on a logic, scan or clock net, and the reach of every kind
+     - ``spares: all passed``
+   * - ``make check-spares-bad``
+     - The same on a bank with one cluster removed and one spare input
+       floating
+     - ``FAIL clusters`` and ``FAIL inputs_tied``
    * - ``make port-budgets``
      - Each partition budget against the routed top's use of it, in both
        modes. At both grades any port that the top leaves less than 20 ps of

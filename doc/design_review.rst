@@ -372,7 +372,7 @@ toward the release.
        case keeps a non-spare flop out of a chain.
      - Spare check and its failing case; CI's bank placement and floorplan
        check; ``check-final`` of every level at both grades
-     - open
+     - passed in run 027's layouts
    * - H2
      - A hold margin set to the gap between the flow's and sign-off's figures
        cannot be met: the flow's extracted figure differs from sign-off's by
@@ -424,6 +424,7 @@ toward the release.
      - open
 
 In run 027 the spares' scan and constraint skips are in the flow and the
-floorplan check, and CI's bank placement, floorplan check, equivalence and
-early sign-off pass with them. The project's check of the routed spares and the
-post-route ECO stage are not written yet, so H1, H2, H4 and H5 stay open.
+floorplan check, CI's bank placement, floorplan check, equivalence and early
+sign-off pass with them, and the spare check and ``check-final`` pass at every
+level of both grades. The post-route ECO stage is not written yet, so H2, H4
+and H5 stay open.

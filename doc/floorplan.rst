@@ -566,6 +566,16 @@ the constraint check of each stage leaves the spares' unclocked pins out, and
 the floorplan check's scan rule leaves spare flops out of its count of flops
 without scan.
 
+``make check-spares-LEVEL`` checks the routed level: the count and mix of every
+cluster, every spare input tied through a tie cell alone, every output open, no
+spare pin on a net of the logic, a scan chain or the clock tree, and the
+farthest point of the standard-cell area (sampled every 1 um) from a spare of
+each kind against the 25 um reach. In run 027 every level passed at both
+grades, the farthest point 21.9 um from its nearest spare flop in the 1.0 GHz
+update partition. ``make check-spares-bad`` runs it on a copy of the bank with
+cluster 03 removed and ``spare_00_inv_0/A`` floating, which fails on the
+cluster count, the floating input and the reach (28.0 to 29.0 um).
+
 Routing and final stage
 -----------------------
 

@@ -319,8 +319,9 @@ it, on the RTL frozen at commit bd46bf8, and run 027 records its state:
   20 ps of spare at both grades, with a failing case for that threshold
   (*Nereid-EGU constraints*, section Speed grades).
 
-Still to do before the release: the project's check of the routed spares and
-its failing case, the post-route ECO stage with its hold target H and repair
+- A check of the routed spares at every level, with its failing case.
+
+Still to do before the release: the post-route ECO stage with its hold target H and repair
 margin R per level and grade, flat timing on the sign-off command's parasitics,
 a recorded sign-off of both grades, and the release run. The list of sign-off
 notes that say a check was done only in part (such as the 1.0 GHz bank's

@@ -79,6 +79,29 @@ The 1.0 GHz bank and top lost setup in the flow's figures, and the top's hold
 fell to +6.8 ps, under the 10 ps target that the ECO stage is meant to reach.
 Power and drop with the spares were not measured in this run.
 
+The spare check (``make check-spares-LEVEL``, commit 9c69a1f) then passed at
+every level of both grades, and ``check-final`` did too:
+
+.. code-block:: text
+
+   PASS mix: 16 clusters, 256 cells, each with the planned mix;      (egu_bank, both grades)
+   PASS mix: 15 clusters, 240 cells, each with the planned mix;      (egu_update, both grades)
+   PASS mix: 47 clusters, 611 cells, each with the planned mix;      (nereid_egu, both grades)
+   PASS reach: dff    farthest point 21.9 um from a spare, at (3.2, 3.2), reach 25.0 um   (egu_update, 1.0 GHz)
+
+Its failing case, a bank with cluster 03 removed and ``spare_00_inv_0/A``
+floating, failed as planned:
+
+.. code-block:: text
+
+   FAIL clusters: 15 clusters, 16 placed by the flow
+   FAIL inputs_tied: 1 inputs floating spare_00_inv_0/A, 0 not on a tie cell alone
+   FAIL reach: buf    farthest point 29.0 um from a spare, at (27.2, 69.2), reach 25.0 um
+
+``make cell-counts`` had failed on the spares' names and now lists them apart:
+1,875 spare cells with their tie cells among 149,525 placed standard cells over
+every instance at 800 MHz (run without a sign-off folder to compare with).
+
 Budgets at 800 MHz
 ------------------
 
@@ -131,9 +154,6 @@ Not run
 
 - A whole sign-off of any level, at either grade, and therefore no recorded
   figures; the 800 MHz top's and every 1.0 GHz level's sign-off timing.
-- The project's check of the routed spares and its failing case, which is not
-  written yet; the flow's own coverage figure above is the only measure of the
-  spares' reach.
 - The post-route ECO stage, which is not written yet.
-- Flat timing, the scan shift simulation, the reset and latency checks and
-  ``make cell-counts`` on these layouts.
+- Flat timing, the scan shift simulation, and the reset and latency checks on
+  these layouts.
