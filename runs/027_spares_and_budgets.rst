@@ -145,6 +145,33 @@ signoff/LEVEL.toml --only timing``) were run on the 800 MHz partitions:
    egu_bank    PASS parasitics, slack, electrical, corners   setup +117.3 ps at SS, hold +13.0 ps at FF
    egu_update  PASS parasitics, slack, electrical, corners   setup +131.8 ps at SS, hold +15.0 ps at FF
 
+The same groups then passed for the 800 MHz top and all three 1.0 GHz levels
+(8 checks each, SIGNOFF PARTIAL), with these worst figures in functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup at SS
+     - Hold at FF
+   * - ``nereid_egu``, 800 MHz
+     - +211.3 ps
+     - +14.7 ps
+   * - ``egu_bank``, 1.0 GHz
+     - +7.8 ps
+     - +12.1 ps
+   * - ``egu_update``, 1.0 GHz
+     - +25.4 ps
+     - +12.9 ps
+   * - ``nereid_egu``, 1.0 GHz
+     - +89.1 ps
+     - +3.1 ps
+
+The 1.0 GHz top's hold at FF, +3.1 ps, is under the 10 ps target H, and so is
+the margin that the 1.0 GHz bank's setup keeps. Both are open for the ECO stage.
+``make flat-timing`` passed at 800 MHz (setup +106.3 ps, hold +42.4 ps at SS),
+and ``.ci/run`` passed from a clean clone of commit 9c69a1f's successor.
+
 CI's own steps on the bank passed at this commit: placement, the floorplan and
 scan check, equivalence of the placed bank and the early sign-off of every
 level.
@@ -155,5 +182,5 @@ Not run
 - A whole sign-off of any level, at either grade, and therefore no recorded
   figures; the 800 MHz top's and every 1.0 GHz level's sign-off timing.
 - The post-route ECO stage, which is not written yet.
-- Flat timing, the scan shift simulation, and the reset and latency checks on
-  these layouts.
+- Flat timing at 1.0 GHz and at FF, the scan shift simulation, and the reset
+  and latency checks on these layouts.
