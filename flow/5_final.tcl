@@ -5,7 +5,7 @@ source $::env(FLOW_DIR)/platform.tcl
 source $::env(FLOW_DIR)/settings/$::env(DESIGN_NAME).tcl
 source $::env(FLOW_DIR)/report.tcl
 
-read_db $::env(RESULTS_DIR)/4_route.odb
+read_db $::env(RESULTS_DIR)/4_eco.odb
 
 # Fill every gap in the rows and join the fillers' supply pins
 filler_placement $FILL_CELLS

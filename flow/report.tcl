@@ -216,8 +216,15 @@ proc report_clock_stage {path} {
   puts [exec cat $path]
 }
 
-# Worst setup (max) or hold (min) slack over all corners, in ps
-proc worst_slack {side} {
+# Worst setup (max) or hold (min) slack over all corners, in ps, or at one corner
+# The timer's own command, which this one replaces, stays as sta_worst_slack.
+if {[info commands sta_worst_slack] eq ""} {
+  rename worst_slack sta_worst_slack
+}
+proc worst_slack {side {scene ""}} {
+  if {$scene ne ""} {
+    return [sta_worst_slack -$side -scene $scene]
+  }
   with_output_to_variable text [list report_worst_slack -$side -digits 3]
   if {![regexp {worst slack \S+ (-?[0-9.]+)} $text -> slack]} {
     error "no worst slack in: $text"

@@ -87,6 +87,12 @@ set SETUP_MARGIN 20
 set HOLD_MARGIN 20
 set ROUTE_SETUP_MARGIN 10
 
+# Post-route ECO stage, in ps: hold target H at FF, gap g of each grade between the stage's own FF
+# figure after its routing and sign-off's, and the repair margin R = H + g. Two rounds at most.
+set ECO_HOLD_TARGET 10
+set ECO_HOLD_GAP {800 3 1000 3}
+set ECO_ROUNDS 2
+
 # Global routing capacity kept back on each layer, and the slack in ps that detailed routing waits for
 set ROUTING_ADJUSTMENTS {M2-M6 0.25}
 set GLOBAL_ROUTE_SETUP_LIMIT -25
