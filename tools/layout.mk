@@ -23,17 +23,18 @@ LAYOUT_GDS_ALLOW_EMPTY := fake.*
 # The top needs the routed views.
 LAYOUT_ABSTRACT_SOURCE ?= 5_final
 
-.PHONY: floorplan place cts route final abstract pictures check-floorplan check-floorplan-bad LAYOUT_FORCE
-.PHONY: $(foreach stage,floorplan place cts route final picture check-floorplan check-final,$(addprefix $(stage)-,$(LAYOUT_LEVELS)))
+.PHONY: floorplan place cts route eco final abstract pictures check-floorplan check-floorplan-bad LAYOUT_FORCE
+.PHONY: $(foreach stage,floorplan place cts route eco final picture check-floorplan check-final,$(addprefix $(stage)-,$(LAYOUT_LEVELS)))
 .PHONY: $(addprefix abstract-,$(LAYOUT_PARTITIONS)) $(addprefix picture-final-,$(LAYOUT_LEVELS))
-.PRECIOUS: $(foreach stage,1_floorplan 2_place 3_cts 4_route 5_final abstract,$(LAYOUT_BUILD)/%/$(stage).sha256)
-.PRECIOUS: $(foreach stage,1_floorplan 2_place 3_cts 4_route 5_final,$(LAYOUT_BUILD)/%/$(stage).odb) $(LAYOUT_BUILD)/%/5_final.gds
+.PRECIOUS: $(foreach stage,1_floorplan 2_place 3_cts 4_route 4_eco 5_final abstract,$(LAYOUT_BUILD)/%/$(stage).sha256)
+.PRECIOUS: $(foreach stage,1_floorplan 2_place 3_cts 4_route 4_eco 5_final,$(LAYOUT_BUILD)/%/$(stage).odb) $(LAYOUT_BUILD)/%/5_final.gds
 .PRECIOUS: $(LAYOUT_BUILD)/%/views/abstract.done $(LAYOUT_BUILD)/%/handoff.sha256 $(LAYOUT_BUILD)/%/handoff/handoff.done
 
 floorplan: $(addprefix floorplan-,$(LAYOUT_LEVELS))
 place: $(addprefix place-,$(LAYOUT_LEVELS))
 cts: $(addprefix cts-,$(LAYOUT_LEVELS))
 route: $(addprefix route-,$(LAYOUT_LEVELS))
+eco: $(addprefix eco-,$(LAYOUT_LEVELS))
 final: $(addprefix final-,$(LAYOUT_LEVELS))
 abstract: $(addprefix abstract-,$(LAYOUT_PARTITIONS))
 pictures: $(addprefix picture-,$(LAYOUT_LEVELS))
@@ -43,6 +44,7 @@ $(addprefix floorplan-,$(LAYOUT_LEVELS)): floorplan-%: $(LAYOUT_BUILD)/%/1_floor
 $(addprefix place-,$(LAYOUT_LEVELS)): place-%: $(LAYOUT_BUILD)/%/2_place.odb
 $(addprefix cts-,$(LAYOUT_LEVELS)): cts-%: $(LAYOUT_BUILD)/%/3_cts.odb
 $(addprefix route-,$(LAYOUT_LEVELS)): route-%: $(LAYOUT_BUILD)/%/4_route.odb
+$(addprefix eco-,$(LAYOUT_LEVELS)): eco-%: $(LAYOUT_BUILD)/%/4_eco.odb
 $(addprefix final-,$(LAYOUT_LEVELS)): final-%: $(LAYOUT_BUILD)/%/5_final.gds
 $(addprefix abstract-,$(LAYOUT_PARTITIONS)): abstract-%: $(LAYOUT_BUILD)/%/views/abstract.done
 $(addprefix picture-,$(LAYOUT_LEVELS)): picture-%: $(LAYOUT_BUILD)/%/reports/2_place.png
@@ -118,8 +120,20 @@ $(LAYOUT_BUILD)/%/4_route.sha256: $(LAYOUT_BUILD)/%/3_cts.odb $(LAYOUT_SDC_DIR)/
 $(LAYOUT_BUILD)/%/4_route.odb: $(LAYOUT_BUILD)/%/4_route.sha256
 	$(call layout_run,$*,4_route,$(layout_timed_env))
 
+# Post-route ECO on extracted wires at both corners, and the list of cells and wires that it changed
+$(LAYOUT_BUILD)/%/4_eco.sha256: $(LAYOUT_BUILD)/%/4_route.odb $(LAYOUT_SDC_DIR)/%_func.sdc flow/4_eco.tcl flow/eco_changes.py \
+    flow/settings/%.tcl $(LAYOUT_COMMON) $(LAYOUT_TIMED) LAYOUT_FORCE
+	$(layout_stamp)
+
+$(LAYOUT_BUILD)/%/4_eco.odb: $(LAYOUT_BUILD)/%/4_eco.sha256
+	$(call layout_run,$*,4_eco,$(layout_timed_env))
+	@$(LAYOUT_PYTHON) flow/eco_changes.py --level $* --routed $(LAYOUT_BUILD)/$*/4_route.def --eco $(LAYOUT_BUILD)/$*/4_eco.def \
+	  > $(LAYOUT_BUILD)/$*/reports/4_eco_changes.rpt \
+	  || { cat $(LAYOUT_BUILD)/$*/reports/4_eco_changes.rpt; rm -f $@; exit 1; }
+	@grep '^eco:' $(LAYOUT_BUILD)/$*/reports/4_eco_changes.rpt
+
 # Fill, final database, extraction and timing
-$(LAYOUT_BUILD)/%/5_final.sha256: $(LAYOUT_BUILD)/%/4_route.odb $(LAYOUT_SDC_DIR)/%_func.sdc flow/5_final.tcl \
+$(LAYOUT_BUILD)/%/5_final.sha256: $(LAYOUT_BUILD)/%/4_eco.odb $(LAYOUT_SDC_DIR)/%_func.sdc flow/5_final.tcl \
     flow/settings/%.tcl $(LAYOUT_COMMON) $(LAYOUT_TIMED) LAYOUT_FORCE
 	$(layout_stamp)
 
