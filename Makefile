@@ -152,6 +152,19 @@ ir-estimate-bad:
 	@! python3 scripts/ir_estimate.py tests/cases/ir_estimate_bad/report.json --limit 0.5 --factor 1.25
 	@echo "ir-estimate-bad: the check failed on a drop that the faster clock takes past the limit, as it should"
 
+# Hold gap g of each level: the ECO stage's hold at FF against the sign-off run's, at the same ends
+# It measures the gap that the repair margin R of the ECO stage counts in, and needs make signoff first.
+.PHONY: hold-gap hold-gap-bad
+hold-gap:
+	@for level in $(LEVELS); do \
+	  python3 scripts/hold_gap.py --level $$level$(GRADE_SUFFIX) --stage $(BUILD)/$$level/reports/4_eco_hold_ff_ends.rpt \
+	    --signoff $(BUILD)/signoff/$$level/timing/func/FF/sta.tsv || exit 1; done
+
+# An empty list of the stage's ends must fail
+hold-gap-bad:
+	@! python3 scripts/hold_gap.py --level empty --stage /dev/null --signoff tests/cases/hold_gap_bad/sta.tsv
+	@echo "hold-gap-bad: the measurement failed on an empty list of ends, as it should"
+
 # Cells of every level by class, over every instance
 .PHONY: cell-counts
 cell-counts:

@@ -122,11 +122,15 @@ both the trace and the simulation. Logs are ``trace.log`` and ``shift.log`` in
 Flat timing
 -----------
 
-``scripts/flat_timing/flat_timing.tcl`` reads the top's final netlist and each
-partition's, links the flat hierarchy, reads the top's SPEF and then each
-partition's SPEF once for each copy with ``read_spef -path``. Where a level
-has no SPEF, it is extracted from ``5_final.odb`` with the PDK's extraction
-rules into ``build/flat_timing/spef/``. The constraints are the top's SDC
+``scripts/flat_timing/flat_timing.tcl`` reads the netlist of each level as the
+sign-off command exported it (``layout/final.v`` of the level's sign-off run),
+links the flat hierarchy, and reads the parasitics that the sign-off command
+extracted at the session's corner (``parasitics/SS.spef`` or
+``parasitics/FF.spef``): the top's, then each partition's once for each copy
+with ``read_spef -path``. So flat timing and sign-off time the same wires, and
+there is no extraction gap between them. Without a sign-off run of every level
+of the grade under ``build/signoff`` (``build/1000/signoff`` at 1.0 GHz), the
+check cannot run and fails. The constraints are the top's SDC
 for the mode (``constraints/nereid_egu_func.sdc`` or
 ``constraints/nereid_egu_shift.sdc``), read with the clock tree in place. The
 script adds the SRAMs' 10% derate, which the top's SDC does not hold because
@@ -150,7 +154,9 @@ Each corner and mode runs in a separate session, as in the sign-off command:
 For each check the script reports the worst slack, the total negative slack
 and the number of failing endpoints. It also reports, for each partition copy,
 the worst path that passes through that copy's ports. The verdict is
-``FLAT TIMING PASS`` only if all four sessions ran and no slack is negative.
+``FLAT TIMING PASS`` only if all four sessions ran, no slack is negative and
+no hold slack is under the hold target H of 10 ps (*Nereid-EGU constraints*,
+section Post-route ECO).
 The table is in ``build/flat_timing/summary.rpt``, and the full paths are in
 ``paths.rpt`` of each session's folder.
 
@@ -321,7 +327,9 @@ neither polarity, and the run ended with ``SCAN SHIFT FAIL``.
 ``make flat-timing-bad`` repeats the flat run with ``FLAT_CLOCK_PERIOD=800``,
 which sets the ``clk`` period in a run-time copy of each SDC. SS setup then
 failed by 380.9 ps in ``func`` mode (8333 failing endpoints) and by 2367.5 ps in
-``shift`` mode, and the run ended with ``FLAT TIMING FAIL``.
+``shift`` mode, and the run ended with ``FLAT TIMING FAIL``. The target then
+reads the same sessions' results again against a hold target of 1000 ps, and
+passes only if that reading fails on hold at FF in ``func`` mode.
 
 ``make latency-netlist-bad`` repeats the netlist latency run with a link limit
 of 3 edges (``+link_limit=3``). Each bank still showed 4 edges and the run

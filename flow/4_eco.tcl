@@ -1,11 +1,11 @@
 # Post-route ECO stage
 #
 # Reads the routed database, extracts it and reads the parasitics into the SS and FF corners, and
-# repairs what still misses there: setup below 0 and hold below the stage's repair margin R, which is
-# ECO_HOLD_TARGET plus the grade's gap in ECO_HOLD_GAP. Only new and resized cells move: every other
-# cell, the spares included, is locked while the new ones are legalized. The changed nets are routed again, the level is extracted again and
-# the stage takes another round while hold is still short, up to ECO_ROUNDS rounds. Where nothing
-# misses, the routed database passes through unchanged.
+# repairs what still misses there: setup below 0 and hold below the grade's repair margin R in
+# ECO_HOLD_MARGIN, which the level's settings derive. Only new and resized cells move: every other
+# cell, the spares included, is locked while the new ones are legalized. The changed nets are routed
+# again, the level is extracted again and the stage takes another round while hold is still short, up
+# to ECO_ROUNDS rounds. Where nothing misses, the routed database passes through unchanged.
 #
 # The router may move wires of nets that no edit touched, so the stage lists no rerouted nets itself:
 # the make rule compares the wires of the routed DEF and of this stage's DEF.
@@ -25,7 +25,7 @@ foreach {layers share} $ROUTING_ADJUSTMENTS {
 
 set block [ord::get_db_block]
 set rules $platform_dir/rcx_patterns.rules
-set margin [expr {$ECO_HOLD_TARGET + [dict get $ECO_HOLD_GAP $::env(SPEED_GRADE)]}]
+set margin [dict get $ECO_HOLD_MARGIN $::env(SPEED_GRADE)]
 set reports $::env(REPORTS_DIR)
 
 # Extract the routed level and read its parasitics into every corner
@@ -175,6 +175,9 @@ puts [format "layout: ECO took %d rounds, added %d cells, resized %d and removed
 if {$round == 0} {
   puts "layout: ECO changed nothing"
 }
+
+# Hold at FF of the worst ends, on which the gap g to sign-off's figures is measured
+report_checks -path_delay min -scenes FF -group_path_count 3000 -format end -digits 2 > $reports/4_eco_hold_ff_ends.rpt
 
 write_db $::env(RESULTS_DIR)/4_eco.odb
 write_def $::env(RESULTS_DIR)/4_eco.def

@@ -15,6 +15,11 @@ synth = "$build/egu_update/synth/synth.v"
 def = "$build/egu_update/5_final.def"
 gds = "$build/egu_update/5_final.gds"
 
+# Hold target H at every corner and mode, at both grades (Nereid-EGU constraints, section Post-route ECO)
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010
+
 # Modes
 [[mode]]
 name = "func"

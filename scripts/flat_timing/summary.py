@@ -8,6 +8,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--runs", required=True, help="folder holding one folder per corner and mode")
 parser.add_argument("--expect", nargs="+", required=True, metavar="CORNER_MODE")
 parser.add_argument("--label", default="FLAT TIMING")
+parser.add_argument("--hold-target", type=float, default=0.0,
+                    help="least hold slack in ps that passes, the sign-off hold target H")
 arguments = parser.parse_args()
 
 failures = []
@@ -29,6 +31,8 @@ for run in arguments.expect:
             slacks.append((corner, mode, check, worst, total, failing))
             if worst < 0:
                 failures.append(f"{corner} {mode} {check} slack {worst} ps")
+            elif check == "hold" and worst < arguments.hold_target:
+                failures.append(f"{corner} {mode} hold slack {worst} ps under the target of {arguments.hold_target:g} ps")
         elif fields[3] == "boundary" and fields[5] != "none":
             slack = float(fields[5])
             crossings.append((corner, mode, check, fields[4], slack, fields[6], fields[7]))
