@@ -84,17 +84,16 @@ flat_checks_SS = setup hold
 flat_checks_FF = hold
 flat_partition_of = $(if $(filter u_update,$(1)),egu_update,egu_bank)
 
-# Each level's parasitics from the flow, or extracted here where the flow wrote none
-flat_spef = $(if $(wildcard $(CHECKS_BUILD)/$(1)/5_final.spef),$(CHECKS_BUILD)/$(1)/5_final.spef,$(FLAT_DIR)/spef/$(1).spef)
-FLAT_INPUTS = $(foreach level,nereid_egu $(FLAT_PARTITIONS),$(CHECKS_BUILD)/$(level)/5_final.v $(call flat_spef,$(level))) \
+# Each level's netlist and parasitics as the sign-off command exported and extracted them, one SPEF
+# a corner; without a sign-off run of every level the check cannot run, and fails
+FLAT_SIGNOFF ?= $(CHECKS_BUILD)/signoff
+flat_netlist = $(FLAT_SIGNOFF)/$(1)/layout/final.v
+flat_spef = $(FLAT_SIGNOFF)/$(1)/parasitics/$(2).spef
+FLAT_INPUTS = $(foreach level,nereid_egu $(FLAT_PARTITIONS),$(call flat_netlist,$(level)) $(foreach corner,SS FF,$(call flat_spef,$(level),$(corner)))) \
   constraints/nereid_egu_func.sdc constraints/nereid_egu_shift.sdc scripts/flat_timing/flat_timing.tcl scripts/flat_timing/summary.py
 
-$(FLAT_DIR)/spef/%.spef: $(CHECKS_BUILD)/%/5_final.odb scripts/flat_timing/extract.tcl
-	@mkdir -p "$$(readlink -m $(@D))"
-	@echo "flat timing: extracting $*"
-	env PLATFORM_DIR=$(CHECKS_PLATFORM) EXTRACT_DB=$< EXTRACT_SPEF=$@ \
-	  laypnr -threads $(CHECKS_THREADS) -exit scripts/flat_timing/extract.tcl > $(FLAT_DIR)/spef/$*.log 2>&1 \
-	  || { tail -n 5 $(FLAT_DIR)/spef/$*.log; rm -f $@; exit 1; }
+$(FLAT_SIGNOFF)/%/layout/final.v $(FLAT_SIGNOFF)/%/parasitics/SS.spef $(FLAT_SIGNOFF)/%/parasitics/FF.spef:
+	@echo "flat timing: FAIL $@ is missing: run the sign-off command on every level first (make signoff)"; exit 1
 
 # Run each corner and mode into a folder (folder, extra environment)
 define flat_run
@@ -103,9 +102,9 @@ define flat_run
   mkdir -p "$$(readlink -m $(1))/$$run"; rm -f $(1)/$$run/summary.txt; \
   env PLATFORM_DIR=$(CHECKS_PLATFORM) FLAT_THREADS=$(CHECKS_THREADS) FLAT_CORNER=$$corner FLAT_MODE=$$mode \
     FLAT_CHECKS="$$checks" FLAT_RUN_DIR=$(1)/$$run FLAT_TOP=nereid_egu FLAT_SDC=constraints/nereid_egu_$$mode.sdc \
-    FLAT_TOP_NETLIST=$(CHECKS_BUILD)/nereid_egu/5_final.v FLAT_TOP_SPEF=$(call flat_spef,nereid_egu) \
-    FLAT_PARTITION_NETLISTS="$(foreach level,$(FLAT_PARTITIONS),$(CHECKS_BUILD)/$(level)/5_final.v)" \
-    FLAT_PARTITION_SPEFS="$(foreach instance,$(FLAT_INSTANCES),$(instance) $(call flat_spef,$(call flat_partition_of,$(instance))))" \
+    FLAT_TOP_NETLIST=$(call flat_netlist,nereid_egu) FLAT_TOP_SPEF=$(call flat_spef,nereid_egu,$$corner) \
+    FLAT_PARTITION_NETLISTS="$(foreach level,$(FLAT_PARTITIONS),$(call flat_netlist,$(level)))" \
+    FLAT_PARTITION_SPEFS="$(foreach instance,$(FLAT_INSTANCES),$(instance) $(call flat_spef,$(call flat_partition_of,$(instance)),$$corner))" \
     FLAT_INSTANCES="$(FLAT_INSTANCES)" $(2) \
     laypnr -threads $(CHECKS_THREADS) -exit scripts/flat_timing/flat_timing.tcl > $(1)/$$run/flat_timing.log 2>&1; \
   status=$$?; grep -E '^flat timing:|ERROR|^Error' $(1)/$$run/flat_timing.log; \
@@ -113,14 +112,18 @@ define flat_run
 done
 endef
 
-flat_summary = $(CHECKS_PYTHON) scripts/flat_timing/summary.py --runs $(1) --expect $(FLAT_RUNS) | tee $(1)/summary.rpt; \
+# Hold must keep the sign-off hold target H of the constraints document, in ps
+FLAT_HOLD_TARGET := 10
+flat_summary = $(CHECKS_PYTHON) scripts/flat_timing/summary.py --runs $(1) --expect $(FLAT_RUNS) --hold-target $(FLAT_HOLD_TARGET) \
+  | tee $(1)/summary.rpt; \
   test $${PIPESTATUS[0]} -eq 0
 
 flat-timing: $(FLAT_INPUTS)
 	$(call flat_run,$(FLAT_DIR))
 	@$(call flat_summary,$(FLAT_DIR))
 
-# The same run with the core clock cut to 64% of the grade's period must fail on setup
+# The same run with the core clock cut to 64% of the grade's period must fail on setup, and its
+# summary must fail on hold against a target of 1000 ps
 FLAT_BAD_PERIOD_PS = $(shell awk 'BEGIN { print $(GRADE_PERIOD_PS) * 16 / 25 }')
 flat-timing-bad: $(FLAT_INPUTS)
 	$(call flat_run,$(FLAT_DIR)_bad,FLAT_CLOCK_PERIOD=$(FLAT_BAD_PERIOD_PS))
@@ -129,3 +132,8 @@ flat-timing-bad: $(FLAT_INPUTS)
 	  && grep -q '^flat timing: FAIL SS func setup slack -' $(FLAT_DIR)_bad/summary.rpt \
 	  || { echo "flat-timing-bad: the short clock was not caught"; exit 1; }
 	@echo "flat-timing-bad: the check failed at $(FLAT_BAD_PERIOD_PS) ps, as it should"
+	@$(CHECKS_PYTHON) scripts/flat_timing/summary.py --runs $(FLAT_DIR)_bad --expect $(FLAT_RUNS) --hold-target 1000 \
+	  > $(FLAT_DIR)_bad/hold_target.rpt; \
+	  grep -q '^flat timing: FAIL FF func hold slack .* under the target of 1000 ps$$' $(FLAT_DIR)_bad/hold_target.rpt \
+	  || { echo "flat-timing-bad: a hold target of 1000 ps was not caught"; exit 1; }
+	@echo "flat-timing-bad: the check failed on a hold target of 1000 ps, as it should"
