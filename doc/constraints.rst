@@ -383,10 +383,110 @@ budgets in two passes at 800 MHz and one at 1.0 GHz, after the spare cells:
      - Bank ``cfg_*`` and ``rst_n`` 760 ps
      - Every port inside by at least 41.6 ps (``axi_rready``)
 
-At 1.0 GHz the update partition's handshake outputs met their 830 ps budget in
-its own layout, and missed at 850 ps in run 025, so 830 ps is its ceiling
-there. Those figures come from the flow's layouts of run 027, before any
-post-route ECO stage, which this project does not have yet.
+Those passes are from the layouts of run 027. Run 028 added the post-route ECO
+stage below, which put 4033 hold buffers into the 1.0 GHz top and nothing into
+the other levels, and ran the budget step of both grades again after it. No
+budget had to change: the closest ports were ``axi_bready`` with 41.1 ps to
+spare at 800 MHz, as before, and ``axi_rready`` with 46.4 ps (783.6 of 830 ps)
+at 1.0 GHz, against 41.6 ps before the stage.
+
+At 1.0 GHz the update partition's handshake outputs meet their 830 ps budget
+in its own layout with 14.0 ps (``axi_rready``), 31.2 ps (``axi_bready``) and
+30.0 ps (``axi_wvalid``) of the partition's slack left, and missed at 850 ps in
+run 025. So the partition's ceiling at those ports is 844 ps at ``axi_rready``
+and about 860 ps at the other two (run 028), and 830 ps is the budget that
+both sides keep.
+
+Post-route ECO
+--------------
+
+The flow's last repair before detailed routing works on wires estimated from
+the global routes. The stage ``flow/4_eco.tcl`` follows detailed routing and
+repairs on extracted wires: it extracts the routed level with the kit's rules,
+reads the parasitics into the SS and FF corners of the functional constraints
+(with ``scan_en`` free, so that shift paths count too), and repairs setup below
+0 and hold below a repair margin R, by sizing and buffers. Every cell that the
+repair does not add or resize, the spares included, is locked while the new
+cells are legalized. The stage takes the wires off every net with a new or
+resized pin, routes those nets again globally and in detail, extracts again,
+reports setup and hold at both corners, and takes one more round where hold is
+still short. The final stage, the views and the port-budget check all read its
+database. Where nothing misses, the routed database passes through unchanged,
+and the stage's DEF has the same wires.
+
+Two figures govern hold at each level and grade:
+
+- The hold target H is the acceptance figure: at least 10 ps of hold slack at
+  FF, at every level, at both grades, and in flat timing. Each level's sign-off
+  configuration holds it as a goal on its hold slack (every corner and mode),
+  and flat timing's verdict fails below it.
+- The repair margin R of the stage is H plus the gap g between the stage's own
+  FF figure after its routing and sign-off's at the same ends. ``make
+  hold-gap`` measures g with ``scripts/hold_gap.py``: over the ends that
+  sign-off reads under H + 10 ps in the functional mode at FF, it takes the
+  largest difference between the stage's slack and sign-off's.
+
+The router's extraction and the sign-off command's use the same rules but not
+the same timer setup, so g is small and positive. It was measured once, in run
+028:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, grade
+     - g (mean)
+     - R
+     - Stage's hold at FF
+     - Sign-off hold at FF
+     - Change by the stage
+   * - ``egu_bank``, 800 MHz
+     - 2.7 ps (0.8)
+     - 12.7 ps
+     - +15.3 ps
+     - +13.0 ps
+     - none
+   * - ``egu_update``, 800 MHz
+     - 1.5 ps (0.6)
+     - 11.5 ps
+     - +16.0 ps
+     - +15.0 ps
+     - none
+   * - ``nereid_egu``, 800 MHz
+     - 1.9 ps (0.6)
+     - 11.9 ps
+     - +15.5 ps
+     - +14.7 ps
+     - none
+   * - ``egu_bank``, 1.0 GHz
+     - 2.8 ps (0.7)
+     - 12.8 ps
+     - +14.9 ps
+     - +12.1 ps
+     - none
+   * - ``egu_update``, 1.0 GHz
+     - 2.6 ps (0.8)
+     - 12.6 ps
+     - +13.4 ps
+     - +12.9 ps
+     - none
+   * - ``nereid_egu``, 1.0 GHz
+     - 5.9 ps (0.4)
+     - 13 ps
+     - +6.8 ps before, +15.2 ps after
+     - +3.1 ps before, +14.9 ps after
+     - 4033 hold buffers
+
+At the 1.0 GHz top g is 5.9 ps at one end (``u_hub.u_ingress.ingress_key[1]``,
+which sign-off reads at 19.5 ps), and at most 1.1 ps at the other 578 ends
+under 20 ps. There R stops at 13 ps and not at H + g = 15.9 ps, because hold
+buffers on the AXI R and B handshakes cost about 1.7 ps of their budgets at SS
+for each ps that they add at FF: at 13 ps sign-off reads +14.9 ps, which meets
+H. The other levels already stood above their margin after the flow's own
+repair, so the stage changed nothing there.
+
+Flat timing reads the netlists and the per-corner parasitics of the sign-off
+runs themselves, so it has no extraction gap to state. In run 028 its hold at
+FF was +13.1 ps at 800 MHz and +12.2 ps at 1.0 GHz.
 
 Exceptions
 ----------

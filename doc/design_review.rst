@@ -347,8 +347,8 @@ The plan for release 1.2 (spare cells in every level, a post-route ECO stage,
 and partition budgets that the routed top keeps at both grades, on the frozen
 RTL) was read with the requirements, the locked limits, the released project,
 its flow scripts and run records, and the sign-off command's notes on ECOs.
-H1 to H5 are the findings. The status is that of run 027, the work so far
-toward the release.
+H1 to H5 are the findings. The status is that of runs 027 and 028, the work
+so far toward the release.
 
 .. list-table::
    :header-rows: 1
@@ -385,7 +385,8 @@ toward the release.
        parasitics or states its gap.
      - Sign-off hold at FF of every level at both grades; flat timing in the
        release run
-     - open
+     - passed in run 028's layouts (sign-off's hold at FF at least +12.1 ps
+       at every level, flat +13.1 and +12.2 ps on sign-off's parasitics)
    * - H3
      - Raising the 800 MHz budgets to the top's figures repeats run 022: the
        top's use rose with them (``ev_valid`` 846.2 to 927.9 ps), because the
@@ -409,7 +410,8 @@ toward the release.
        the handshakes stops at what gives sign-off at least H.
      - Port-budget check at 1.0 GHz after the ECO stage; the grade's sign-off
        runs
-     - open (refitted after the spares only)
+     - passed in run 028's layouts (closest port ``axi_rready`` with 46.4 ps
+       after the stage; ceiling 844 ps)
    * - H5
      - An ECO's detailed route can stop on untouched nets, and neighbouring
        wires and clock trunks move, which shifts the partitions' clock-pin
@@ -421,10 +423,14 @@ toward the release.
        routing and takes one more round where hold is short; rerouted nets are
        listed from a wire comparison of the DEFs.
      - ECO stage's run record at every level and grade
-     - open
+     - passed in run 028 (4033 buffers and 4118 rerouted nets at the 1.0 GHz
+       top, 158 of them neighbours; no change elsewhere)
 
 In run 027 the spares' scan and constraint skips are in the flow and the
 floorplan check, CI's bank placement, floorplan check, equivalence and early
 sign-off pass with them, and the spare check and ``check-final`` pass at every
-level of both grades. The post-route ECO stage is not written yet, so H2, H4
-and H5 stay open.
+level of both grades. Run 028 added the post-route ECO stage with its margins
+R = H + g (*Nereid-EGU constraints*, section Post-route ECO), moved flat timing
+onto the sign-off runs' parasitics and ran the budget step of both grades again
+after the stage. Each finding's last cover is the release run, which has not
+run yet.

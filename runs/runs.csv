@@ -44,3 +44,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 027,egu_bank-1000,final,7.8,0,14.9,0,,,1e62e72
 027,egu_update-1000,final,14.9,0,13.4,0,,,1e62e72
 027,nereid_egu-1000,final,16.2,0,6.8,0,,,1e62e72
+028,egu_bank,final,106.3,0,15.3,0,,,55b59e5
+028,egu_update,final,122.5,0,16.0,0,,,55b59e5
+028,nereid_egu,final,209.2,0,15.5,0,,,55b59e5
+028,egu_bank-1000,final,7.8,0,14.9,0,,,55b59e5
+028,egu_update-1000,final,14.9,0,13.4,0,,,55b59e5
+028,nereid_egu-1000,final,16.2,0,15.2,0,,,55b59e5
