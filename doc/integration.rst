@@ -252,9 +252,11 @@ top takes outside the partition at that port, at the slow corner: the data
 arrival at the partition pin, or the required time there, against the
 partition's clock pin and the reference register of its budgets. It fails at
 both grades on any port that the top leaves less than 20 ps of its budget, in
-either mode. In run 027's layouts every port passes, the closest by 41.1 ps
-at ``u_update/axi_bready`` at 800 MHz. A later change of a partition must keep
-its pin paths within what the budget leaves it.
+either mode. It runs on the layouts after the post-route ECO stage. In run
+028's layouts every port passes, the closest by 41.1 ps at
+``u_update/axi_bready`` at 800 MHz and by 46.4 ps at ``u_update/axi_rready`` at
+1.0 GHz. A later change of a partition must keep its pin paths within what the
+budget leaves it.
 
 The budgets follow from three causes (*Nereid-EGU constraints*, section Speed
 grades). The hub's gather and the top's W register slice use ``ev_valid`` and
@@ -280,6 +282,22 @@ net and connect them and its output by wiring. The cells' pins are on M1, the
 partitions route signals on M2 to M6 and the top on M2 to M7, so such a change
 touches M1 to M6 (M7 at the top) and their vias, and no base layer. This project holds no
 functional ECO script, since no functional change has been asked for.
+
+Post-route ECO
+--------------
+
+Every level passes through a post-route ECO stage after detailed routing
+(*Nereid-EGU constraints*, section Post-route ECO). It repairs hold on
+extracted wires to a margin R per level and grade, with every other cell and
+the spares locked, routes the touched nets again and lists in its run record
+the cells that it added or resized and every net whose wires moved, neighbours
+included. The acceptance figure is the hold target H: at least 10 ps of hold
+at FF at every level, at both grades and in flat timing, which each level's
+sign-off configuration holds as a goal. In run 028 the stage added 4033 hold
+buffers to the 1.0 GHz top, whose sign-off hold at FF rose from +3.1 to
++14.9 ps, and changed nothing at the other five levels. A later timing ECO on
+these databases should start from the stage's own database
+(``4_eco.odb``), and a metal-only change from the final one.
 
 The 1.0 GHz grade
 -----------------
@@ -416,7 +434,7 @@ what was read and what was not.
 Open items
 ----------
 
-The block is not signed off, and three items stay open.
+The block is not signed off, and two items stay open.
 
 - The intake rate on the workload is 8.123 cycles a row against at most 8.0. On
   that workload exactly half of the rows merge. The update side, which retires
@@ -427,7 +445,6 @@ The block is not signed off, and three items stay open.
   the pooling engine is held back by credits about 1.5% of the time at half
   merging. Nothing is lost, but the backward pass takes that much longer when
   it is bound by this block.
-- The update partition's hold slack is the thinnest of the three levels,
-  7.9 ps at FF in run 023.
-- The 13 ports above are over their nominal budgets and rely on the
-  partitions' slack.
+- Release 1.2's layouts have not had their release run yet. Their figures in
+  these notes are from run 028's layouts and the sign-off command's timing
+  groups.
