@@ -42,3 +42,23 @@ equivalence-egu_bank-placed: $(EQCHECK_DEF) $(BUILD)/egu_bank/synth/synth.v
 	    echo "read_def $(abspath $(EQCHECK_DEF))"; echo "write_verilog $$folder/placed.v"; } > $$folder/write_netlist.tcl; \
 	  openroad -no_init -exit $$folder/write_netlist.tcl > $$folder/write_netlist.log 2>&1 || { tail $$folder/write_netlist.log; exit 1; }
 	@$(call eqcheck_bank,$$(readlink -m $(BUILD)/egu_bank/eqcheck)/placed.v)
+
+# Check the routed bank's final netlist, whose fillers and taps the checker drops
+.PHONY: equivalence-egu_bank-routed
+equivalence-egu_bank-routed: $(BUILD)/egu_bank/5_final.odb $(BUILD)/egu_bank/synth/synth.v
+	@folder=$$(readlink -m $(BUILD)/egu_bank/eqcheck); rm -rf $$folder; mkdir -p $$folder/in
+	@$(call eqcheck_bank,$(BUILD)/egu_bank/5_final.v)
+
+# The routed bank with one NAND2 of the eviction logic made an AND2 must fail
+EQCHECK_BAD_CELL := \u_evict._0918_
+.PHONY: equivalence-egu_bank-routed-bad
+equivalence-egu_bank-routed-bad: $(BUILD)/egu_bank/5_final.odb $(BUILD)/egu_bank/synth/synth.v
+	@folder=$$(readlink -m $(BUILD)/egu_bank/eqcheck); rm -rf $$folder; mkdir -p $$folder/in; \
+	  sed 's/^ NAND2x1_ASAP7_75t_R \$(EQCHECK_BAD_CELL)  (/ AND2x2_ASAP7_75t_R \$(EQCHECK_BAD_CELL)  (/' \
+	    $(BUILD)/egu_bank/5_final.v > $$folder/bad.v; \
+	  cmp -s $(BUILD)/egu_bank/5_final.v $$folder/bad.v && { echo "equivalence-egu_bank-routed-bad: no cell was changed"; exit 1; }; \
+	  if ( $(call eqcheck_bank,$$folder/bad.v) ); then \
+	    echo "equivalence-egu_bank-routed-bad: the changed gate was not caught"; exit 1; fi; \
+	  grep -q 'Verdict: NOT-EQUIVALENT' $$folder/run.log \
+	    || { echo "equivalence-egu_bank-routed-bad: the run failed without finding the change"; exit 1; }
+	@echo "equivalence-egu_bank-routed-bad: the check failed on the changed gate, as it should"
