@@ -179,6 +179,7 @@ OWN_CHECKS := check-final-egu_bank check-final-egu_update check-final-nereid_egu
   check-spares-egu_bank check-spares-egu_update check-spares-nereid_egu check-spares-bad \
   scan-shift scan-shift-bad reset-check reset-check-bad flat-timing flat-timing-bad \
   latency latency-netlist latency-netlist-bad port-budgets port-budgets-bad \
+  equivalence-egu_bank-routed equivalence-egu_bank-routed-bad \
   $(if $(GRADE_SUFFIX),ir-estimate ir-estimate-bad)
 
 signoff_level = signoff run signoff/$(1).toml $(GRADE_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(1) \
