@@ -22,7 +22,8 @@ write the same folders of the 1.0 GHz grade under ``build/1000/``.
      - Shift simulation through all 13 chains of every level
      - ``SCAN SHIFT PASS``
    * - ``make flat-timing``
-     - Flat setup and hold of the top with all partitions linked in
+     - Flat setup and hold of the top with all partitions linked in, on the
+       sign-off runs' netlists and parasitics, hold held to 10 ps
      - ``FLAT TIMING PASS``
    * - ``make scan-shift-bad``
      - The shift simulation on a bank with one chain cut
@@ -30,7 +31,21 @@ write the same folders of the 1.0 GHz grade under ``build/1000/``.
    * - ``make flat-timing-bad``
      - Flat timing with ``clk`` cut to 64% of the grade's period (800 ps, or
        640 ps at 1.0 GHz)
-     - ``FLAT TIMING FAIL`` on setup
+     - ``FLAT TIMING FAIL`` on setup, and on hold against a 1000 ps target
+   * - ``make equivalence-egu_bank-routed``
+     - The routed bank's final netlist against its RTL, in functional mode
+       without the scan outputs, by the equivalence checker
+     - ``EQUIVALENT``
+   * - ``make equivalence-egu_bank-routed-bad``
+     - The same with one NAND2 of the eviction logic made an AND2
+     - ``NOT-EQUIVALENT``
+   * - ``make hold-gap``
+     - The gap between the ECO stage's hold at FF and the sign-off run's at
+       the same ends, which the stage's margin counts in (a measurement)
+     - the gap of each level printed
+   * - ``make hold-gap-bad``
+     - The same with an empty list of the stage's ends
+     - ``hold gap: FAIL``
    * - ``make latency-netlist``
      - The bank latency simulation on the routed netlists
      - ``LATENCY PASS``, 4 and 3 edges at every bank
