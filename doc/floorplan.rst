@@ -554,6 +554,55 @@ channels, about four times its cells' area, and a channel cluster serves only a
 1.8% with the smallest cluster. The figures are from run 027 at 800 MHz; at
 1.0 GHz they differ only in the placed area (3,270.5, 3,449.3 and 4,207.7 um2).
 
+The utilization with and without the spares, over the whole core (macros and
+taps included) and over the area outside the macros, after placement and on
+the routed level (run 028, from the stages' area reports less the spares'
+area):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, grade
+     - Placed, with / without
+     - Routed, with / without
+     - Outside macros, routed, with / without
+     - Spares' share of routed cells
+   * - ``egu_bank``, 800 MHz
+     - 56.51% / 56.10%
+     - 61.32% / 60.92%
+     - 53.19% / 52.70%
+     - 0.94%
+   * - ``egu_update``, 800 MHz
+     - 57.95% / 57.57%
+     - 64.32% / 63.93%
+     - 57.34% / 56.88%
+     - 0.81%
+   * - ``nereid_egu``, 800 MHz
+     - 74.94% / 74.83%
+     - 76.39% / 76.28%
+     - 25.12% / 24.77%
+     - 1.42%
+   * - ``egu_bank``, 1.0 GHz
+     - 56.56% / 56.15%
+     - 61.24% / 60.83%
+     - 53.09% / 52.60%
+     - 0.94%
+   * - ``egu_update``, 1.0 GHz
+     - 58.09% / 57.70%
+     - 64.67% / 64.29%
+     - 57.76% / 57.30%
+     - 0.80%
+   * - ``nereid_egu``, 1.0 GHz
+     - 74.92% / 74.81%
+     - 76.69% / 76.58%
+     - 26.07% / 25.72%
+     - 1.37%
+
+The placed figures include the placement stage's first repair, so they lie
+above the floorplan's starting 54.5% and 55.9%. The spares' share falls from
+about 1% of the placed cells to 0.8 to 0.94% of the routed ones in the
+partitions, because the clock tree, repair and hold buffers come after them.
+
 Every spare instance name starts with ``spare_``, and a cluster's tie cells
 drive nets of their own names (``spare_NN_tied_low``). Every spare input is
 tied low through the cluster's ``TIELOx1``, and every output is left
