@@ -308,23 +308,164 @@ Not run
 Release 1.2, in progress
 ------------------------
 
-Release 1.2 is not made yet. The repository's main line holds the work toward
-it, on the RTL frozen at commit bd46bf8, and run 027 records its state:
+Release 1.2 is not made yet: its release run, from clean checkouts with the
+recorded figures compared, has not run. The repository's main line holds the
+release's content, on the RTL frozen at commit bd46bf8 and the locked
+testbench, and runs 027 to 029 record its state:
 
 - Spare cell clusters in every level at both grades (*Nereid-EGU floorplan*,
-  section Spare cells), and their use for a metal-only change
-  (*Nereid-EGU integration notes*, section Spare cells).
+  section Spare cells), their check on every routed level with a failing case,
+  and their use for a metal-only change (*Nereid-EGU integration notes*,
+  section Spare cells). Run 027.
 - The 800 MHz top repaired with the levers of the 1.0 GHz grade, budgets fitted
   on the routed top at both grades, and a port-budget check that fails below
   20 ps of spare at both grades, with a failing case for that threshold
-  (*Nereid-EGU constraints*, section Speed grades).
+  (*Nereid-EGU constraints*, section Speed grades). Run 027.
+- A post-route ECO stage at every level, with a hold target H of 10 ps at FF
+  and a repair margin R = H + g per level and grade (*Nereid-EGU constraints*,
+  section Post-route ECO). It added 4033 hold buffers to the 1.0 GHz top and
+  changed nothing elsewhere. The budget step of both grades ran again after it
+  and kept every budget. Run 028.
+- H as a goal of each level's sign-off configuration, flat timing on the sign-off
+  runs' own netlists and parasitics with H in its verdict, and the routed
+  bank's equivalence with the project's checker among the checks of ``make
+  signoff``. Runs 028 and 029.
+- The recorded sign-off of both grades in ``runs/signoff.csv``. Run 029.
 
-- A check of the routed spares at every level, with its failing case.
+Recorded sign-off
+~~~~~~~~~~~~~~~~~
 
-Still to do before the release: the post-route ECO stage with its hold target H and repair
-margin R per level and grade, flat timing on the sign-off command's parasitics,
-a recorded sign-off of both grades, and the release run. The list of sign-off
-notes that say a check was done only in part (such as the 1.0 GHz bank's
-equivalence at release 1.1, which left the compare point
-``u_slots.low_water_active`` to 20,000 random cycles) has not been gathered
-yet; no proof of that point is claimed.
+Run 029 ran ``make signoff`` at both grades with ``--record``. Every partition
+gave SIGNOFF PASS and each top SIGNOFF OPEN on the intake goal alone, with 28
+checks passed at every level, and every project check passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup at SS, 800 MHz
+     - Setup at SS, 1.0 GHz
+     - Hold at FF, 800 MHz
+     - Hold at FF, 1.0 GHz
+   * - bank
+     - +117.3 ps
+     - +7.8 ps
+     - +13.0 ps
+     - +12.1 ps
+   * - update partition
+     - +131.8 ps
+     - +25.4 ps
+     - +15.0 ps
+     - +12.9 ps
+   * - top
+     - +211.3 ps
+     - +65.3 ps
+     - +14.7 ps
+     - +14.9 ps
+   * - flat, across the levels
+     - +117.1 ps
+     - +30.8 ps
+     - +13.1 ps
+     - +12.2 ps
+
+Against release 1.1, the 800 MHz levels lost 13 to 37 ps of setup to the
+spares and to the budgets that the top now keeps, and the 1.0 GHz bank keeps
+7.8 ps, which passes sign-off but is the grade's thinnest setup. Hold at FF is
+at least 12.1 ps at every level, where release 1.1 had 7.9 ps in the 800 MHz
+update partition and 7.4 ps at the 1.0 GHz top.
+
+Sign-off notes on partial checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command writes a note where a check was done only in part. These
+are all such notes of run 029, at both grades, with their reasons. Notes that
+only describe a setting, such as a survivor of the mutants or an empty list of
+views to compare, are left out here; the mutants' survivors are listed in
+*Nereid-EGU verification*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check, levels
+     - Note
+     - Reason, and what covers the rest
+   * - ``rtl``, bank
+     - 1 of 17,009 compare points rests on 20,000 random cycles
+       (``u_slots.low_water_active``), not a full proof
+     - The command's proof did not close that register. The project's own
+       equivalence check (``make equivalence-egu_bank-routed``) proved the
+       routed bank's outputs equal to its RTL at both grades, with the
+       registers free and not paired one to one, ``scan_en`` at 0 and the
+       scan outputs left out. That proves every output that the register
+       reaches; it is no proof of the register itself as a paired point, and
+       none is claimed.
+   * - ``equiv``, ``rtl``, every level
+     - Compared only with ``scan_en`` at 0; the scan outputs not compared
+     - Shift mode is judged by the project's shift simulation of every chain
+       on the routed netlists (``make scan-shift``), which is a simulation and
+       not a proof.
+   * - ``crossings``, every level
+     - Shift mode not searched; at the top, structure only (Gray coding,
+       pulse widths and data stability left to the bench)
+     - Shift mode only shifts the chains. The ring's crossings are tested by
+       the top's bench.
+   * - ``drc``, every level
+     - The deck ran on 36 of a partition's 100 windows and on 141 of the top's
+       704; markers of 12 to 15 rules that stock blocks break too are not
+       judged
+     - The command samples windows to bound its time; ``--seed`` draws
+       others. No other DRC deck for the kit is at hand.
+   * - ``drc``, ``lvs``, levels with SRAMs
+     - The SRAMs are black boxes, taken as their LEF pins
+     - The kit's memories have no layout.
+   * - ``lvs``, every level
+     - No LVS deck for the kit: metal and vias traced to the cells' pins, no
+       device extracted; at the top, the partitions traced to their pins and
+       not checked inside
+     - Each partition's own run traces its inside.
+   * - ``slack``, every level
+     - Paths through the SRAMs are estimates (typical views only); the top is
+       timed by the partitions' Liberty views, not flat
+     - The SRAM views carry a 10% derate. Flat timing (``make flat-timing``)
+       times the top with every partition linked in.
+   * - ``corners``, every level
+     - One set of RC rules serves the slow and the fast corner
+     - The kit has one set of extraction rules.
+   * - ``power``, ``ir``, every level
+     - Activity from a run without cell delays (no glitch power); the SRAMs'
+       power only from their Liberty and the specification's figures; static
+       drop with ideal supplies at the pins (partitions) or the bump points
+       (top)
+     - Power and drop are estimates. At 1.0 GHz ``make ir-estimate`` scales
+       the SRAM figures to the grade's clock.
+   * - ``routing``, partitions
+     - Nets with a non-default rule held to the LEF's spacing, not the rule's
+     - The clock trunks' double spacing is the flow's own rule.
+   * - ``size``, top
+     - Cells inside the partitions not counted
+     - ``make cell-counts`` counts every instance.
+   * - ``constrained``, top
+     - ``ring_rst_n`` and ``rst_n`` timed by ``set_max_delay`` alone, with no
+       port budget
+     - Both are asynchronous and reach only a two-flop synchronizer's first
+       stage (*Nereid-EGU constraints*, section Exceptions).
+   * - ``mutants``, top
+     - 21 mutants set aside by rule, without proof, and redrawn
+     - Each changes only an SRAM's idle pins, unused reads, the order of
+       words, or scan mode.
+   * - ``bench``, partitions
+     - Tested through the top's bench
+     - The partitions have no bench of their own.
+   * - ``record``, every level
+     - Figures written, not compared
+     - Run 029 recorded them; the release run compares them.
+
+Still to do
+~~~~~~~~~~~
+
+The release run: from clean checkouts of the release commit for each grade,
+``make signoff SIGNOFF_RECORD=`` (so that the record check compares the
+committed figures and ``runs/signoff.csv`` stays unchanged), ``make handoff``
+with ``make handoff-read`` and ``make handoff-read-bad``, and ``signoff run
+signoff/LEVEL.toml --release`` on each level. The README's table still gives
+release 1.1's run until then.
