@@ -66,7 +66,9 @@ whose wires differ, marked ``edited`` where it reaches a changed cell and
      - 4033, 0
      - 4118
 
-Where the stage changed nothing, its report says ``the ECO stage changed
+The full lists of each level and grade, every added cell, new net and
+rerouted net by name, are in ``runs/028_eco_changes/``, copied from the
+stage's reports. Where the stage changed nothing, its report says ``the ECO stage changed
 nothing`` and all nets compare equal (23,599, 23,971 and 36,419 at 800 MHz,
 23,501 and 24,453 in the 1.0 GHz partitions).
 
