@@ -117,3 +117,12 @@ Sign-off notes on partial checks
 
 *Nereid-EGU releases*, section Release 1.2, lists every note of these runs
 that says a check was done only in part, with its reason.
+
+Trial of the release bars
+-------------------------
+
+After the record was committed (commit 7204f29), ``signoff run
+signoff/LEVEL.toml --release`` ran on the two 800 MHz partitions in the same
+working copy, as a trial and not as the release run: both gave SIGNOFF PASS
+with 29 checks passed, the record check comparing their figures with the
+committed rows. The tops and the 1.0 GHz levels were not tried.
