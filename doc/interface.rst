@@ -21,7 +21,7 @@ Ports
      - in
      - 1
      -
-     - Core clock, 800 MHz
+     - Core clock, 800 MHz, or 1.0 GHz in that grade. A slower core clock is not supported in functional mode.
    * - ``rst_n``
      - in
      - 1
@@ -123,10 +123,12 @@ between the beats of a row. Gaps of idle cycles between beats are allowed. A
 marker is a single transfer with ``grad_marker`` high. Its other fields are
 ignored. Markers separate batches.
 
-After ``rst_n`` is released the engine clears its conflict tables (about 300
-cycles) and then raises ``grad_credit`` for 16 cycles. Transfers are accepted
-into the ingress buffer from then on, but no row is processed until the
-``enable`` bit of ``CONTROL`` is set.
+After ``rst_n`` is released the engine clears its conflict tables (the first of
+the 16 credits is sampled high at the 263rd rising edge of ``clk`` after
+``rst_n`` rises, or the 264th when the reset synchronizer resolves a cycle late)
+and then raises ``grad_credit`` for 16 cycles. Transfers are accepted into the
+ingress buffer from then on, but no row is processed until the ``enable`` bit of
+``CONTROL`` is set.
 
 Number formats and arithmetic
 -----------------------------
@@ -145,7 +147,8 @@ in the testbench implements it.
   overflows to infinity. A NaN becomes ``0x7FC0``.
 - The BF16 product of the learning rate and a gradient is exact in FP32 before
   its exponent range is applied. A product whose exponent falls below the FP32
-  normal range is zero, and one above it is infinity.
+  normal range is zero, and one above it is infinity. A subnormal learning
+  rate counts as zero.
 
 A row's first transfer into a free slot is converted to FP32. Every later row
 with the same key that merges into that slot is added element by element, in
@@ -168,11 +171,13 @@ AXI4 master
 
 For each evicted row the engine issues one read burst and, unless the read
 fails, one write burst, both at ``base[table] + row * 128`` (byte address, 40
-bits, wrapping at 2^40). ``axi_arlen`` and ``axi_awlen`` are 7, ``axi_arsize``
-and ``axi_awsize`` are 4 (16 bytes) and ``axi_arburst`` and ``axi_awburst`` are
-1 (INCR). ``axi_wstrb`` is all ones, and ``axi_wlast`` is high on the eighth
-beat. Because no ID signals are used, all reads return in order and all writes
-complete in order. Several reads and several writes may be outstanding.
+bits, wrapping at 2^40). The write goes to the address of the row's read. Change
+a table's base only while no row of that table is in flight. ``axi_arlen`` and
+``axi_awlen`` are 7, ``axi_arsize`` and ``axi_awsize`` are 4 (16 bytes) and
+``axi_arburst`` and ``axi_awburst`` are 1 (INCR). ``axi_wstrb`` is all ones, and
+``axi_wlast`` is high on the eighth beat. Because no ID signals are used, all
+reads return in order and all writes complete in order. Several reads and
+several writes may be outstanding.
 
 ``axi_rready`` falls while the engine's read buffer is full. ``axi_bready`` is
 always high outside reset. A W beat may be presented before its AW has been
@@ -227,18 +232,20 @@ on its ``ring_out_credit`` output, one a cycle. A sender's credit count is zero
 in reset, and it sends only while the count is above zero. Every node of a ring
 is reset together by ``ring_rst_n``.
 
-Because the reset reaches the node through a synchronizer, the node counts
-credits on ``ring_in_credit`` only from the fourth rising edge of ``ring_clk``
-after ``ring_rst_n`` rises. It sends its first credit on the sixth edge or
-later, and a neighbour must do the same.
+The reset reaches the node through a synchronizer. Edges are counted from the
+first rising edge of ``ring_clk`` after ``ring_rst_n`` rises. The node counts
+every credit that it samples from the fifth edge on, and raises its first credit
+no earlier than after the sixth edge, so that its neighbour samples it on the
+seventh edge at the earliest. A neighbour must do the same.
 
 A request with ``hops`` zero is executed by this node. Its response, with
-``response`` set, ``hops`` zero, the same address and ``write`` bit, and read data
-or zero, leaves on ``ring_out`` in its place. A request with ``hops`` above zero
-leaves with ``hops`` one lower. A response passes unchanged. Transfers leave in
-the order in which they arrived. A node executes one access at a time. A read of
-an unused address returns zero with ``error`` set, and a write to it or to a
-read-only register is ignored with ``error`` set.
+``response`` set, ``hops`` zero, the same address and ``write`` bit, and the
+read data, or zero for a write and for every response with ``error`` set, leaves
+on ``ring_out`` in its place. A request with ``hops`` above zero leaves with
+``hops`` one lower. A response passes unchanged. Transfers leave in the order in
+which they arrived. A node executes one access at a time. A read of an unused
+address returns zero with ``error`` set, and a write to it or to a read-only
+register is ignored with ``error`` set.
 
 While the core is in reset a request for this node gets an error response and
 changes nothing.
@@ -271,7 +278,7 @@ zero and are ignored on write. A core reset returns every register to its reset 
      - ``LEARNING_RATE``
      - rw
      - 0
-     - Bits 15:0: ``eta`` in BF16
+     - Bits 15:0: ``eta`` in BF16. Each element takes the value current when it enters the update lanes, so a row in the lanes during a write can use both values.
    * - 0x03
      - ``STATUS``
      - ro
@@ -301,7 +308,7 @@ zero and are ignored on write. A core reset returns every register to its reset 
      - ``TABLE_BASE_LO[t]``
      - rw
      - 0
-     - Bits 31:0 of table ``t``'s base address, t from 0 to 15
+     - Bits 31:0 of table ``t``'s base address, t from 0 to 15. Bits 6:0 must be zero.
    * - 0x11 + 2t
      - ``TABLE_BASE_HI[t]``
      - rw

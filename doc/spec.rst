@@ -808,13 +808,16 @@ Release ports
 
 ``rel_valid`` is a one-cycle pulse with ``rel_set`` and ``rel_way`` at the
 bank, and with ``rel_bank``, ``rel_set`` and ``rel_way`` from the update
-partition. At most one release arrives in a cycle.
+partition. At most one release arrives in a cycle. At the bank's own ports at
+most 40 rows may be granted whose release has not arrived, and a release may
+come from the cycle after its row's last beat.
 
 Configuration bus
 ~~~~~~~~~~~~~~~~~
 
 ``cfg_valid`` is a one-cycle pulse with ``cfg_write`` (1 for a write),
-``cfg_addr`` (an ``egu_pkg`` ``REG_*`` word address) and ``cfg_data``.
+``cfg_addr`` (the register's word address from *Nereid-EGU interface*,
+section *Registers*, so ``REG_LOW_WATER`` is 0x01) and ``cfg_data``.
 
 .. list-table::
    :header-rows: 1
