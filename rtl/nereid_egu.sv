@@ -408,6 +408,10 @@ module nereid_egu
   );
 
   // Request slices between the update partition and the AXI ports
+  logic ar_slice_valid;
+  logic aw_slice_valid;
+  logic w_slice_valid;
+
   egu_axi_slice #(
     .WIDTH(40)
   ) u_ar_slice (
@@ -416,7 +420,7 @@ module nereid_egu
     .push(update_ar_push),
     .push_data(update_ar_addr),
     .push_ready(update_ar_ready),
-    .axi_valid(axi_arvalid),
+    .axi_valid(ar_slice_valid),
     .axi_ready(axi_arready),
     .axi_data(axi_araddr)
   );
@@ -429,7 +433,7 @@ module nereid_egu
     .push(update_aw_push),
     .push_data(update_aw_addr),
     .push_ready(update_aw_ready),
-    .axi_valid(axi_awvalid),
+    .axi_valid(aw_slice_valid),
     .axi_ready(axi_awready),
     .axi_data(axi_awaddr)
   );
@@ -442,10 +446,16 @@ module nereid_egu
     .push(update_w_push),
     .push_data({update_w_last, update_w_data}),
     .push_ready(update_w_ready),
-    .axi_valid(axi_wvalid),
+    .axi_valid(w_slice_valid),
     .axi_ready(axi_wready),
     .axi_data({axi_wlast, axi_wdata})
   );
+
+  // Gate the valids with the reset pin itself. The slices clear only after the synchronizer, and a waiting
+  // request would otherwise stay valid for three edges into a reset.
+  assign axi_arvalid = ar_slice_valid & rst_n;
+  assign axi_awvalid = aw_slice_valid & rst_n;
+  assign axi_wvalid = w_slice_valid & rst_n;
 
   // Drive the fixed burst form, eight incrementing beats of 16 bytes
   assign axi_arlen = 8'd7;

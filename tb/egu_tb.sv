@@ -489,9 +489,9 @@ module egu_tb;
     rst_n = 1'b1;
   endtask
 
-  task automatic assert_core_reset();
+  task automatic assert_core_reset(input real phase = 0.4);
     @(posedge clk);
-    #(period_ns * 0.4 * 1ns);
+    #(period_ns * phase * 1ns);
     rst_n = 1'b0;
     core_reset();
     reset_shadows();
@@ -966,6 +966,49 @@ module egu_tb;
       end
       wait_link_idle();
     end
+    reset_with_requests_waiting();
+  endtask
+
+  // Reset the core while AR, AW and W wait on readies that are mostly low, at phases across the clk cycle
+  task automatic reset_with_requests_waiting();
+    real phases[6] = '{0.03, 0.2, 0.4, 0.6, 0.8, 0.97};
+    int ready_percent[3];
+    longint start;
+    ready_percent = '{u_axi.ar_ready_percent, u_axi.aw_ready_percent, u_axi.w_ready_percent};
+    u_axi.ar_ready_percent = 10;
+    u_axi.aw_ready_percent = 10;
+    u_axi.w_ready_percent = 10;
+    foreach (phases[trial]) begin
+      for (int i = 0; i < 24; i++) begin
+        send_row(pool_key(), 0);
+      end
+      send_marker(0);
+
+      // Wait until all three channels hold a request that the subordinate has not taken
+      start = cycle;
+      do begin
+        @(negedge clk);
+        if (cycle - start > 5000) begin
+          fail($sformatf("AR, AW and W never waited together in 5000 cycles; %s", state_text()));
+        end
+      end while (!(axi_arvalid && !axi_arready && axi_awvalid && !axi_awready && axi_wvalid && !axi_wready));
+      $display("[%0d cycles] AR, AW and W waiting, core reset at %.2f of the clk period", cycle, phases[trial]);
+
+      assert_core_reset(phases[trial]);
+      core_reset_cycle(4 + trial);
+      check_cleared();
+      wait_ready();
+      configure(4);
+    end
+
+    // Send rows again with the readies restored
+    u_axi.ar_ready_percent = ready_percent[0];
+    u_axi.aw_ready_percent = ready_percent[1];
+    u_axi.w_ready_percent = ready_percent[2];
+    for (int i = 0; i < 40; i++) begin
+      send_row(pool_key(), pick(STREAM_TEST, 4));
+    end
+    wait_link_idle();
   endtask
 
   // Ring reset alone, mid-traffic and across register writes

@@ -158,6 +158,7 @@ module egu_tb_axi (
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (!rst_n) begin
+      check_valids_low();
       reads.delete();
       write_addresses.delete();
       write_beats.delete();
@@ -184,6 +185,14 @@ module egu_tb_axi (
       channel_b();
     end
   end
+
+  // Check that no valid is high at an edge in reset, the first one included
+  task automatic check_valids_low();
+    if (axi_arvalid !== 1'b0 || axi_awvalid !== 1'b0 || axi_wvalid !== 1'b0) begin
+      fail($sformatf("valids at a clk edge with rst_n low: arvalid %b awvalid %b wvalid %b", axi_arvalid,
+                     axi_awvalid, axi_wvalid));
+    end
+  endtask
 
   // Read address
   task automatic channel_ar();
