@@ -94,8 +94,11 @@ set_output_delay {*}$ring -max 250 $outputs
 set_output_delay {*}$ring -min 0 $outputs
 
 # Asynchronous resets
-# rst_n and ring_rst_n reach only the first stage of their two-flop synchronizers and no clock launches them. Bound the wire to one core period.
+# rst_n and ring_rst_n reach the first stage of their two-flop synchronizers and no clock launches them. Bound the wire to one core period.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+
+# rst_n also gates axi_arvalid, axi_awvalid and axi_wvalid at the pins, so that they fall as soon as the subordinate can see the reset. A subordinate that samples rst_n low at one edge acts on it at the next, so bound the path to one core period with the 550 ps output delay counted in it, and the valids are low at the subordinate by that next edge.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {axi_arvalid axi_awvalid axi_wvalid}]
 
 # Ring and core crossings
 # The ring node's request and the core's acknowledge cross through two-flop synchronizers, and the address, data and read data that they qualify stay stable while the request is up. Bound every path between the clocks to one core period so that the words settle before the synchronized request is seen, and drop hold, which means nothing between asynchronous clocks.

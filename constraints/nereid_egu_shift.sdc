@@ -53,8 +53,11 @@ set_output_delay {*}$ring -max 2000 $outputs
 set_output_delay {*}$ring -min 0 $outputs
 
 # Asynchronous resets
-# rst_n and ring_rst_n reach only the first stage of their two-flop synchronizers and no clock launches them. Bound the wire to one core period.
+# rst_n and ring_rst_n reach the first stage of their two-flop synchronizers and no clock launches them. Bound the wire to one core period.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+
+# rst_n also gates axi_arvalid, axi_awvalid and axi_wvalid at the pins. The tester holds rst_n during shift, but the path keeps a bound, and the one above would leave nothing after the valids' 2000 ps output delay. Give it one core period beyond that delay, as the synchronizer wires have.
+set_max_delay 3250 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {axi_arvalid axi_awvalid axi_wvalid}]
 
 # Ring and core crossings
 # The two shift clocks come from separate tester pins and no chain mixes them. Bound the functional paths between them as in functional mode, and drop hold, which means nothing between unrelated clocks.

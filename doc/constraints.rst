@@ -491,8 +491,8 @@ FF was +13.1 ps at 800 MHz and +12.2 ps at 1.0 GHz.
 Exceptions
 ----------
 
-The constraints hold four kinds of exception, each with its reason written
-above it in the SDC. None cuts a path without a bound.
+The constraints hold the exceptions below, each with its reason written above
+it in the SDC. None cuts a path without a bound.
 
 .. list-table::
    :header-rows: 1
@@ -502,8 +502,18 @@ above it in the SDC. None cuts a path without a bound.
      - Reason
    * - From ``rst_n`` and ``ring_rst_n``
      - ``set_max_delay`` of one core period, ``-ignore_clock_latency``
-     - Asynchronous inputs that reach only the first stage of a two-flop
+     - Asynchronous inputs that reach the first stage of a two-flop
        synchronizer. No clock launches them, so only the wire is bounded.
+   * - From ``rst_n`` to ``axi_arvalid``, ``axi_awvalid`` and ``axi_wvalid``
+     - ``set_max_delay``, ``-ignore_clock_latency``, of one core period in
+       ``func`` and 3250 ps in ``shift``, the output delay included
+     - The pin gates the three valids, so that they are low while the AXI
+       subordinate is in reset. A subordinate that samples ``rst_n`` low at
+       an edge acts on it at the next one, and the valids must be low at its
+       pins by then. This leaves 700 ps from pin to pin at 800 MHz and
+       450 ps at 1.0 GHz. In ``shift`` the 2000 ps output delay is longer
+       than a core period, so the path gets one core period beyond it, as
+       the synchronizer wires have.
    * - ``ring_clk`` to ``clk`` and back
      - ``set_max_delay`` of one core period, ``-ignore_clock_latency``
      - The handshake words must settle before the other side sees the
