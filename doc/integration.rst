@@ -25,7 +25,8 @@ Connections
    * - ``clk``, ``rst_n``
      - The engine's core clock (800 MHz) and core reset
      - The pooling engine and the AXI subordinate must be reset with
-       ``rst_n``
+       ``rst_n``, which also reaches ``axi_arvalid``, ``axi_awvalid`` and
+       ``axi_wvalid`` through a gate
    * - ``grad_*``, ``grad_credit``
      - The pooling engine's gradient link
      - The sender starts with no credits and receives 16 after every core
@@ -139,8 +140,10 @@ a reset low for at least four cycles of its clock.
        again. The banks clear their conflict tables, and the hub then returns
        16 link credits. While the core is in reset, ``axi_rready`` and
        ``axi_bready`` are low and ring requests for this engine get an error
-       response. Rows that were in flight are lost, and the software must
-       treat the batch as failed.
+       response. ``axi_arvalid``, ``axi_awvalid`` and ``axi_wvalid`` fall with
+       the pin itself and are low at the subordinate by the edge after the one
+       at which it samples the reset. Rows that were in flight are lost, and
+       the software must treat the batch as failed.
    * - ``ring_rst_n``
      - Returns only the ring node to idle. An access in progress completes in
        the core or is not started, and no response is sent for it. The core

@@ -26,7 +26,8 @@ Ports
      - in
      - 1
      - async
-     - Core reset, active low, asserted asynchronously, released through a synchronizer
+     - Core reset, active low. *Nereid-EGU specification*, section *Clocks,
+       modes and resets*, gives the edges at which the ports follow it
    * - ``ring_clk``
      - in
      - 1

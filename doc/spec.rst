@@ -956,10 +956,21 @@ budgets are given in *Nereid-EGU constraints*. The two clocks meet only at the
 ring node's handshake, which includes the synchronized core-reset state.
 
 ``rst_n`` and ``ring_rst_n`` are active low and asynchronous to the clocks.
-Each enters a two-flop ``egu_sync`` on its own clock, so both the start and the
-end of a reset take effect two or three edges after the pin changes, and the
-clock must run during reset. Hold each reset low for at least four cycles of its
-clock. All other registers have a synchronous reset.
+Each enters a two-flop ``egu_sync`` on its own clock, and the clock must run
+during reset. Hold each reset low for at least four cycles of its clock. All
+other registers have a synchronous reset.
+
+Both the start and the end of a reset take effect two or three edges of its
+clock after the pin changes, with one exception: ``axi_arvalid``,
+``axi_awvalid`` and ``axi_wvalid`` follow ``rst_n`` at once. Each is the AND of
+its request slice's valid and the pin, so it is low at every rising edge of
+``clk`` at which ``rst_n`` is low, from the first, once the gate's delay has
+passed. *Nereid-EGU constraints*, section *Exceptions*, bounds that delay. The
+slices themselves are cleared by the synchronized reset at the third or fourth
+edge after ``rst_n`` falls, and after the release a valid rises again only for
+a new request of the core. ``rst_n`` must therefore still be low at that fourth
+edge, which the four-cycle minimum ensures. After a shorter pulse a valid can
+return with a request from before the reset.
 
 .. list-table::
    :header-rows: 1
@@ -974,8 +985,9 @@ clock. All other registers have a synchronous reset.
        the update partition its 32 staging credits. The ring node keeps
        running.
      - No link credits are held by the sender. The AXI subordinate is reset
-       with ``rst_n``. ``axi_rready`` and ``axi_bready`` are low. Ring requests
-       for this node get error responses.
+       with ``rst_n``. ``axi_arvalid``, ``axi_awvalid``, ``axi_wvalid``,
+       ``axi_rready`` and ``axi_bready`` are low. Ring requests for this node
+       get error responses.
    * - ``ring_rst_n``
      - Returns the ring node to idle and clears its request. An access in
        progress completes in the core or is not started, and no response is
