@@ -184,13 +184,19 @@ module egu_bank_slots
     end
   end
 
-  // Remember a full set until its row finds room
+  // Remember a full set until its row finds room. A release that frees a way of the set
+  // also ends the record, because the retry will find that way FREE. Until then will_free
+  // holds off a second eviction.
+  logic full_set_freed;
+
+  assign full_set_freed = release_apply & ~release_held & (release_set == full_set_value);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       full_set_valid <= 1'b0;
     end else if (full_set_report) begin
       full_set_valid <= 1'b1;
-    end else if (allocate || hit) begin
+    end else if (allocate || hit || full_set_freed) begin
       full_set_valid <= 1'b0;
     end
   end
@@ -206,7 +212,7 @@ module egu_bank_slots
     if (rst) begin
       full_set_armed <= 1'b0;
     end else begin
-      full_set_armed <= full_set_valid & ~full_set_report & ~allocate & ~hit;
+      full_set_armed <= full_set_valid & ~full_set_report & ~allocate & ~hit & ~full_set_freed;
     end
   end
 

@@ -835,6 +835,71 @@ module egu_tb;
       send_row(crowded[pick(STREAM_TEST, crowded.size())], pick(STREAM_TEST, 4));
     end
     test_low_water_zero();
+    test_one_eviction_per_wait();
+  endtask
+
+  // With LOW_WATER 0, nine keys of one set and write responses 400 cycles late, the ninth key
+  // waits for the oldest to be evicted and released. Its release leaves the way FREE for the
+  // ninth key, so no other row of the set is read until 500 cycles after that write response.
+  task automatic test_one_eviction_per_wait();
+    logic [27:0] keys[9];
+    logic [39:0] reads[$];
+    logic [27:0] key;
+    int hash;
+    int first;
+    int seen;
+    longint start;
+    longint retired;
+    drain_marker();
+    set_low_water(0);
+    u_axi.write_latency_min = 400;
+    u_axi.write_latency_max = 400;
+    hash = pick(STREAM_TEST, 128);
+    foreach (keys[i]) begin
+      keys[i] = fresh_key(16, -1, hash);
+    end
+    $display("[%0d cycles] one eviction per wait: nine keys in bank %0d set %0d", cycle, hash % 4, hash / 4);
+
+    // Keep the address of every read burst accepted until the window closes
+    first = rows.size();
+    seen = u_axi.reads_accepted;
+    foreach (keys[i]) begin
+      send_row(keys[i], 0);
+    end
+    start = cycle;
+    retired = -1;
+    while (retired < 0 || cycle < retired + 500) begin
+      @(posedge clk);
+      while (seen < u_axi.reads_accepted) begin
+        reads.push_back(u_axi.reads[u_axi.reads.size() - (u_axi.reads_accepted - seen)].address);
+        seen++;
+      end
+      if (retired < 0 && rows[first].state == ROW_RETIRED) begin
+        retired = cycle;
+        $display("[%0d cycles] one eviction per wait: oldest row retired", cycle);
+      end
+      if (cycle - start > 6000) begin
+        fail($sformatf("one eviction per wait: oldest row not retired 6000 cycles after the first row; %s",
+                       row_text(first)));
+      end
+    end
+
+    // Expect exactly one burst, for the oldest key
+    foreach (reads[i]) begin
+      void'(known_address(reads[i], key));
+      foreach (keys[k]) begin
+        if (keys[k] == key) begin
+          $display("[%0d cycles] one eviction per wait: read burst %0d for key %0d of the nine, %s", cycle, i, k,
+                   key_text(key));
+        end
+      end
+    end
+    if (reads.size() != 1 || reads[0] != row_address(keys[0])) begin
+      fail($sformatf("one eviction per wait: %0d read bursts of the set until 500 cycles after the oldest row retired, expected exactly 1, for %s",
+                     reads.size(), key_text(keys[0])));
+    end
+    u_axi.write_latency_min = 20;
+    u_axi.write_latency_max = 60;
   endtask
 
   // With LOW_WATER at 0 a bank evicts its oldest sum once all 16 slots hold one.

@@ -132,6 +132,7 @@ module tb_bank;
   } release_t;
 
   release_t release_queue [$];
+  int release_delay_min = 0;
   int release_delay_max = 40;
   int grant_percent = 50;
   logic [SET_BITS-1:0] bogus_set;
@@ -163,6 +164,7 @@ module tb_bank;
 
   granted_row_t granted [$];
   longint last_grant_cycle = -1000;
+  int grants = 0;
   longint last_beat_cycle = -1000;
   logic ev_req_previous = 1'b0;
   int back_to_back_rows = 0;
@@ -222,6 +224,14 @@ module tb_bank;
     logic [6:0] x;
     x = 7'(index);
     return base ^ {7'd0, 7'd0, x, x};
+  endfunction
+
+  // Give a key the hash of a chosen set in bank 0
+  function automatic logic [KEY_BITS-1:0] key_with_set(input logic [KEY_BITS-1:0] key, input int set);
+    logic [KEY_BITS-1:0] result;
+    result = key;
+    result[6:0] = {5'(set), 2'd0} ^ key[13:7] ^ key[20:14] ^ key[27:21];
+    return result;
   endfunction
 
   // Check an evicted row against the oldest rows of its key
@@ -313,7 +323,7 @@ module tb_bank;
         fail($sformatf("row took way %0d, expected the first FREE way %0d", done.way, expected_way));
       end
       check_eviction(done.key, done.row);
-      entry.due = cycle + longint'(draw(0, release_delay_max));
+      entry.due = cycle + longint'(draw(release_delay_min, release_delay_max));
       entry.key = done.key;
       entry.set = done.set;
       entry.way = done.way;
@@ -355,6 +365,7 @@ module tb_bank;
     entry.follows_previous = (cycle + 1 - last_grant_cycle == GRANT_SPACING);
     granted.push_back(entry);
     last_grant_cycle = cycle + 1;
+    grants++;
   endtask
 
   // Hub and update side, driven between clock edges
@@ -838,6 +849,50 @@ module tb_bank;
     drain("full set", 40000);
     expect_all_accounted("full set");
     release_delay_max = 40;
+
+    // One eviction per wait: with LOW_WATER 0, eight keys of set 8 fill its ways and a
+    // ninth waits. Only the oldest may be granted, and its release 300 cycles after the
+    // eviction must leave way 0 FREE for the ninth.
+    write_low_water(0);
+    release_delay_min = 300;
+    release_delay_max = 300;
+    base = key_with_set(28'h5A00000, 8);
+    rows_before_phase = grants;
+    order_check = 1;
+    order_expected.push_back(set_key(base, 0));
+    for (int index = 0; index < 9; index++) begin
+      record_rows(set_key(base, index), random_row());
+    end
+    begin
+      int waited;
+      waited = 0;
+      while (!(dut.allocate && dut.row_key == set_key(base, 8)) && waited < 4000) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (waited >= 4000) begin
+        fail("one eviction per wait: the ninth key of set 8 was never allocated");
+      end else if (dut.allocate_way != 3'd0) begin
+        fail($sformatf("one eviction per wait: the ninth key took way %0d, expected the freed way 0",
+                       dut.allocate_way));
+      end
+      repeat (200) @(negedge clk);
+    end
+    $display("tb_bank: one eviction per wait: %0d row(s) granted from the first row until 200 cycles after the ninth key took its way",
+             grants - rows_before_phase);
+    if (grants - rows_before_phase != 1) begin
+      fail($sformatf("one eviction per wait: %0d rows of set 8 granted for one full-set wait, expected 1",
+                     grants - rows_before_phase));
+    end
+    checks++;
+    order_check = 0;
+    order_expected.delete();
+    release_delay_min = 0;
+    release_delay_max = 40;
+    queue_marker();
+    drain("one eviction per wait", 40000);
+    expect_all_accounted("one eviction per wait");
+    write_low_water(4);
 
     // Random traffic with repeats, gaps and markers
     gap_percent = 20;
