@@ -39,12 +39,12 @@ time depends on the load of the machine, and the state counts do not.
    * - ``egu_messages.m``
      - 2,502,776
      - 8,572,341
-     - 124 s
+     - 120 s
      - No error, all covers reached
    * - ``egu_bank_pipeline.m``
-     - 599,396
-     - 1,564,975
-     - 87 s
+     - 570,455
+     - 1,501,595
+     - 125 s
      - No error, all covers reached
 
 Message model
@@ -222,6 +222,12 @@ two granted rows, the most that the spacing allows.
        g + 3 + 2k. Key and way are taken in g + 1 from the slot offered at the
        grant and stay on the pins until the row's last beat has left. The slot
        read is free in g + 4, once its last word has been taken
+   * - Full-set selection
+     - A lookup that finds the set full sets the record, and the row's next
+       successful lookup or a release that frees a way clears it. The
+       selection is armed in the cycle after the record is set, and it is held
+       off while a way is ``FLIGHT`` with no held sum or a slot is evicting, as
+       seen one cycle earlier, with the same registers as the RTL
    * - Releases
      - The release pin register feeds the FIFO, and each entry is applied by
        one table write that uses the in-flight bitmap and the held flags
@@ -343,6 +349,10 @@ What the models check
    * - R2
      - No release or ``FLIGHT`` write lands in the set between a lookup's
        first read and its write-back
+   * - Full set
+     - One wait of the head row on a full set selects at most one ``MERGING``
+       way for eviction, counted from the first lookup that finds the set full
+       to the row's successful lookup (pipeline model)
 
 Each model also lists cover properties for the collisions that it must reach,
 and a run that misses one fails. Among them: a release and a ``FLIGHT`` write
@@ -354,31 +364,34 @@ pipeline model also reaches a merge read that waits for an eviction read, a
 merge read between two eviction reads, a second lane step while the read data
 holds an eviction word, the next row of a key that is due to read a beat in the
 cycle in which the previous row writes it, an allocation that waits for the
-last merge write, the next row offered in the second cycle after a grant, and a
+last merge write, the next row offered in the second cycle after a grant, a
 second grant that reaches the bank 4 cycles after the first, so that its reads
-follow the previous row's without a gap. The message model reaches a request
-that waits for a staging credit, one that waits while the marker waits, a
-request raised while the granted row is still on its way, and a second grant to
-a bank before its previous row has reached the hub.
+follow the previous row's without a gap, a full set that evicts its oldest
+``MERGING`` way, and the release of that way, which ends the full-set record
+before the row's retry. The message model reaches a request that waits for a
+staging credit, one that waits while the marker waits, a request raised while
+the granted row is still on its way, and a second grant to a bank before its
+previous row has reached the hub.
 
 What the models leave out
 -------------------------
 
-The models do not contain the arithmetic, the BF16 and FP32 formats, the
-hash, the hub's ingress buffer and crossbar, the AXI master, the configuration
-bus or the ring. Both models have one bank, so the hub's arrival register, the
-rule on odd distances that keeps the beats of two banks' rows apart, the hub's
-token counting across banks and the arbitration between banks are not checked.
-The spacing of grants to one bank is checked in the pipeline model only, with
-the hub's view of ``ev_req`` one cycle early as described above. The pipeline
-model has one set, so tables of other sets and the set carried with each beat
-are not checked. It has four merge lanes, so the read spacing of three or two
-lanes is not checked. The hub in the pipeline model may send a beat in any
-cycle in which it holds a credit, which includes every latency of the pin
-registers and the credit path. A core reset in mid-traffic is not modeled, only
-the clear after power-up. The bounds on the rows sent and the buffer depths are
-far below the design's, and the release FIFO depth of 40 is covered by its
-overflow assertion in the RTL, not by the models.
+The models do not contain the arithmetic, the BF16 and FP32 formats, the hash,
+the hub's ingress buffer and crossbar, the AXI master, the configuration bus or
+the ring. Both models have one bank, so the hub's arrival register, the rule on
+odd distances that keeps the beats of two banks' rows apart, the hub's token
+counting across banks and the arbitration between banks are not checked. The
+spacing of grants to one bank is checked in the pipeline model only, with the
+hub's view of ``ev_req`` one cycle early as described above. The pipeline model
+has one set, so tables of other sets, the set carried with each beat and the
+compare of a release's set with the full-set record are not checked. It has
+four merge lanes, so the read spacing of three or two lanes is not checked. The
+hub in the pipeline model may send a beat in any cycle in which it holds a
+credit, which includes every latency of the pin registers and the credit path.
+A core reset in mid-traffic is not modeled, only the clear after power-up. The
+bounds on the rows sent and the buffer depths are far below the design's, and
+the release FIFO depth of 40 is covered by its overflow assertion in the RTL,
+not by the models.
 
 Fault injection
 ---------------
@@ -464,6 +477,14 @@ different order.
      - Eviction of a slot that was not granted, and without it an eviction
        read while a row is merging
      - 8,248 and 8,749
+   * - A release that frees a way of the full set leaves the full-set record
+     - Pipeline
+     - One wait on a full set evicts at most one ``MERGING`` way
+     - 23,878
+   * - The full-set selection ignores the ways on their way to ``FREE``
+     - Pipeline
+     - One wait on a full set evicts at most one ``MERGING`` way
+     - 3,736
    * - The hub grants without a staging credit
      - Messages
      - Staging credit conservation, and without it a row with no free staging
@@ -502,13 +523,18 @@ and the RTL and the testbench should take the same ones.
   during an eviction ends one cycle earlier, with the last read. A grant in
   that cycle would also take the new row's key while the previous row's last
   beat is on the pins.
-- A lookup that writes nothing records whether it met a full set. The record is
-  cleared by the next lookup that succeeds, and it keeps the full-set
-  selection active until then. As written, the rule can therefore evict more
-  than one ``MERGING`` way of a full set before the head row gets its way. A
-  variant that selects only while no way of the set is already on its way to
-  ``FREE`` also passed (512,505 states, run before the change of R17 and not
-  since). The model keeps the rule as written because a full set is rare.
+- A lookup that writes nothing records whether it met a full set. The record
+  ends with the row's next successful lookup, or with a release that frees a
+  way of the set, because the retry after that write finds the way ``FREE``.
+  While the record stands, the oldest ``MERGING`` way is selected only if no
+  way of the set is ``FLIGHT`` with no held sum and no slot is evicting. A
+  record that outlived the release would let the selection take the set's
+  next ``MERGING`` way in the cycles before the retry reads the set, and the
+  invariant on one eviction a wait fails on it (see Fault injection). A
+  release of a ``FLIGHT_HELD`` way frees nothing and leaves the record. The
+  message model keeps the simpler rule, in which the bank may select whenever
+  the head row's set is full, so it also explores more than one eviction for
+  a wait.
 - When a slot frees, or the table is written, in the same cycle as a lookup
   gives up, the retry is still allowed. The model also passed with the other
   order (601,131 states), because the release of the freed slot's row always
@@ -593,6 +619,17 @@ key. With the hub granting after 14 cycles, the bank sees a grant without
 (``tests/bank/run.sh``) does this in its back-to-back phase, which requires
 every row granted 16 cycles after the previous one to start two cycles after
 that row's last beat.
+
+One eviction per wait on a full set. Set ``LOW_WATER`` to 0, send eight keys
+of one set and then a ninth, and hold each write response about 400 cycles.
+The ninth row waits, and the bank must evict only the oldest key. Its release
+frees way 0, which the ninth key then takes, and no other row of the set may
+leave the bank. With a record that outlives the release, the set's
+next-oldest key is evicted as well. ``+test=full_set`` does this in its last
+phase and expects exactly one read burst of the set, for the oldest key, until
+500 cycles after that key's write response. The bank's unit testbench does it
+at its ports, with releases 300 cycles after each eviction, and expects one
+grant and the ninth key in way 0.
 
 Eviction beside a merge (read port). Set ``LOW_WATER`` so that a slot of key A
 is selected while rows of key B merge into another slot. Grant the eviction in

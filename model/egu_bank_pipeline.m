@@ -129,6 +129,9 @@ type
     lookup: Lookup;
     lookup_blocked: boolean;
     set_full: boolean;
+    full_set_armed: boolean;
+    will_free: boolean;
+    wait_evictions: 0..2;
     result: RowJob;
     engine: Engine;
     lane: LaneBeat;
@@ -443,10 +446,12 @@ var c: EvictCycle;
 var due: 0..2;
 var entry: 0..1;
 var row_done: boolean;
+var record_changed: boolean;
 begin
   cur := bank;
   port_busy := false;
   table_written := false;
+  record_changed := false;
   slot_freed := false;
   sums_written := false;
 
@@ -757,6 +762,7 @@ begin
       if free_way = WAYS then
         stall := true;
         bank.set_full := true;
+        record_changed := true;
       elsif s = SLOTS then
         stall := true;
       else
@@ -773,6 +779,8 @@ begin
       bank.result.key := k;
       bank.result.seq := cur.lookup.seq;
       bank.set_full := false;
+      bank.wait_evictions := 0;
+      record_changed := true;
     endif;
     bank.lookup.phase := LOOKUP_IDLE;
     undefine bank.lookup.way;
@@ -808,7 +816,10 @@ begin
         set_entry(bank.table[w], MERGING, cur.slots[s].key, s);
         bank.slots[s].held := false;
       else
+        -- The retry will find this way FREE, so the full-set record ends here
         clear_entry(bank.table[w]);
+        bank.set_full := false;
+        record_changed := true;
       endif;
       bank.in_flight[w] := false;
     endalias;
@@ -841,13 +852,22 @@ begin
     bank.lookup_blocked := false;
   endif;
 
+  -- Arm the full-set selection a cycle after the record, with will_free taken a cycle late
+  bank.full_set_armed := cur.set_full & !record_changed;
+  bank.will_free := cur.set_full &
+                    ((exists w: Way do cur.in_flight[w] & held_slot_of(cur, w) = SLOTS endexists) |
+                     evicting_slots(cur) > 0);
+
   -- Select a slot for eviction
   if !cur.flight_pending then
     s := SLOTS;
     if free_slots(cur) <= low_water | cur.draining then
       s := oldest_merging(cur);
-    elsif cur.set_full then
+    elsif cur.full_set_armed & !cur.will_free then
       s := oldest_merging(cur);
+      if s != SLOTS then
+        bank.wait_evictions := cur.wait_evictions + 1;
+      endif;
     endif;
     if s != SLOTS then
       if !bank.slots[s].allocated then error "selected slot freed in the same cycle"; endif;
@@ -1094,6 +1114,9 @@ begin
   bank.lookup.phase := LOOKUP_IDLE;
   bank.lookup_blocked := false;
   bank.set_full := false;
+  bank.full_set_armed := false;
+  bank.will_free := false;
+  bank.wait_evictions := 0;
   bank.result.valid := false;
   bank.engine.job.valid := false;
   bank.engine.waited := false;
@@ -1260,6 +1283,9 @@ invariant "entries and slots agree"
     (bank.table[w].state = FREE -> !bank.in_flight[w])
   endforall;
 
+invariant "one wait on a full set evicts at most one MERGING way"
+  bank.wait_evictions <= 1;
+
 invariant "the offered row is selected, written FLIGHT and first in the send order"
   bank.ev_req ->
     (bank.slots[bank.offer_slot].allocated & bank.slots[bank.offer_slot].evicting &
@@ -1300,6 +1326,10 @@ cover "a release turns a held slot into MERGING during a drain"
     bank.slots[s].age = 0 endexists;
 cover "a full set stalls the head row"
   bank.set_full;
+cover "a full set evicts its oldest MERGING way"
+  bank.wait_evictions = 1;
+cover "the release of the evicted way ends the full-set record before the retry"
+  bank.wait_evictions = 1 & !bank.set_full;
 cover "a merge read waits one cycle for an eviction read"
   bank.engine.waited;
 cover "a merge read between two eviction reads, with an eviction beat in its register"
