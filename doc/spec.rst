@@ -388,9 +388,21 @@ read the lookup writes back one entry or nothing.
      - Waits at the head of the queue
 
 A lookup that writes nothing gives up the port and is retried after a table
-write to that set or after a slot becomes free. While the set is full and one
-of its ways is ``MERGING``, the bank selects the oldest slot among those ways
-for eviction at once, so that the wait ends when that row is released.
+write to that set or after a slot becomes free. A lookup that finds the set
+full also records the set. While the record stands, the bank selects the
+oldest ``MERGING`` slot among the set's ways for eviction at once, unless the
+set already has a way on its way to ``FREE``. That is the case while one of its
+entries is ``FLIGHT`` with no newer sum held, or while one of its slots is
+evicting. A full set therefore costs at most one eviction for each wait, and
+the wait ends when that row is released.
+
+The record ends when the waiting row's lookup allocates or merges, or when a
+release turns a way of the set ``FREE``, because the retry after that write
+finds the way ``FREE``. A release of a ``FLIGHT_HELD`` way turns it ``MERGING``
+and leaves the record, so a way of the set can then be selected if none is on
+its way to ``FREE``. Because the lookup owns the port from its first read to
+its decision, a release is applied either before the lookup reads the set or
+after the lookup has recorded it.
 
 Slot table
 ~~~~~~~~~~
@@ -474,7 +486,8 @@ Eviction
 The bank selects its oldest ``MERGING`` slot for eviction while the number of
 slots that are free or already evicting is at or under ``LOW_WATER``, and
 during a marker drain. For a full set it selects the oldest ``MERGING`` slot of
-that set, as described under Lookup. A held slot is not ``MERGING`` and is not
+that set, at most one for each wait, as described under Lookup, and this
+selection goes ahead of the others. A held slot is not ``MERGING`` and is not
 selected, and a slot is selected only once.
 
 Selection marks the slot evicting and writes its entry ``FLIGHT``, one table

@@ -31,7 +31,10 @@ Runs
      - Markers behind rows in flight and behind held rows
    * - ``+test=full_set +seed=4``
      - More live keys than one conflict-table set has ways, then
-       ``LOW_WATER`` at 0 with every slot of one bank in use
+       ``LOW_WATER`` at 0 with every slot of one bank in use, then nine keys
+       of one set with write responses 400 cycles late, where exactly one
+       row of the set, the oldest, must be read from the first row until 500
+       cycles after its write response
    * - ``+test=evict_merge +seed=5``
      - Constant low-water pressure against merges, rows of one key back to
        back
