@@ -39,7 +39,11 @@ module egu_regs
   // Two words of base address for each table
   localparam logic [7:0] TABLE_BASE_WORDS = 8'(2 << TABLE_BITS);
 
+  // Last cycle of the ready wait after reset
+  localparam logic [4:0] READY_WAIT_LAST = 5'd31;
+
   logic rst_q;
+  logic [4:0] ready_wait;
   logic request_sync;
   logic access_start;
   logic access_active;
@@ -79,11 +83,15 @@ module egu_regs
     .q(request_sync)
   );
 
-  // Ready once the request has been seen low after reset, so that a request
-  // raised before the reset ended is never executed
+  // Set ready 32 cycles after reset and once the request is seen low. The node
+  // can raise a request from a stale ready flag just after the reset, and it
+  // must have dropped that request before this side takes requests again.
   always_ff @(posedge clk) begin
     if (!rst_q) begin
+      ready_wait <= '0;
       core_ready <= 1'b0;
+    end else if (ready_wait != READY_WAIT_LAST) begin
+      ready_wait <= ready_wait + 5'd1;
     end else if (!request_sync) begin
       core_ready <= 1'b1;
     end

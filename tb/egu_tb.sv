@@ -504,6 +504,7 @@ module egu_tb;
     logic [31:0] result;
     bit refused;
     bit lost;
+    realtime released;
     repeat (hold) @(posedge clk);
     u_ring.access(1'b1, REG_LOW_WATER, 32'd9, result, refused, lost);
     if (lost || !refused) begin
@@ -516,6 +517,7 @@ module egu_tb;
     @(posedge clk);
     #(period_ns * 0.55 * 1ns);
     rst_n = 1'b1;
+    released = $realtime;
     $display("[%0d cycles] core reset released", cycle);
 
     // First ring cycle after the release; either outcome is allowed, and the register must agree
@@ -525,6 +527,11 @@ module egu_tb;
     end
     if (!refused) begin
       shadow[REG_LOW_WATER] = 32'd7;
+    end
+
+    // Wait until no request can be refused any more
+    while ($realtime < released + ready_window_ns() * 1ns) begin
+      @(posedge clk);
     end
   endtask
 
@@ -966,6 +973,175 @@ module egu_tb;
       end
       wait_link_idle();
     end
+
+    writes_across_short_resets();
+    refusals_after_short_resets();
+    wait_ready();
+    configure(4);
+  endtask
+
+  // Ring writes across short core resets
+
+  // A request sampled by the node this long after rst_n rises is never refused
+  function automatic real ready_window_ns();
+    return 36.0 * period_ns + 2.0 * ring_period_ns;
+  endfunction
+
+  task automatic short_core_reset(input int hold, output realtime released);
+    rst_n = 1'b0;
+    core_reset();
+    reset_shadows();
+    repeat (hold) @(posedge clk);
+    #(period_ns * 0.55 * 1ns);
+    rst_n = 1'b1;
+    released = $realtime;
+  endtask
+
+  // Write a register while a core reset of hold cycles falls delay_ns after the write is queued,
+  // alone or behind a forwarded read, and check that the error bit and the register agree
+  task automatic write_across_reset(input logic [7:0] address, input int hold, input real delay_ns,
+                                    input bit behind_read, inout int refused_count, inout int effect_count,
+                                    inout int before_count);
+    logic [31:0] value;
+    logic [31:0] result;
+    logic [31:0] readback;
+    bit refused;
+    bit lost;
+    int read_id;
+    int write_id;
+    realtime fallen;
+    realtime released;
+    realtime sampled;
+    realtime answered;
+    realtime read_sampled;
+    realtime read_answered;
+    realtime earliest_request;
+    bit may_precede;
+    value = (32'(next_random(STREAM_TEST)) & register_mask(address)) | 32'h1;
+
+    // Queue at a falling ring edge, so that the next rising edge sends
+    @(negedge ring_clk);
+    if (behind_read) begin
+      read_id = u_ring.request(1'b0, REG_MARKERS_DONE, 32'd0);
+    end
+    write_id = u_ring.request(1'b1, address, value);
+    #(delay_ns * 1ns);
+    fallen = $realtime;
+    short_core_reset(hold, released);
+
+    // Either answer to the read is allowed
+    if (behind_read) begin
+      u_ring.wait_response(read_id, u_ring.resets, result, refused, lost);
+      u_ring.access_times(read_id, read_sampled, read_answered);
+      if (lost) begin
+        fail($sformatf("a read ahead of a write across a %0d-cycle core reset got no response", hold));
+      end
+    end
+    u_ring.wait_response(write_id, u_ring.resets, result, refused, lost);
+    u_ring.access_times(write_id, sampled, answered);
+    if (lost) begin
+      fail($sformatf("a write of %08h to %02h across a %0d-cycle core reset got no response", value, address, hold));
+    end
+
+    // The node raises a request two edges after sampling it, or once the access ahead has answered. The core
+    // executes it four clk edges later at the earliest and is in reset four edges after rst_n falls.
+    earliest_request = sampled + 2.0 * ring_period_ns * 1ns;
+    if (behind_read && read_answered > earliest_request) begin
+      earliest_request = read_answered;
+    end
+    may_precede = earliest_request < fallen + period_ns * 1ns;
+
+    // Read back once every request is executed again
+    while ($realtime < released + ready_window_ns() * 1ns) begin
+      @(posedge clk);
+    end
+    reg_read(address, readback);
+    if (refused) begin
+      refused_count++;
+      if (readback != 32'd0) begin
+        fail($sformatf("write of %08h to %02h answered with an error across a %0d-cycle core reset (falling %.2f ns after it was sampled) took effect: reads %08h",
+                       value, address, hold, (fallen - sampled) / 1ns, readback));
+      end
+    end else if (readback == value) begin
+      effect_count++;
+    end else if (may_precede && readback == 32'd0) begin
+      before_count++;
+    end else begin
+      fail($sformatf("write of %08h to %02h answered without error across a %0d-cycle core reset (falling %.2f ns after it was sampled) reads %08h",
+                     value, address, hold, (fallen - sampled) / 1ns, readback));
+    end
+  endtask
+
+  task automatic writes_across_short_resets();
+    int refused_count;
+    int effect_count;
+    int before_count;
+    int trials;
+    bit behind_read;
+    logic [7:0] address;
+    refused_count = 0;
+    effect_count = 0;
+    before_count = 0;
+    trials = 0;
+    $display("[%0d cycles] ring writes across core resets of 4 to 10 cycles", cycle);
+    for (int variant = 0; variant < 2; variant++) begin
+      behind_read = variant == 1;
+      for (real delay_ns = 0.0; delay_ns < (behind_read ? 10.0 : 4.0) * ring_period_ns; delay_ns += 0.7) begin
+        address = trials % 2 ? REG_TABLE_BASE + 8'd11 : REG_LEARNING_RATE;
+        write_across_reset(address, 4 + trials % 7, delay_ns, behind_read, refused_count, effect_count,
+                           before_count);
+        trials++;
+      end
+      $display("[%0d cycles] %0d writes %s: %0d refused, %0d took effect, %0d executed before the reset", cycle,
+               trials, behind_read ? "in all, the later ones behind a read" : "alone", refused_count, effect_count,
+               before_count);
+    end
+    if (refused_count == 0 || effect_count == 0) begin
+      fail("the writes across short core resets did not meet both outcomes");
+    end
+  endtask
+
+  // Find the latest request refused after a short core reset, and check it against the window
+  task automatic refusals_after_short_resets();
+    logic [31:0] result;
+    bit refused;
+    bit lost;
+    int id;
+    realtime released;
+    realtime sampled;
+    realtime answered;
+    real offset_ns;
+    real latest_refused_ns;
+    real earliest_taken_ns;
+    latest_refused_ns = 0.0;
+    earliest_taken_ns = 1.0e9;
+    for (int trial = 0; trial < 48; trial++) begin
+      @(posedge clk);
+      #(period_ns * 0.4 * 1ns);
+      short_core_reset(4 + trial % 7, released);
+      #((20.0 + 0.75 * trial) * 1ns);
+      @(negedge ring_clk);
+      id = u_ring.request(1'b0, REG_CONTROL, 32'd0);
+      u_ring.wait_response(id, u_ring.resets, result, refused, lost);
+      u_ring.access_times(id, sampled, answered);
+      if (lost) begin
+        fail("a read after a short core reset got no response");
+      end
+      offset_ns = (sampled - released) / 1ns;
+      if (refused && offset_ns > latest_refused_ns) begin
+        latest_refused_ns = offset_ns;
+      end
+      if (!refused && offset_ns < earliest_taken_ns) begin
+        earliest_taken_ns = offset_ns;
+      end
+      if (refused && offset_ns > ready_window_ns()) begin
+        fail($sformatf("a read sampled %.2f ns after rst_n rose was refused, later than the %.2f ns allowed",
+                       offset_ns, ready_window_ns()));
+      end
+      repeat (40) @(posedge clk);
+    end
+    $display("[%0d cycles] after short core resets the latest refused read was sampled %.2f ns after rst_n rose, the earliest executed one %.2f ns (window %.2f ns)",
+             cycle, latest_refused_ns, earliest_taken_ns, ready_window_ns());
   endtask
 
   // Ring reset alone, mid-traffic and across register writes

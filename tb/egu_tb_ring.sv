@@ -25,6 +25,9 @@ module egu_tb_ring (
   bit done[int];
   logic [31:0] read_data[int];
   bit error[int];
+  logic [45:0] requested[int];
+  realtime sent_at[int];
+  realtime answered_at[int];
   int next_id = 0;
   int resets = 0;
   int send_credits = 0;
@@ -57,24 +60,29 @@ module egu_tb_ring (
     return flight.id;
   endfunction
 
-  // One register access of this node; lost is set when a ring reset cut it
-  task automatic access(input bit write, input logic [7:0] address, input logic [31:0] data,
-                        output logic [31:0] result, output bit refused, output bit lost);
+  // Queue a register access of this node and return its number
+  function automatic int request(input bit write, input logic [7:0] address, input logic [31:0] data);
     int id;
-    int resets_at_start;
-    resets_at_start = resets;
     id = post(transfer_of(1'b0, write, 3'd0, address, write ? data : 32'd0),
               transfer_of(1'b1, write, 3'd0, address, 32'd0), 1'b1);
+    requested[id] = transfer_of(1'b0, write, 3'd0, address, data);
+    return id;
+  endfunction
+
+  // Wait for the response to a queued access; lost is set when a ring reset cut it
+  task automatic wait_response(input int id, input int resets_at_start, output logic [31:0] result,
+                               output bit refused, output bit lost);
     result = 32'd0;
     refused = 1'b0;
     lost = 1'b0;
     for (int waited = 0; !done.exists(id) && resets == resets_at_start; waited++) begin
       if (waited == 1000) begin
-        fail($sformatf("ring access (write %0d) of register %02h got no response in 1000 ring cycles", write,
-                       address));
+        fail($sformatf("ring access (write %0d) of register %02h got no response in 1000 ring cycles",
+                       requested[id][43], requested[id][39:32]));
       end
       @(posedge ring_clk);
     end
+    requested.delete(id);
     if (!done.exists(id)) begin
       lost = 1'b1;
       return;
@@ -84,6 +92,26 @@ module egu_tb_ring (
     done.delete(id);
     read_data.delete(id);
     error.delete(id);
+  endtask
+
+  // Times at which an answered access was sampled by the node and its response by this side
+  function automatic void access_times(input int id, output realtime sampled, output realtime answered);
+    sampled = sent_at[id];
+    answered = answered_at[id];
+    sent_at.delete(id);
+    answered_at.delete(id);
+  endfunction
+
+  // One register access of this node; lost is set when a ring reset cut it
+  task automatic access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                        output logic [31:0] result, output bit refused, output bit lost);
+    int id;
+    int resets_at_start;
+    resets_at_start = resets;
+    id = request(write, address, data);
+    wait_response(id, resets_at_start, result, refused, lost);
+    sent_at.delete(id);
+    answered_at.delete(id);
   endtask
 
   // A transfer for another node passes with one hop less; a response passes unchanged
@@ -116,10 +144,17 @@ module egu_tb_ring (
   assign ring_in_valid = valid_q && ring_rst_n;
   assign ring_in_credit = credit_q && ring_rst_n;
 
+  // Note the edge at which the node samples an access sent at the edge before
+  int sampled_next = -1;
+
   always @(posedge ring_clk) begin
     cycle <= cycle + 1;
     valid_q <= 1'b0;
     credit_q <= 1'b0;
+    if (sampled_next >= 0) begin
+      sent_at[sampled_next] = $realtime;
+      sampled_next = -1;
+    end
     if (!ring_rst_n) begin
       resets++;
       send_credits = 0;
@@ -169,6 +204,7 @@ module egu_tb_ring (
       end
       read_data[flight.id] = ring_out_data[31:0];
       error[flight.id] = ring_out_data[45];
+      answered_at[flight.id] = $realtime;
       accesses_done++;
     end else if (ring_out_data != flight.expected) begin
       fail($sformatf("ring transfer %012h passed as %012h, expected %012h", flight.transfer, ring_out_data,
@@ -188,6 +224,9 @@ module egu_tb_ring (
     valid_q <= 1'b1;
     ring_in_data <= flight.transfer;
     in_flight.push_back(flight);
+    if (flight.access) begin
+      sampled_next = flight.id;
+    end
   endtask
 
   // Credits back to the node: two after reset, then one for each transfer taken.

@@ -123,6 +123,7 @@ module tb_ring;
   logic [CFG_DATA_BITS-1:0] read_stage;
   logic read_pending;
   logic [15:0] learning_rate;
+  time learning_rate_written = 0;
   logic [CFG_DATA_BITS-1:0] table_base [32];
   logic [CFG_ADDR_BITS-1:0] low_water_seen;
   int bus_writes = 0;
@@ -161,6 +162,7 @@ module tb_ring;
         bus_writes++;
         if (cfg_addr_q == REG_LEARNING_RATE) begin
           learning_rate <= cfg_data_q[15:0];
+          learning_rate_written = $time;
         end
         if (cfg_addr_q == REG_LOW_WATER) begin
           low_water_seen <= 8'(cfg_data_q[4:0]);
@@ -283,6 +285,38 @@ module tb_ring;
     acknowledge_low = u_ring.acknowledge_sync ? 0 : acknowledge_low + 1;
   end
 
+  // An access answered with an error must not write on the bus after the
+  // answer, nor since the last core reset before it
+  bit bus_written = 1'b0;
+  bit error_answered = 1'b0;
+  int errors_with_write = 0;
+
+  always @(posedge clk) begin
+    if (!u_regs.rst_q) begin
+      bus_written = 1'b0;
+    end else if (cfg_valid && cfg_write) begin
+      bus_written = 1'b1;
+      if (error_answered) begin
+        errors_with_write++;
+        $display("FAIL at %0t ps: bus write of an access already answered with an error", $time);
+      end
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    if (u_ring.access_start) begin
+      bus_written = 1'b0;
+      error_answered = 1'b0;
+    end
+    if (u_ring.answer && !u_ring.access_complete) begin
+      error_answered = 1'b1;
+      if (bus_written) begin
+        errors_with_write++;
+        $display("FAIL at %0t ps: error answer to an access that wrote on the bus", $time);
+      end
+    end
+  end
+
   function automatic logic [RING_BITS-1:0] transfer(input bit error, input bit response, input bit write, input int hops,
                                                   input logic [7:0] address, input logic [31:0] data);
     return {error, response, write, 3'(hops), address, data};
@@ -345,6 +379,13 @@ module tb_ring;
     ring_rst_n = 1'b1;
   endtask
 
+  // Requests reaching the node 36 clk and 2 ring_clk cycles after rst_n rises are executed
+  task automatic wait_after_core_reset(input time released);
+    while ($time < released + 36 * 1250 + 2 * 5030) begin
+      @(posedge ring_clk);
+    end
+  endtask
+
   task automatic wait_ring_ready();
     int waited;
     waited = 0;
@@ -362,6 +403,9 @@ module tb_ring;
     int reads_before;
     int outcome_full;
     int outcome_none;
+    time released;
+    time fallen;
+    int outcome_before;
 
     $display("tb_ring: resets and ring credits");
     repeat (8) @(posedge ring_clk);
@@ -429,11 +473,13 @@ module tb_ring;
     ring_send.push_back(transfer(1'b0, 1'b0, 1'b1, 0, REG_LOW_WATER, 32'd11));
     @(posedge ring_clk);
     rst_n = 1'b1;
+    released = $time;
     wait_received(1, 200);
     check(ring_received.size() == 1, "no response after the core reset ended");
     if (ring_received.size() == 1) begin
       logic [RING_BITS-1:0] answer;
       answer = ring_received.pop_front();
+      wait_after_core_reset(released);
       if (answer[RING_ERROR_BIT]) begin
         expect_read(REG_LOW_WATER, 32'd4, "LOW_WATER after a refused write");
       end else begin
@@ -460,12 +506,61 @@ module tb_ring;
       end
       reads_before = bus_reads;
       rst_n = 1'b1;
+      released = $time;
       #30000;
       check(!ring_request, "request still raised after a core reset");
       check(bus_reads == reads_before, "an access cut by a core reset ran after the reset");
+      wait_after_core_reset(released);
     end
     expect_read(REG_LOW_WATER, 32'd4, "LOW_WATER after core resets");
     expect_write(REG_CONTROL, 32'd1, 1'b0, "CONTROL after core resets");
+
+    $display("tb_ring: register writes across core resets of 4 to 10 cycles");
+    outcome_full = 0;
+    outcome_none = 0;
+    outcome_before = 0;
+    for (int trial = 0; trial < 60; trial++) begin
+      bit refused;
+      logic [RING_BITS-1:0] answer;
+      data = 32'(16'h0101 + trial);
+      @(negedge ring_clk);
+      if (trial >= 20) begin
+        ring_send.push_back(transfer(1'b0, 1'b0, 1'b0, 0, REG_MARKERS_DONE, 32'd0));
+      end
+      ring_send.push_back(transfer(1'b0, 1'b0, 1'b1, 0, REG_LEARNING_RATE, data));
+      #(trial * 800);
+      fallen = $time;
+      rst_n = 1'b0;
+      repeat (4 + trial % 7) @(posedge clk);
+      #300;
+      rst_n = 1'b1;
+      released = $time;
+      wait_received(trial >= 20 ? 2 : 1, 200);
+      check(ring_received.size() == (trial >= 20 ? 2 : 1), "no response to a write across a short core reset");
+      refused = 1'b1;
+      if (ring_received.size() != 0) begin
+        answer = ring_received.pop_back();
+        refused = answer[RING_ERROR_BIT];
+      end
+      ring_received.delete();
+      wait_after_core_reset(released);
+      if (refused) begin
+        outcome_none++;
+        check(learning_rate == 16'd0, $sformatf("write refused across a %0d-cycle core reset took effect", 4 + trial % 7));
+      end else if (learning_rate_written < fallen) begin
+        outcome_before++;
+        check(learning_rate == 16'd0, "write before a short core reset survived it");
+      end else begin
+        outcome_full++;
+        check(learning_rate == data[15:0], $sformatf("write accepted across a %0d-cycle core reset did not take effect",
+                                                     4 + trial % 7));
+      end
+    end
+    $display("  60 short core resets: %0d writes took effect, %0d were refused, %0d went before the reset", outcome_full,
+             outcome_none, outcome_before);
+    check(outcome_full > 0 && outcome_none > 0, "short core resets did not meet both outcomes");
+    check(errors_with_write == 0, $sformatf("%0d error answers to accesses that wrote on the bus", errors_with_write));
+    expect_write(REG_CONTROL, 32'd1, 1'b0, "CONTROL after short core resets");
 
     $display("tb_ring: ring reset during a register write");
     outcome_full = 0;
