@@ -240,8 +240,31 @@ the order in which they arrived. A node executes one access at a time. A read of
 an unused address returns zero with ``error`` set, and a write to it or to a
 read-only register is ignored with ``error`` set.
 
-While the core is in reset a request for this node gets an error response and
-changes nothing.
+While the core is in reset, and for a short wait after it, a request for this
+node gets an error response and changes nothing. A request that the node
+samples on ``ring_in_valid`` more than 36 ``clk`` cycles plus 2 ``ring_clk``
+cycles after ``rst_n`` rises is executed. The table gives this bound and the
+latest refused request that ``+test=core_reset`` measured after resets of 4 to
+10 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Bound after ``rst_n`` rises
+     - Latest refused request in simulation
+   * - 800 MHz
+     - 55.0 ns
+     - 42.3 ns, 34 ``clk`` or 8.5 ``ring_clk`` cycles
+   * - 1.0 GHz
+     - 46.0 ns
+     - 34.1 ns, 34 ``clk`` or 6.8 ``ring_clk`` cycles
+
+An access for this node that is in progress when ``rst_n`` falls either
+completes before the reset takes hold or gets an error response. A write
+answered with an error leaves its register as the reset left it. A write
+answered without an error has taken effect, and if it was in progress when the
+reset came, the reset has cleared it again.
 
 Registers
 ---------
@@ -345,6 +368,14 @@ Requests that meet
      - Not allowed, because the sender holds no credits then
    * - A ring request while the core is in reset
      - Error response, nothing changes
+   * - A ring request in the wait after ``rst_n`` rises (see `Register
+       ring`_)
+     - Error response with nothing changed, or executed without error. A
+       request after the wait is executed
+   * - A core reset while a register access is in progress
+     - The access either completes before the reset, and a write is then
+       cleared by the reset, or gets an error response. A write answered with
+       an error leaves its register at the reset value
    * - A ring reset while a register access is in progress
      - The access either takes effect in full or not at all. No response is
        sent for it

@@ -275,22 +275,45 @@ handshake.
      - ``clk``
      - Core reset
      - Held stable while the acknowledge is high
-   * - Core in reset
+   * - Core ready
      - ``clk``
-     - None
-     - Synchronized into ``ring_clk``, tells the node to refuse accesses
+     - Core reset
+     - Low in reset and for a fixed wait after it. While the node sees it
+       low, it refuses new accesses and ends one in progress
 
-The request and the acknowledge each cross through ``egu_sync``. The core acts
-only on a rising edge of the synchronized request that it sees after its
-reset has ended, so a request that was already high when the core left reset
-is ignored. The node's address, write bit and write data registers are loaded
-before the request rises and are qualified by the handshake, so they cross
-without synchronizers.
+The request, the acknowledge and the ready flag each cross through
+``egu_sync``. The core starts an access when it sees the synchronized request
+high while its ready flag is set and no access of its own is open. The node's
+address, write bit and write data registers are loaded before the request
+rises and are qualified by the handshake, so they cross without synchronizers.
 
-When the node sees the core in reset, it answers a request for this node with
-an error response without starting the handshake. If the core enters reset
-while an access is in progress, the node ends the access with an error
-response and lowers the request.
+A core reset clears the ready flag. After the synchronized reset ends, the
+core keeps the flag low for 32 ``clk`` cycles (see `Sizes and margins`_) and
+then sets it in the first cycle in which it sees the synchronized request low.
+While the node sees the flag low, it answers a request for this node with an
+error response without starting the handshake. It ends an access in progress
+with an error response and lowers the request, unless the acknowledge has
+already arrived. The node alone therefore decides the outcome of an access that
+meets a core reset. After the reset the core never executes a request that the
+node raised before it had seen the flag low, and the node never ends with an
+error a request that it raised after it saw the flag set again.
+
+This holds in every ordering. The node acts on the flag as its synchronizer
+sampled it two edges earlier, so for a short time after the flag falls it can
+still raise a request from the old high value. At its first edge that sees the
+flag low it lowers every request that is still up, whether it was raised
+before the reset, seen by the core or not, or raised from the old value. It
+raises no new request until it sees the flag set again. The wait covers that
+edge and the lowered request's way through the core's synchronizer, so no
+stale request is high at the core when the flag rises, and the core checks
+this once more before it sets the flag. An access that the core acknowledged
+before its reset ends without error if the node sees the acknowledge first,
+and with an error if it sees the flag low first. In both cases a write that
+it made took effect before the reset, and the reset cleared it. The wait is
+counted from the end of the synchronized reset, so a reset shorter than a
+``ring_clk`` cycle gives the same long low pulse, and a second core reset
+during the wait starts the wait again. A ring reset during the wait lowers the
+request at once, and after its recovery the node decides again from the flag.
 
 A ring reset clears the request but leaves the address, write bit and write
 data as they were. A core that saw even a short request therefore completes
@@ -1198,6 +1221,21 @@ Marker token counts
    A bank can be ahead of another by the markers that lie in the slower bank's
    path, which holds 16 ingress entries, the crossbar and pin registers and 16
    queue entries, 34 in all. A 6-bit count per bank holds this.
+
+Core ready wait, 32 cycles
+   A node decision reflects the ready flag as it was sampled two ``ring_clk``
+   edges earlier. Counting one more edge for a first synchronizer stage that
+   resolves late, the node sees the flag low no later than four ``ring_clk``
+   cycles after it falls, and lowers its request at that edge. The lowered
+   request reaches the core's synchronized request within three ``clk``
+   cycles, one of them again for a late first stage. The flag must therefore
+   stay low for at least 4 x 5.0 + 3 x 1.25 = 23.75 ns at 800 MHz and
+   4 x 5.0 + 3 x 1.0 = 23 ns at 1.0 GHz. The flag falls one cycle after the
+   synchronized reset starts and the wait of 32 cycles begins when it ends, so
+   the flag is low for at least 32 cycles, 40 ns or 32 ns. This leaves at
+   least 9 ns, almost two ``ring_clk`` cycles, at the faster grade, and the
+   low pulse is longer than two ``ring_clk`` cycles, which the node's
+   synchronizer always samples.
 
 Ring node wait after a ring reset
    The longest core access is a read of a register in the update partition.

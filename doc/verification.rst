@@ -39,7 +39,11 @@ Runs
      - Releases timed to meet lookups of the same key and set
    * - ``+test=core_reset +seed=7``
      - Core reset alone, mid-traffic, mid-row and during the table clear, and
-       accesses in the first allowed cycle after it
+       accesses in the first allowed cycle after it. Then ring writes to
+       ``LEARNING_RATE`` and ``TABLE_BASE_HI`` across resets of 4 to 10
+       cycles at phases 0.7 ns apart, alone and behind a forwarded read, each
+       read back against its error bit, and the latest request refused after
+       such a reset
    * - ``+test=ring_reset +seed=8``
      - Ring reset alone, mid-traffic and across register writes
    * - ``+test=axi_errors +seed=9``
