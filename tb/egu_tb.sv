@@ -1050,24 +1050,32 @@ module egu_tb;
     real phases[6] = '{0.03, 0.2, 0.4, 0.6, 0.8, 0.97};
     int ready_percent[3];
     longint start;
+    int batches;
+    bit waiting;
     ready_percent = '{u_axi.ar_ready_percent, u_axi.aw_ready_percent, u_axi.w_ready_percent};
     u_axi.ar_ready_percent = 10;
     u_axi.aw_ready_percent = 10;
     u_axi.w_ready_percent = 10;
     foreach (phases[trial]) begin
-      for (int i = 0; i < 24; i++) begin
-        send_row(pool_key(), 0);
-      end
-      send_marker(0);
 
-      // Wait until all three channels hold a request that the subordinate has not taken
-      start = cycle;
-      do begin
-        @(negedge clk);
-        if (cycle - start > 5000) begin
-          fail($sformatf("AR, AW and W never waited together in 5000 cycles; %s", state_text()));
+      // Send batches of rows and a marker until all three channels hold a request that the subordinate has not taken
+      batches = 0;
+      waiting = 1'b0;
+      while (!waiting) begin
+        if (batches == 8) begin
+          fail($sformatf("AR, AW and W never waited together in 8 batches of rows; %s", state_text()));
         end
-      end while (!(axi_arvalid && !axi_arready && axi_awvalid && !axi_awready && axi_wvalid && !axi_wready));
+        for (int i = 0; i < 24; i++) begin
+          send_row(pool_key(), 0);
+        end
+        send_marker(0);
+        batches++;
+        start = cycle;
+        while (!waiting && cycle - start < 3000) begin
+          @(negedge clk);
+          waiting = axi_arvalid && !axi_arready && axi_awvalid && !axi_awready && axi_wvalid && !axi_wready;
+        end
+      end
       $display("[%0d cycles] AR, AW and W waiting, core reset at %.2f of the clk period", cycle, phases[trial]);
 
       assert_core_reset(phases[trial]);
