@@ -42,11 +42,14 @@ Runs
      - Releases timed to meet lookups of the same key and set
    * - ``+test=core_reset +seed=7``
      - Core reset alone, mid-traffic, mid-row and during the table clear, and
-       accesses in the first allowed cycle after it. Then ring writes to
-       ``LEARNING_RATE`` and ``TABLE_BASE_HI`` across resets of 4 to 10
-       cycles at phases 0.7 ns apart, alone and behind a forwarded read, each
-       read back against its error bit, and the latest request refused after
-       such a reset
+       accesses in the first allowed cycle after it. Then six resets while
+       AR, AW and W each hold a request that the subordinate has not taken,
+       with ``rst_n`` falling at phases across the ``clk`` period, and the
+       three valids checked low at every edge with ``rst_n`` low. Then ring
+       writes to ``LEARNING_RATE`` and ``TABLE_BASE_HI`` across resets of 4 to
+       10 cycles at phases 0.7 ns apart, alone and behind a forwarded read,
+       each read back against its error bit, and the latest request refused
+       after such a reset
    * - ``+test=ring_reset +seed=8``
      - Ring reset alone, mid-traffic and across register writes
    * - ``+test=axi_errors +seed=9``
@@ -62,7 +65,7 @@ Runs
        ``intake_cycles_per_row_three_copies`` over the same window as the
        workload run
 
-The twelve runs take about 12 s together in Verilator (``make bench-verilator``),
+The twelve runs take about 16 s together in Verilator (``make bench-verilator``),
 and the sign-off command runs all of them, as ``design.json`` lists them.
 
 Workload profile
