@@ -153,16 +153,23 @@ reset. Hold a reset low for at least four cycles of its clock.
 Register ring
 -------------
 
-The ring carries the configuration from one engine to the next on
-``ring_clk``. A transfer is 46 bits, with a ``hops`` field that counts the
-engines still to pass, so you address an engine by its place on the ring. Each
-direction is credit based. A node holds two input entries and, after
-``ring_rst_n`` is released, returns one credit for each on ``ring_out_credit``.
-It counts credits on ``ring_in_credit`` from the fourth rising edge of
-``ring_clk`` after the reset ends, and sends its first credit on the sixth
-edge or later. Whatever closes the ring at the die level must follow the same
-rules. The constraints leave 2.0 ns of the 5 ns ring cycle outside the block
-at each ring port. Time the wiring between two engines with their timing views.
+The ring carries the configuration from one engine to the next on ``ring_clk``.
+A transfer is 46 bits, with a ``hops`` field that counts the engines still to
+pass, so you address an engine by its place on the ring. Each direction is
+credit based. A node holds two input entries and, after ``ring_rst_n`` is
+released, returns one credit for each on ``ring_out_credit``. *Nereid-EGU
+interface*, section *Register ring*, gives the edges after the reset at which a
+node counts credits and sends its first one. Whatever closes the ring at the die
+level must follow the same rules. The constraints leave 2.0 ns of the 5 ns ring
+cycle outside the block at each ring port. Time the wiring between two engines
+with their timing views.
+
+After ``rst_n`` rises, an access for this engine can still get an error
+response for up to 36 ``clk`` cycles plus 2 ``ring_clk`` cycles (*Nereid-EGU
+interface*, section *Register ring*). A write answered with an error has
+changed nothing, so software that configures the engine right after a core
+reset must repeat every access that was refused, or first read ``STATUS``
+until it answers without an error.
 
 Power
 -----
@@ -284,8 +291,9 @@ name starts with ``spare_``, and a spare flop is clocked by a tie, outside the
 scan chains and the clock tree. To use one, disconnect its inputs from the tie
 net and connect them and its output by wiring. The cells' pins are on M1, the
 partitions route signals on M2 to M6 and the top on M2 to M7, so such a change
-touches M1 to M6 (M7 at the top) and their vias, and no base layer. This project holds no
-functional ECO script, since no functional change has been asked for.
+touches M1 to M6 (M7 at the top) and their vias, and no base layer. The RTL
+changes after the freeze were laid out by a new run of the whole flow (run 030),
+so the project holds no functional ECO script.
 
 Post-route ECO
 --------------
