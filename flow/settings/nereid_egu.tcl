@@ -99,10 +99,10 @@ set HOLD_MARGIN 20
 set ROUTE_SETUP_MARGIN 10
 
 # Post-route ECO stage, in ps: repair margin R of each grade, the hold target H of 10 ps at FF plus the
-# gap g between the stage's own FF figure after its routing and sign-off's (run 028: 1.9 ps at
-# 800 MHz, 5.9 ps at 1.0 GHz). At 1.0 GHz the margin stops at 13 ps, which gives sign-off +14.9 ps,
-# because hold buffers on the AXI R and B handshakes cost their budgets at SS. Two rounds at most.
-set ECO_HOLD_MARGIN {800 11.9 1000 13}
+# gap g between the stage's own FF figure after its routing and sign-off's (8.0 ps at 800 MHz in
+# run 030, 5.9 ps at 1.0 GHz in run 028). At 1.0 GHz the margin stops at 13 ps, because hold buffers
+# on the AXI R and B handshakes cost their budgets at SS. Two rounds at most.
+set ECO_HOLD_MARGIN {800 18 1000 13}
 set ECO_ROUNDS 2
 
 # Global routing capacity kept back on each layer, and the slack in ps that detailed routing waits for
