@@ -28,6 +28,21 @@ set rules $platform_dir/rcx_patterns.rules
 set margin [dict get $ECO_HOLD_MARGIN $::env(SPEED_GRADE)]
 set reports $::env(REPORTS_DIR)
 
+# Give the listed input ports their extra hold margin as a lower minimum input delay, until the
+# stage's last report
+set input_margin 0
+if {[info exists ECO_INPUT_HOLD_MARGIN]} {
+  set input_margin [dict get $ECO_INPUT_HOLD_MARGIN $::env(SPEED_GRADE)]
+}
+proc eco_input_delay {value} {
+  set_input_delay {*}$::input_reference -min $value [get_ports $::ECO_INPUT_HOLD_PORTS]
+}
+if {$input_margin > 0} {
+  set input_reference [at_mean_arrival clk]
+  eco_input_delay [expr {-$input_margin}]
+  puts "layout: ECO holds [llength [get_ports $ECO_INPUT_HOLD_PORTS]] input ports to $input_margin ps more hold"
+}
+
 # Extract the routed level and read its parasitics into every corner
 proc eco_extract {name} {
   extract_parasitics -ext_model_file $::rules
@@ -154,6 +169,9 @@ while {1} {
 }
 
 # Count the cells that the stage added, resized and removed; the make rule lists them from the DEFs
+if {$input_margin > 0} {
+  eco_input_delay 0
+}
 set added 0
 set resized 0
 foreach inst [$block getInsts] {

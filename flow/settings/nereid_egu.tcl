@@ -99,11 +99,18 @@ set HOLD_MARGIN 20
 set ROUTE_SETUP_MARGIN 10
 
 # Post-route ECO stage, in ps: repair margin R of each grade, the hold target H of 10 ps at FF plus the
-# gap g between the stage's own FF figure after its routing and sign-off's (8.0 ps at 800 MHz in
-# run 030, 5.9 ps at 1.0 GHz in run 028). At 1.0 GHz the margin stops at 13 ps, because hold buffers
-# on the AXI R and B handshakes cost their budgets at SS. Two rounds at most.
-set ECO_HOLD_MARGIN {800 18 1000 13}
+# gap g between the stage's own FF figure after its routing and sign-off's (run 028: 1.9 ps at
+# 800 MHz, 5.9 ps at 1.0 GHz). At 1.0 GHz the margin stops at 13 ps, because hold buffers on the AXI
+# R and B handshakes cost their budgets at SS. Two rounds at most.
+set ECO_HOLD_MARGIN {800 11.9 1000 13}
 set ECO_ROUNDS 2
+
+# Extra hold margin of the stage at the gradient link and core scan inputs, in ps. Their input delay
+# counts from the mean clock arrival, which the stage and sign-off each find on their own extraction,
+# so their gap is larger (8.0 ps at 800 MHz in run 030, against 1.9 ps at the top's other ends).
+set ECO_INPUT_HOLD_MARGIN {800 8 1000 0}
+set ECO_INPUT_HOLD_PORTS {grad_valid grad_marker grad_table* grad_row* grad_beat* grad_data* scan_in[0] scan_in[1]
+  scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12]}
 
 # Global routing capacity kept back on each layer, and the slack in ps that detailed routing waits for
 set ROUTING_ADJUSTMENTS {M2-M7 0.25}
