@@ -49,12 +49,13 @@ equivalence-egu_bank-routed: $(BUILD)/egu_bank/5_final.odb $(BUILD)/egu_bank/syn
 	@folder=$$(readlink -m $(BUILD)/egu_bank/eqcheck); rm -rf $$folder; mkdir -p $$folder/in
 	@$(call eqcheck_bank,$(BUILD)/egu_bank/5_final.v)
 
-# The routed bank with one NAND2 of the eviction logic made an AND2 must fail
-EQCHECK_BAD_CELL := \u_evict._0918_
+# The routed bank with its first NAND2 of the eviction logic made an AND2 must fail. The cell is found
+# by name prefix, because synthesis numbers its cells afresh whenever the RTL changes.
 .PHONY: equivalence-egu_bank-routed-bad
 equivalence-egu_bank-routed-bad: $(BUILD)/egu_bank/5_final.odb $(BUILD)/egu_bank/synth/synth.v
 	@folder=$$(readlink -m $(BUILD)/egu_bank/eqcheck); rm -rf $$folder; mkdir -p $$folder/in; \
-	  sed 's/^ NAND2x1_ASAP7_75t_R \$(EQCHECK_BAD_CELL)  (/ AND2x2_ASAP7_75t_R \$(EQCHECK_BAD_CELL)  (/' \
+	  awk '!done && /^ NAND2x1_ASAP7_75t_R \\u_evict\./ { sub(/NAND2x1_ASAP7_75t_R/, "AND2x2_ASAP7_75t_R"); done = 1; \
+	    print "equivalence-egu_bank-routed-bad: changed" $$0 > "/dev/stderr" } { print }' \
 	    $(BUILD)/egu_bank/5_final.v > $$folder/bad.v; \
 	  cmp -s $(BUILD)/egu_bank/5_final.v $$folder/bad.v && { echo "equivalence-egu_bank-routed-bad: no cell was changed"; exit 1; }; \
 	  if ( $(call eqcheck_bank,$$folder/bad.v) ); then \
