@@ -349,9 +349,8 @@ partitions' layout meets.
 
 The top is repaired against these budgets and not only against the
 partitions' views, whose pin paths are faster than the budgets allow: in its
-layout, at both grades, the partitions' cell delays are derated by 1.7 late, about what a budget
-leaves a partition's output over what its view gives, and at 1.0 GHz the hold
-margin is 10 ps. Its setup margins are 70 ps after the clock tree and 50 ps after global
+layout the partitions' cell delays are derated late, by 2.0 at 800 MHz and by
+1.7 at 1.0 GHz, and at 1.0 GHz the hold margin is 10 ps. Its setup margins are 70 ps after the clock tree and 50 ps after global
 routing, because flat timing counts the top's port budgets from the mean over
 every level's registers, which the partitions' later registers move about 90 ps
 later than the top's own. Without these, the 800 MHz top repaired only to its
@@ -382,8 +381,19 @@ budgets in two passes at 800 MHz and one at 1.0 GHz, after the spare cells:
    * - 1.0 GHz, 2
      - Bank ``cfg_*`` and ``rst_n`` 760 ps
      - Every port inside by at least 41.6 ps (``axi_rready``)
+   * - 800 MHz, 3
+     - The RTL of run 030, derate 1.7
+     - ``u_bank3/ev_valid`` 5.7 ps and ``u_update/axi_bready`` 5.5 ps
+       inside, under 20 ps
+   * - 800 MHz, 4
+     - Top derate 2.0
+     - Every port inside by at least 32.0 ps (``u_bank3/cfg_data[18]``),
+       ``axi_bready`` by 76.8 ps
 
-Those passes are from the layouts of run 027. Run 028 added the post-route ECO
+The first four passes are from the layouts of run 027, the last two from
+run 030, whose RTL changes moved the top's placement. No budget changed in run
+030, and at 1.0 GHz its top passed with at least 49.7 ps to spare
+(``u_update/axi_rdata[113]``). Run 028 added the post-route ECO
 stage below, which put 4033 hold buffers into the 1.0 GHz top and nothing into
 the other levels, and ran the budget step of both grades again after it. No
 budget had to change: the closest ports were ``axi_bready`` with 41.1 ps to
@@ -427,8 +437,14 @@ Two figures govern hold at each level and grade:
   largest difference between the stage's slack and sign-off's.
 
 The router's extraction and the sign-off command's use the same rules but not
-the same timer setup, so g is small and positive. It was measured once, in run
-028:
+the same timer setup, so g is small and positive at most ends. Ends that a
+top-level input launches are the exception: an input's delay counts from the
+mean clock arrival at the registers (see Port budgets), which the stage and
+sign-off each find on their own extraction, so these ends carry that
+difference too. The stage therefore gives the gradient link and core scan
+inputs of the top an extra margin of their own (``ECO_INPUT_HOLD_MARGIN``, 8 ps
+at 800 MHz and none at 1.0 GHz), as a minimum input delay that is that much
+lower while it repairs. Run 030 measured g at every level:
 
 .. list-table::
    :header-rows: 1
@@ -440,10 +456,10 @@ the same timer setup, so g is small and positive. It was measured once, in run
      - Sign-off hold at FF
      - Change by the stage
    * - ``egu_bank``, 800 MHz
-     - 2.7 ps (0.8)
+     - 1.9 ps (0.9)
      - 12.7 ps
-     - +15.3 ps
-     - +13.0 ps
+     - +16.9 ps
+     - +15.5 ps
      - none
    * - ``egu_update``, 800 MHz
      - 1.5 ps (0.6)
@@ -452,17 +468,17 @@ the same timer setup, so g is small and positive. It was measured once, in run
      - +15.0 ps
      - none
    * - ``nereid_egu``, 800 MHz
-     - 1.9 ps (0.6)
-     - 11.9 ps
-     - +15.5 ps
-     - +14.7 ps
-     - none
+     - 8.0 ps (1.0) at the inputs, 1.9 ps elsewhere, before the input margin
+     - 11.9 ps, inputs 19.9 ps
+     - +14.7 ps before, +19.0 ps after
+     - +9.2 ps before, +18.6 ps after
+     - 1165 hold buffers
    * - ``egu_bank``, 1.0 GHz
-     - 2.8 ps (0.7)
+     - 1.7 ps (0.5)
      - 12.8 ps
-     - +14.9 ps
-     - +12.1 ps
-     - none
+     - +11.1 ps before, +18.1 ps after
+     - +17.4 ps
+     - 437 hold buffers
    * - ``egu_update``, 1.0 GHz
      - 2.6 ps (0.8)
      - 12.6 ps
@@ -470,23 +486,22 @@ the same timer setup, so g is small and positive. It was measured once, in run
      - +12.9 ps
      - none
    * - ``nereid_egu``, 1.0 GHz
-     - 5.9 ps (0.4)
+     - 1.1 ps (0.3)
      - 13 ps
-     - +6.8 ps before, +15.2 ps after
-     - +3.1 ps before, +14.9 ps after
-     - 4033 hold buffers
+     - +8.9 ps before, +16.0 ps after
+     - +15.9 ps
+     - 4243 hold buffers
 
-At the 1.0 GHz top g is 5.9 ps at one end (``u_hub.u_ingress.ingress_key[1]``,
-which sign-off reads at 19.5 ps), and at most 1.1 ps at the other 578 ends
-under 20 ps. There R stops at 13 ps and not at H + g = 15.9 ps, because hold
-buffers on the AXI R and B handshakes cost about 1.7 ps of their budgets at SS
-for each ps that they add at FF: at 13 ps sign-off reads +14.9 ps, which meets
-H. The other levels already stood above their margin after the flow's own
-repair, so the stage changed nothing there.
+At the 1.0 GHz top R stops at 13 ps, because hold buffers on the AXI R and B
+handshakes cost about 1.7 ps of their budgets at SS for each ps that they add
+at FF. There g was 5.9 ps at the ingress keys in run 028, and the stage's repair
+to 13 ps left them above 19 ps at sign-off in run 030. The 800 MHz bank and
+update partition and the 1.0 GHz update partition already stood above their
+margin after the flow's own repair, so the stage changed nothing there.
 
 Flat timing reads the netlists and the per-corner parasitics of the sign-off
-runs themselves, so it has no extraction gap to state. In run 028 its hold at
-FF was +13.1 ps at 800 MHz and +12.2 ps at 1.0 GHz.
+runs themselves, so it has no extraction gap to state. In run 030 its hold at
+FF was +13.3 ps at 800 MHz and +9.1 ps, under H, at ``axi_wdata[39]``, whose output delay flat timing counts from the mean clock arrival over every level's registers, about 46 ps later at FF than the top's own. That miss stands in ``signoff/pending`` at 1.0 GHz.
 
 Exceptions
 ----------

@@ -446,7 +446,7 @@ what was read and what was not.
 Open items
 ----------
 
-The block is not signed off, and two items stay open.
+The block is not signed off, and three items stay open.
 
 - The intake rate on the workload is 8.123 cycles a row against at most 8.0. On
   that workload exactly half of the rows merge. The update side, which retires
@@ -457,6 +457,8 @@ The block is not signed off, and two items stay open.
   the pooling engine is held back by credits about 1.5% of the time at half
   merging. Nothing is lost, but the backward pass takes that much longer when
   it is bound by this block.
-- Release 1.2's layouts have not had their release run yet. Their figures in
-  these notes are from run 028's layouts and the sign-off command's timing
-  groups.
+- Release 1.2's layouts have not had their release run yet. Their sign-off
+  figures are from run 030. The budget and drop figures in these notes are from
+  earlier runs, as each names.
+- At 1.0 GHz flat timing reads +9.1 ps of hold at FF at ``axi_wdata[39]``,
+  under the project's 10 ps target. Every hold figure is positive.

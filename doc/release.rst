@@ -310,8 +310,8 @@ Release 1.2, in progress
 
 Release 1.2 is not made yet: its release run, from clean checkouts with the
 recorded figures compared, has not run. The repository's main line holds the
-release's content, on the RTL frozen at commit bd46bf8 and the locked
-testbench, and runs 027 to 029 record its state:
+release's content, on the RTL frozen at commit bd46bf8 with three fixes after
+it, and runs 027 to 030 record its state:
 
 - Spare cell clusters in every level at both grades (*Nereid-EGU floorplan*,
   section Spare cells), their check on every routed level with a failing case,
@@ -330,14 +330,22 @@ testbench, and runs 027 to 029 record its state:
   runs' own netlists and parasitics with H in its verdict, and the routed
   bank's equivalence with the project's checker among the checks of ``make
   signoff``. Runs 028 and 029.
-- The recorded sign-off of both grades in ``runs/signoff.csv``. Run 029.
+- Three RTL fixes, each for a failing test of the bench: a ring write answered
+  with an error no longer takes effect, a release that ends a full-set wait no
+  longer evicts a second sum, and ``axi_arvalid``, ``axi_awvalid`` and
+  ``axi_wvalid`` are low from the first edge of a core reset. Every level was
+  laid out again. Run 030.
+- The recorded sign-off of both grades in ``runs/signoff.csv``. Run 030, which
+  replaced run 029's figures.
 
 Recorded sign-off
 ~~~~~~~~~~~~~~~~~
 
-Run 029 ran ``make signoff`` at both grades with ``--record``. Every partition
-gave SIGNOFF PASS and each top SIGNOFF OPEN on the intake goal alone, with 28
-checks passed at every level, and every project check passed.
+Run 030 ran ``make signoff`` at both grades with ``--record``. Every
+partition gave SIGNOFF PASS and each top SIGNOFF OPEN on the intake goal alone,
+with 28 checks passed at every level. Every project check passed but flat
+timing at 1.0 GHz, whose hold at FF (+9.1 ps at ``axi_wdata[39]``) is under the
+10 ps target and stands in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -348,37 +356,35 @@ checks passed at every level, and every project check passed.
      - Hold at FF, 800 MHz
      - Hold at FF, 1.0 GHz
    * - bank
-     - +117.3 ps
-     - +7.8 ps
-     - +13.0 ps
-     - +12.1 ps
+     - +136.8 ps
+     - +3.0 ps
+     - +15.5 ps
+     - +17.4 ps
    * - update partition
      - +131.8 ps
      - +25.4 ps
      - +15.0 ps
      - +12.9 ps
    * - top
-     - +211.3 ps
-     - +65.3 ps
-     - +14.7 ps
-     - +14.9 ps
+     - +208.0 ps
+     - +65.4 ps
+     - +18.6 ps
+     - +15.9 ps
    * - flat, across the levels
-     - +117.1 ps
-     - +30.8 ps
-     - +13.1 ps
-     - +12.2 ps
+     - +127.8 ps
+     - +30.1 ps
+     - +13.3 ps
+     - +9.1 ps
 
-Against release 1.1, the 800 MHz levels lost 13 to 37 ps of setup to the
-spares and to the budgets that the top now keeps, and the 1.0 GHz bank keeps
-7.8 ps, which passes sign-off but is the grade's thinnest setup. Hold at FF is
-at least 12.1 ps at every level, where release 1.1 had 7.9 ps in the 800 MHz
-update partition and 7.4 ps at the 1.0 GHz top.
+The 1.0 GHz bank keeps 3.0 ps of setup, which passes sign-off but is the
+grade's thinnest figure.
 
 Sign-off notes on partial checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sign-off command writes a note where a check was done only in part. These
-are all such notes of run 029, at both grades, with their reasons. Notes that
+are all such notes of run 029, at both grades, with their reasons. Run 030's
+notes were not compared with this list. Notes that
 only describe a setting, such as a survivor of the mutants or an empty list of
 views to compare, are left out here; the mutants' survivors are listed in
 *Nereid-EGU verification*.

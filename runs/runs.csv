@@ -50,3 +50,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 028,egu_bank-1000,final,7.8,0,14.9,0,,,55b59e5
 028,egu_update-1000,final,14.9,0,13.4,0,,,55b59e5
 028,nereid_egu-1000,final,16.2,0,15.2,0,,,55b59e5
+030,egu_bank,final,136.8,0,15.5,0,,3804.1,228785c
+030,egu_update,final,131.8,0,15.0,0,,4070.9,228785c
+030,nereid_egu,final,208.0,0,18.6,0,,5499.2,228785c
+030,egu_bank-1000,final,3.0,0,17.4,0,,3791.0,228785c
+030,egu_update-1000,final,25.4,0,12.9,0,,4101.4,228785c
+030,nereid_egu-1000,final,65.4,0,15.9,0,,5548.6,228785c
