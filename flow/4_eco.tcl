@@ -28,19 +28,33 @@ set rules $platform_dir/rcx_patterns.rules
 set margin [dict get $ECO_HOLD_MARGIN $::env(SPEED_GRADE)]
 set reports $::env(REPORTS_DIR)
 
-# Give the listed input ports their extra hold margin as a lower minimum input delay, until the
-# stage's last report
+# Give the listed input and output ports their extra hold margin, as a lower minimum input delay and
+# a negative minimum output delay, until the stage's last report
 set input_margin 0
 if {[info exists ECO_INPUT_HOLD_MARGIN]} {
   set input_margin [dict get $ECO_INPUT_HOLD_MARGIN $::env(SPEED_GRADE)]
 }
-proc eco_input_delay {value} {
-  set_input_delay {*}$::input_reference -min $value [get_ports $::ECO_INPUT_HOLD_PORTS]
+set output_margin 0
+if {[info exists ECO_OUTPUT_HOLD_MARGIN]} {
+  set output_margin [dict get $ECO_OUTPUT_HOLD_MARGIN $::env(SPEED_GRADE)]
 }
-if {$input_margin > 0} {
-  set input_reference [at_mean_arrival clk]
-  eco_input_delay [expr {-$input_margin}]
-  puts "layout: ECO holds [llength [get_ports $ECO_INPUT_HOLD_PORTS]] input ports to $input_margin ps more hold"
+proc eco_port_delays {input_value output_value} {
+  if {$::input_margin > 0} {
+    set_input_delay {*}$::port_reference -min $input_value [get_ports $::ECO_INPUT_HOLD_PORTS]
+  }
+  if {$::output_margin > 0} {
+    set_output_delay {*}$::port_reference -min $output_value [get_ports $::ECO_OUTPUT_HOLD_PORTS]
+  }
+}
+if {$input_margin > 0 || $output_margin > 0} {
+  set port_reference [at_mean_arrival clk]
+  eco_port_delays [expr {-$input_margin}] [expr {-$output_margin}]
+  if {$input_margin > 0} {
+    puts "layout: ECO holds [llength [get_ports $ECO_INPUT_HOLD_PORTS]] input ports to $input_margin ps more hold"
+  }
+  if {$output_margin > 0} {
+    puts "layout: ECO holds [llength [get_ports $ECO_OUTPUT_HOLD_PORTS]] output ports to $output_margin ps more hold"
+  }
 }
 
 # Extract the routed level and read its parasitics into every corner
@@ -169,8 +183,8 @@ while {1} {
 }
 
 # Count the cells that the stage added, resized and removed; the make rule lists them from the DEFs
-if {$input_margin > 0} {
-  eco_input_delay 0
+if {$input_margin > 0 || $output_margin > 0} {
+  eco_port_delays 0 0
 }
 set added 0
 set resized 0

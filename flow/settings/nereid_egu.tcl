@@ -112,6 +112,12 @@ set ECO_INPUT_HOLD_MARGIN {800 8 1000 0}
 set ECO_INPUT_HOLD_PORTS {grad_valid grad_marker grad_table* grad_row* grad_beat* grad_data* scan_in[0] scan_in[1]
   scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12]}
 
+# Extra hold margin of the stage at the AXI request outputs, in ps. Flat timing counts their output
+# delay from the mean clock arrival over every level's registers, which at 1.0 GHz lies about 46 ps
+# at FF after the top's own (run 030), so the top's own margin leaves them under the target there.
+set ECO_OUTPUT_HOLD_MARGIN {800 0 1000 50}
+set ECO_OUTPUT_HOLD_PORTS {axi_arvalid axi_araddr* axi_awvalid axi_awaddr* axi_wvalid axi_wdata* axi_wlast}
+
 # Global routing capacity kept back on each layer, and the slack in ps that detailed routing waits for
 set ROUTING_ADJUSTMENTS {M2-M7 0.25}
 set GLOBAL_ROUTE_SETUP_LIMIT -25
