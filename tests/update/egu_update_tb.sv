@@ -567,14 +567,24 @@ module egu_update_tb;
 
   // Configuration access, driven on the falling edge. The answer must appear
   // on the third rising edge after the request and not before.
+  // A write leaves the read data as the last read loaded it (Nereid-EGU specification, section
+  // Configuration bus), which is checked over the three edges in which a read would load it.
   task automatic cfg_write_word(input logic [7:0] address, input logic [31:0] data);
+    logic [31:0] previous;
     @(negedge clk);
+    previous = cfg_rdata;
     cfg_valid <= 1'b1;
     cfg_write <= 1'b1;
     cfg_addr <= address;
     cfg_data <= data;
     @(negedge clk);
     cfg_valid <= 1'b0;
+    repeat (3) begin
+      @(negedge clk);
+      if (cfg_rdata !== previous) begin
+        fail($sformatf("cfg_rdata changed from %h to %h after a write to %h", previous, cfg_rdata, address));
+      end
+    end
   endtask
 
   task automatic cfg_read_word(input logic [7:0] address, output logic [31:0] data);
