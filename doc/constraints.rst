@@ -393,7 +393,8 @@ budgets in two passes at 800 MHz and one at 1.0 GHz, after the spare cells:
 The first four passes are from the layouts of run 027, the last two from
 run 030, whose RTL changes moved the top's placement. No budget changed in run
 030, and at 1.0 GHz its top passed with at least 49.7 ps to spare
-(``u_update/axi_rdata[113]``). Run 028 added the post-route ECO
+(``u_update/axi_rdata[113]``), and with 51.5 ps at the same port in run 031,
+after the ECO stage's output margin. Run 028 added the post-route ECO
 stage below, which put 4033 hold buffers into the 1.0 GHz top and nothing into
 the other levels, and ran the budget step of both grades again after it. No
 budget had to change: the closest ports were ``axi_bready`` with 41.1 ps to
@@ -444,7 +445,13 @@ sign-off each find on their own extraction, so these ends carry that
 difference too. The stage therefore gives the gradient link and core scan
 inputs of the top an extra margin of their own (``ECO_INPUT_HOLD_MARGIN``, 8 ps
 at 800 MHz and none at 1.0 GHz), as a minimum input delay that is that much
-lower while it repairs. Run 030 measured g at every level:
+lower while it repairs. At 1.0 GHz it gives the AXI request outputs
+(``axi_arvalid``, ``axi_araddr``, ``axi_awvalid``, ``axi_awaddr``,
+``axi_wvalid``, ``axi_wdata`` and ``axi_wlast``) 50 ps more
+(``ECO_OUTPUT_HOLD_MARGIN``, none at 800 MHz), as a minimum output delay of
+-50 ps while it repairs, for flat timing (below). Run 030 measured g at every
+level, and run 031 again at the 1.0 GHz top, the only level that the output
+margin changed:
 
 .. list-table::
    :header-rows: 1
@@ -485,12 +492,13 @@ lower while it repairs. Run 030 measured g at every level:
      - +13.4 ps
      - +12.9 ps
      - none
-   * - ``nereid_egu``, 1.0 GHz
-     - 1.1 ps (0.3)
-     - 13 ps
-     - +8.9 ps before, +16.0 ps after
-     - +15.9 ps
-     - 4243 hold buffers
+   * - ``nereid_egu``, 1.0 GHz (run 031)
+     - 1.2 ps (0.4)
+     - 13 ps, AXI request outputs 63 ps
+     - +8.9 ps before (-8.9 ps at the AXI request outputs with their
+       margin), +13.1 ps after
+     - +12.7 ps
+     - 5482 hold buffers in two rounds
 
 At the 1.0 GHz top R stops at 13 ps, because hold buffers on the AXI R and B
 handshakes cost about 1.7 ps of their budgets at SS for each ps that they add
@@ -500,8 +508,12 @@ update partition and the 1.0 GHz update partition already stood above their
 margin after the flow's own repair, so the stage changed nothing there.
 
 Flat timing reads the netlists and the per-corner parasitics of the sign-off
-runs themselves, so it has no extraction gap to state. In run 030 its hold at
-FF was +13.3 ps at 800 MHz and +9.1 ps, under H, at ``axi_wdata[39]``, whose output delay flat timing counts from the mean clock arrival over every level's registers, about 46 ps later at FF than the top's own. That miss stands in ``signoff/pending`` at 1.0 GHz.
+runs themselves, so it has no extraction gap to state. It counts the top's
+output delays from the mean clock arrival over every level's registers, which at
+1.0 GHz lies about 46 ps later at FF than the top's own. Without the output
+margin above, the 1.0 GHz AXI request outputs kept +9.1 ps of hold there
+(``axi_wdata[39]``, run 030), under H. In run 031 flat timing's hold at FF was
++13.3 ps at 800 MHz and +12.7 ps at 1.0 GHz.
 
 Exceptions
 ----------

@@ -305,9 +305,10 @@ the spares locked, routes the touched nets again and lists in its run record
 the cells that it added or resized and every net whose wires moved, neighbours
 included. The acceptance figure is the hold target H: at least 10 ps of hold
 at FF at every level, at both grades and in flat timing, which each level's
-sign-off configuration holds as a goal. In run 028 the stage added 4033 hold
-buffers to the 1.0 GHz top, whose sign-off hold at FF rose from +3.1 to
-+14.9 ps, and changed nothing at the other five levels. A later timing ECO on
+sign-off configuration holds as a goal. In run 031 the stage added 1165 hold
+buffers to the 800 MHz top, 437 to the 1.0 GHz bank and 5482 to the 1.0 GHz
+top, and changed nothing in the other three levels. Every level then read at
+least +12.7 ps of hold at FF at sign-off and in flat timing. A later timing ECO on
 these databases should start from the stage's own database
 (``4_eco.odb``), and a metal-only change from the final one.
 
@@ -440,13 +441,13 @@ pessimistic (run 022).
 ``make handoff-read`` opens every view once in the tool that reads it: the LEF
 and timing views of each level with a small wrapper in the timing tool, the
 netlist and SPEF together, and the GDS in the layout viewer. All 15 reads
-passed in runs 022 and 023, and at both grades in run 026. Run 022 lists
-what was read and what was not.
+passed in runs 022 and 023, at both grades in run 026, and at both grades on
+the layouts of run 031. Run 022 lists what was read and what was not.
 
 Open items
 ----------
 
-The block is not signed off, and three items stay open.
+The block is not signed off, and two items stay open.
 
 - The intake rate on the workload is 8.123 cycles a row against at most 8.0. On
   that workload exactly half of the rows merge. The update side, which retires
@@ -458,7 +459,5 @@ The block is not signed off, and three items stay open.
   merging. Nothing is lost, but the backward pass takes that much longer when
   it is bound by this block.
 - Release 1.2's layouts have not had their release run yet. Their sign-off
-  figures are from run 030. The budget and drop figures in these notes are from
+  figures are from run 031. The budget and drop figures in these notes are from
   earlier runs, as each names.
-- At 1.0 GHz flat timing reads +9.1 ps of hold at FF at ``axi_wdata[39]``,
-  under the project's 10 ps target. Every hold figure is positive.

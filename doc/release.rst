@@ -311,7 +311,7 @@ Release 1.2, in progress
 Release 1.2 is not made yet: its release run, from clean checkouts with the
 recorded figures compared, has not run. The repository's main line holds the
 release's content, on the RTL frozen at commit bd46bf8 with three fixes after
-it, and runs 027 to 030 record its state:
+it, and runs 027 to 031 record its state:
 
 - Spare cell clusters in every level at both grades (*Nereid-EGU floorplan*,
   section Spare cells), their check on every routed level with a failing case,
@@ -335,17 +335,22 @@ it, and runs 027 to 030 record its state:
   longer evicts a second sum, and ``axi_arvalid``, ``axi_awvalid`` and
   ``axi_wvalid`` are low from the first edge of a core reset. Every level was
   laid out again. Run 030.
-- The recorded sign-off of both grades in ``runs/signoff.csv``. Run 030, which
-  replaced run 029's figures.
+- At the 1.0 GHz top, 50 ps more hold margin in the ECO stage at the AXI
+  request outputs, so that flat timing meets H there too (*Nereid-EGU
+  constraints*, section Post-route ECO). Run 031.
+- The recorded sign-off of both grades in ``runs/signoff.csv``. Run 031, which
+  replaced run 030's figures of the 1.0 GHz top and left every other level's
+  unchanged.
 
 Recorded sign-off
 ~~~~~~~~~~~~~~~~~
 
-Run 030 ran ``make signoff`` at both grades with ``--record``. Every
-partition gave SIGNOFF PASS and each top SIGNOFF OPEN on the intake goal alone,
-with 28 checks passed at every level. Every project check passed but flat
-timing at 1.0 GHz, whose hold at FF (+9.1 ps at ``axi_wdata[39]``) is under the
-10 ps target and stands in ``signoff/pending``.
+Run 031 ran ``make signoff`` at both grades with ``--record``, each as one
+command in a clean checkout of commit cf2818a. Every partition gave SIGNOFF
+PASS and each top SIGNOFF OPEN on the intake goal alone, with 28 checks passed
+at every level, and every project check passed while each failing case failed.
+Hold at FF is at least +12.7 ps at every level and in flat timing at both
+grades.
 
 .. list-table::
    :header-rows: 1
@@ -367,14 +372,14 @@ timing at 1.0 GHz, whose hold at FF (+9.1 ps at ``axi_wdata[39]``) is under the
      - +12.9 ps
    * - top
      - +208.0 ps
-     - +65.4 ps
+     - +67.2 ps
      - +18.6 ps
-     - +15.9 ps
+     - +12.7 ps
    * - flat, across the levels
      - +127.8 ps
-     - +30.1 ps
+     - +32.1 ps
      - +13.3 ps
-     - +9.1 ps
+     - +12.7 ps
 
 The 1.0 GHz bank keeps 3.0 ps of setup, which passes sign-off but is the
 grade's thinnest figure.
@@ -383,8 +388,8 @@ Sign-off notes on partial checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sign-off command writes a note where a check was done only in part. These
-are all such notes of run 029, at both grades, with their reasons. Run 030's
-notes were not compared with this list. Notes that
+are all such notes of run 031, at both grades, with their reasons; the list
+was compared with the notes of all six of its runs. Notes that
 only describe a setting, such as a survivor of the mutants or an empty list of
 views to compare, are left out here; the mutants' survivors are listed in
 *Nereid-EGU verification*.
@@ -415,6 +420,18 @@ views to compare, are left out here; the mutants' survivors are listed in
        pulse widths and data stability left to the bench)
      - Shift mode only shifts the chains. The ring's crossings are tested by
        the top's bench.
+   * - ``crossings``, every level
+     - An input that the SDC times against a clock is taken as synchronous
+       unless a crossing entry names it
+     - The partitions have one clock. At the top the crossing entries name
+       both resets, the ring handshake and the ring's data; every other input
+       is timed against the clock of the registers that take it.
+   * - ``electrical``, every level
+     - Neither the Liberty views nor the SDC limit fanout
+     - Slew and capacitance limits are checked; fanout has no limit to check.
+   * - ``antenna``, every level
+     - Not applicable: the kit has no antenna rules
+     - No antenna check is made.
    * - ``drc``, every level
      - The deck ran on 36 of a partition's 100 windows and on 141 of the top's
        704; markers of 12 to 15 rules that stock blocks break too are not
@@ -456,15 +473,15 @@ views to compare, are left out here; the mutants' survivors are listed in
      - Both are asynchronous and reach only a two-flop synchronizer's first
        stage (*Nereid-EGU constraints*, section Exceptions).
    * - ``mutants``, top
-     - 21 mutants set aside by rule, without proof, and redrawn
-     - Each changes only an SRAM's idle pins, unused reads, the order of
-       words, or scan mode.
+     - Mutant 21 set aside by rule, without proof, and redrawn
+     - It holds a clock gate's scan enable at 0, which changes nothing unless
+       that test pin rises, and the functional mode holds it at 0.
    * - ``bench``, partitions
      - Tested through the top's bench
      - The partitions have no bench of their own.
    * - ``record``, every level
      - Figures written, not compared
-     - Run 029 recorded them; the release run compares them.
+     - Run 031 recorded them; the release run compares them.
 
 Still to do
 ~~~~~~~~~~~

@@ -143,8 +143,9 @@ model full conflict-table sets, markers, or the spread of AXI latencies.
 Coverage and mutants
 --------------------
 
-In the ``make signoff`` run from a clean checkout of commit aec3e3c (run 021),
-every level passed coverage and mutants. The mutant check draws 30 mutants over
+In run 031's ``make signoff`` at both grades, from clean checkouts of commit
+cf2818a, every level passed coverage and mutants, with the same figures at both
+grades. The mutant check draws 30 mutants over
 all modules and 20 more in control logic, and the bench must catch at least 85%
 and 70% of them. Coverage must reach 90% of lines and of branches.
 
@@ -167,18 +168,21 @@ and 70% of them. Coverage must reach 90% of lines and of branches.
      - 28 of 30
      - 20 of 20
    * - ``nereid_egu``
-     - 99.3%
-     - 99.2%
+     - 99.5%
+     - 99.4%
      - 28 of 30
-     - 19 of 20
+     - 20 of 20
 
 Mutants left alive
 ~~~~~~~~~~~~~~~~~~
 
 Each survivor of the full runs was followed through the RTL. Those below were
-not answered with a test, for the reason given. The numbers are those of run
-021. Because the draw numbers its mutants afresh when the RTL changes, the same
-mutant had another number in run 017.
+not answered with a test that sign-off runs, for the reason given. The numbers
+are those of run 031, at both grades. Because the draw numbers its mutants
+afresh when the RTL changes, the same mutant had another number in earlier
+runs. At the top, mutant 21 (a clock gate's scan enable stuck at 0) was set
+aside by the command's rule for a test pin held at 0 in the functional mode,
+without a proof.
 
 .. list-table::
    :header-rows: 1
@@ -206,9 +210,15 @@ mutant had another number in run 017.
        read before it uses the data, so nothing at the ports changes.
    * - ``egu_update`` 3
      - ``cfg_write`` stuck at 0 in the read-pending term
-     - It changes the partition's ``cfg_rdata`` after a write, which the
-       partition interface leaves undefined until the next read. The top
-       samples it only after a read.
+     - It reloads the partition's ``cfg_rdata`` on a write, which the
+       specification (section Configuration bus) forbids: the partition holds
+       it until the next read. The top samples ``cfg_rdata`` only after a
+       read, and the bench of sign-off sees only the top's ports (its design
+       check refuses a bench that reaches inside the design). The update
+       partition's unit bench (``tests/update/run.sh``) checks after every
+       write that ``cfg_rdata`` holds for three edges; it passes on the RTL
+       and fails on this mutant, applied by hand. Sign-off does not run that
+       bench, so its count still has the mutant as a survivor.
    * - ``egu_update`` 24
      - The sign compare of the lane's infinity case inverted
      - With an infinite weight and product of opposite signs the add path
@@ -224,8 +234,3 @@ mutant had another number in run 017.
      - ``last_granted[0]`` stuck at 0 in the gather's round-robin arbiter
      - Only the order of grants among banks changes, which the interface
        leaves free, and the grants still rotate.
-   * - ``nereid_egu`` 104
-     - ``recover_count == RECOVER_LAST`` stuck at 1 in the ring node
-     - A ring reset is held for at least 4 cycles and the neighbour then
-       needs new credits, so no acknowledge of the cut access is still
-       pending when the count matters.

@@ -56,3 +56,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 030,egu_bank-1000,final,3.0,0,17.4,0,,3791.0,228785c
 030,egu_update-1000,final,25.4,0,12.9,0,,4101.4,228785c
 030,nereid_egu-1000,final,65.4,0,15.9,0,,5548.6,228785c
+031,egu_bank,final,136.8,0,15.5,0,,3804.1,cf2818a
+031,egu_update,final,131.8,0,15.0,0,,4070.9,cf2818a
+031,nereid_egu,final,208.0,0,18.6,0,,5499.2,cf2818a
+031,egu_bank-1000,final,3.0,0,17.4,0,,3791.0,cf2818a
+031,egu_update-1000,final,25.4,0,12.9,0,,4101.4,cf2818a
+031,nereid_egu-1000,final,67.2,0,12.7,0,,5644.0,cf2818a
