@@ -125,8 +125,8 @@ marker is a single transfer with ``grad_marker`` high. Its other fields are
 ignored. Markers separate batches.
 
 After ``rst_n`` is released the engine clears its conflict tables (the first of
-the 16 credits is sampled high at the 263rd rising edge of ``clk`` after
-``rst_n`` rises, or the 264th when the reset synchronizer resolves a cycle late)
+the 16 credits is sampled high at the 264th rising edge of ``clk`` after
+``rst_n`` rises, or the 265th when the reset synchronizer resolves a cycle late)
 and then raises ``grad_credit`` for 16 cycles. Transfers are accepted into the
 ingress buffer from then on, but no row is processed until the ``enable`` bit of
 ``CONTROL`` is set.
