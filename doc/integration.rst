@@ -125,10 +125,11 @@ Clocks and resets
 
 ``clk`` runs at 800 MHz, or 1.0 GHz in that grade. A slower core clock is not
 supported in functional mode. ``ring_clk`` runs at 200 MHz, asynchronous to
-``clk``. In shift mode both run at 100 MHz. The two clocks meet only at the ring
-node's handshake. Each reset is asynchronous and active low, and enters a
-two-flop synchronizer of its own clock. The clock must therefore run during
-reset. Hold a reset low for at least four cycles of its clock.
+``clk``. A slower ring clock is not supported in functional mode. In shift mode
+both run at 100 MHz. The two clocks meet only at the ring node's handshake. Each
+reset is asynchronous and active low, and enters a two-flop synchronizer of its
+own clock. The clock must therefore run during reset. Hold a reset low for at
+least four cycles of its clock.
 
 .. list-table::
    :header-rows: 1

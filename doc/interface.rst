@@ -32,7 +32,7 @@ Ports
      - in
      - 1
      -
-     - Register ring clock, 200 MHz, asynchronous to ``clk``
+     - Register ring clock, 200 MHz, asynchronous to ``clk``. A slower ring clock is not supported in functional mode.
    * - ``ring_rst_n``
      - in
      - 1
